@@ -1,0 +1,172 @@
+=========================
+Tegmine-AWG design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it (areas and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans and the design's own
+hazards) and reported only faults that they could show with a failing case. A
+second review of the corrected plan added five cases (S1 to S5). The plan was
+fixed for every finding, and the table keeps the result. A testbench run is
+named ``test=NAME``, and the scripts and runs are those of the flow and
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A result captured one cycle after the binding point of a 16-sample
+       wait loop waits for the loop to replay and reaches the DAC about 23
+       cycles later. Because ``meas_valid`` was not used, the previous shot's
+       bit chose the successor.
+     - high
+     - Code 4 (wait) and a fresh flag per channel. A wait segment cuts over
+       in any cycle of its pass to a prefetched successor.
+     - ``test=deadline``, results in every cycle of a wait pass
+   * - 2
+     - The register table E0 to E8 holds nine registers, so the latency was
+       nine cycles, and the two reserve stages would give 11.
+     - high
+     - The condition select is captured by the channel input register E1,
+       which leaves eight registers and two in reserve. The specification
+       gives the counting rule.
+     - ``test=deadline``, assertion on every conditional boundary and
+       cut-over
+   * - 3
+     - In a chain of unconditional 16-sample segments, the next buffer is
+       rewritten at edge 6 while sample 7 of the current segment is still read
+       from it.
+     - medium
+     - At a boundary or cut-over the chosen buffer's four words move into the
+       stream queue in one cycle, and every buffer is free at once.
+     - ``test=back_to_back``, sample by sample against the model
+   * - 4
+     - At the full stream rate, a 16-word FIFO backlog and a credit round trip
+       of about ten cycles put the last write about 40 core cycles behind
+       ``tlast``, while a start reaches the channel in 6 to 8.
+     - medium
+     - Eight credits per channel. A start is held until the write path is
+       empty, and PENDING and LOAD_STATUS show the state.
+     - ``test=table_load``, a load followed at once by a start
+   * - 5
+     - Taken from the divider, ``cfg_clk_out`` reaches its pin 250 to 300 ps
+       before the AXI4-Lite registers, so each of about 65 inputs needs about
+       130 ps of hold padding at FF.
+     - medium
+     - ``cfg_clk_out`` is taken from a cfg leaf whose arrival equals the mean
+       arrival at the AXI4-Lite port registers at every corner.
+     - sign-off hold at FF on ``s_axil_*``, clock report on the forwarded
+       clock
+   * - 6
+     - With 21 words written and 18 read, ``load_rst_n`` alone leaves the core
+       side seeing 14 stale words. ``core_rst_n`` alone makes the decoder take
+       a data word as a header, and ``tready`` stays high in reset.
+     - high
+     - Every reset that reaches the FIFO clears both sides, each released by
+       its own synchronizer, and ``tready`` stays low until both are out. The
+       rest of a cut packet is dropped (see S3).
+     - ``test=reset_alone``, ``test=reset_min``
+   * - 7
+     - Shift mode held ``scan_en`` at 1 by case analysis. The constrained
+       check fails on an inserted enable that keeps one value in every mode,
+       and a clock gate with its test enable held at 1 passes no edge in the
+       timer, so gated registers went unrepaired for hold in shift.
+     - high
+     - Shift holds only ``test_mode`` at 1. ``scan_en`` is a timed
+       ``scan_clk`` input with a buffer tree and drives the test enable of
+       every clock gate.
+     - sign-off in ``shift`` at FF and SS, scan shift simulation
+   * - 8
+     - About 480 um of trunk to channel 7, 116 um inside it and the port, mux
+       and clock-gate stages give about 420 ps of ``core_clk`` insertion at SS
+       with RVT buffers.
+     - high
+     - Trunk to the middle of the row and a balanced binary tree of SLVT
+       buffers on M6 and M7, split as 220 ps to the channel pin and 150 ps
+       inside. A trial tree at the first placement decides, with two rows of
+       four channels as the fallback.
+     - trial tree report, clock report at SS, TT and FF
+   * - 9
+     - An early SRAM clock of 40 ps at SS leaves 20 ps of the 60 ps skew for
+       every flop across nine trees and is worth only about 22 ps at FF
+       against a 50 ps hold requirement.
+     - medium
+     - No early schedule. SRAM clock pins are balanced with the registers,
+       and each SRAM input gets one hold buffer (about 27 um² per channel).
+     - hold report at FF, SS and TT with hold-fix area against 7%, clock
+       report
+   * - 10
+     - A near channel padded with about 205 ps of buffers lands about 35 ps
+       away from the far one at FF, because buffers speed up 1.85 times and
+       wire does not.
+     - medium
+     - The tree is matched in wire, so no channel is balanced with delay
+       cells. Skew is judged at all three corners.
+     - clock report at SS, TT and FF
+   * - 11
+     - Bypassing the divider in shift makes the cfg sinks 80 to 100 ps early,
+       and the small load tree lands 200 ps early, so ``scan_clk`` skew is at
+       least 80 ps.
+     - medium
+     - A matched delay in the scan leg of the cfg mux, the load root padded to
+       the core latency, and ``scan_clk`` measured as one domain.
+     - clock report in ``shift``
+   * - S1
+     - A wait segment can cut over in its first cycle, but with one level of
+       prefetch its successors are fetched only once it is current, so a
+       result already fresh at its start, or arriving in its first cycles,
+       misses *n* + 8.
+     - high
+     - Two levels of prefetch in six buffers, so a wait segment's successors
+       are buffered when it becomes current. A wait segment entered by a
+       cut-over less than 16 cycles after its predecessor became current cuts
+       over from *b*\ :sub:`Y` + 16 only.
+     - ``test=deadline``, cut over at once and consecutive waits
+   * - S2
+     - Only a wait cut-over cleared the fresh flag, so a result already used
+       by a code 1 or 2 boundary, or one that arrived while the channel was
+       stopped, later cut a wait segment at once on an old bit.
+     - high
+     - A start and every code 1 or 2 boundary clear the fresh flag. A result
+       newer than the one used stays fresh.
+     - ``test=deadline``, stale-result cases
+   * - S3
+     - After ``core_rst_n`` alone with an idle stream, the decoder dropped
+       words up to the next ``tlast``, so the first complete packet sent after
+       the reset was lost.
+     - medium
+     - An in-packet flag at the stream port, cleared only by an accepted
+       ``tlast`` or by ``load_rst_n``. Words are dropped after ``core_rst_n``
+       only while it is set.
+     - ``test=reset_alone``, idle stream then a complete packet
+   * - S4
+     - A reset asserted asynchronously reaches the registers of one domain on
+       different edges, so for a cycle part of the domain is in reset, for
+       example a FIFO pointer cleared while its synchronized copy is not.
+     - high
+     - Assertion and release both pass a ``reset_sync`` in each domain, and
+       functional registers use synchronous reset, so a domain enters and
+       leaves reset on one edge.
+     - ``test=reset_min``, reset edge in every phase of a crossing
+   * - S5
+     - Starts were held per channel, so channels 0 and 3 started by one write,
+       with channel 3 just loaded, started in different cycles.
+     - medium
+     - Every pending start is released in one cycle once the whole write path
+       is empty, through pipelines of equal depth.
+     - ``test=axil``, start of channels 0 and 3 after loading channel 3
+
+The budget review also worked through the measurement fanout to the farthest
+channel (about 150 ps of slack to E1), the SRAM read paths, the four port
+budgets, the crossings between ``cfg_clk`` and ``core_clk`` at FF, the channel
+area and pins against the LEF sizes, the channel's IR drop, the scan balance
+and the sign-off capacity at this size, and found that they close. These
+rest on hand estimates and are confirmed only by the first placed and routed
+runs.
