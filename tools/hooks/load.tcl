@@ -1,0 +1,2 @@
+# wire estimates follow the kit's extraction rules
+set_extraction_rules_file $::env(RCX_RULES)

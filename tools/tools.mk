@@ -1,0 +1,19 @@
+THREADS ?= 4
+
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+SIM := poppy sim
+EQUIV := eqcheck
+
+HOOK_DIR := tools/hooks
+export HOOK_DIR
+
+# synthesis: $(call run_synth,LOG) with the SYNTH_* variables in the environment
+run_synth = $(SYNTH) tools/synth.tcl 2>&1 | tee $1
+
+# a layout stage: $(call run_pnr,SCRIPT,LOG)
+run_pnr = /usr/bin/time -f '$1: %e s, peak %M kB' $(PNR) $1 2>&1 | tee $2
+
+# pictures come from OpenROAD's viewer without a display
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+run_picture = $(PICTURE) $1 2>&1 | tee $2
