@@ -1,0 +1,39 @@
+CHANNEL_BUILD := $(BUILD)/awg_channel
+CHANNEL_SETTINGS := flow/awg_channel/settings.tcl
+
+$(eval $(call synth_stage,awg_channel,constraints/awg_channel.func.sdc,))
+
+$(eval $(call layout_stage,awg_channel,2_floorplan,$(CHANNEL_BUILD)/1_synth.v $(CHANNEL_BUILD)/1_synth.sdc $(CHANNEL_SETTINGS) flow/common/pins.tcl))
+$(eval $(call layout_stage,awg_channel,3_pdn,$(CHANNEL_BUILD)/2_floorplan.odb $(CHANNEL_SETTINGS)))
+$(eval $(call layout_stage,awg_channel,4_taps,$(CHANNEL_BUILD)/3_pdn.odb $(CHANNEL_SETTINGS)))
+$(eval $(call layout_stage,awg_channel,5_scan_swap,$(CHANNEL_BUILD)/4_taps.odb $(CHANNEL_SETTINGS) flow/common/scan.tcl))
+$(eval $(call layout_stage,awg_channel,6_gpl,$(CHANNEL_BUILD)/5_scan_swap.odb $(CHANNEL_SETTINGS)))
+$(eval $(call layout_stage,awg_channel,7_scan_stitch,$(CHANNEL_BUILD)/6_gpl.odb $(CHANNEL_SETTINGS) flow/common/scan.tcl))
+$(eval $(call layout_stage,awg_channel,8_place,$(CHANNEL_BUILD)/7_scan_stitch.odb $(CHANNEL_SETTINGS)))
+
+.PHONY: awg_channel-place
+awg_channel-place: $(CHANNEL_BUILD)/8_place.odb
+
+# hand-off views for the top, each corner in a session of its own
+CHANNEL_VIEWS := $(CHANNEL_BUILD)/views/awg_channel.lef $(foreach corner,ss tt ff,$(CHANNEL_BUILD)/views/awg_channel_$(corner).lib)
+
+$(CHANNEL_BUILD)/9_views.sha: FORCE $(CHANNEL_BUILD)/8_place.odb
+	$(call content_hash,$@,flow/awg_channel/9_views.tcl $(CHANNEL_BUILD)/8_place.odb $(CHANNEL_SETTINGS) $(STAGE_COMMON),$(LIBS_TT) $(LIBS_FF))
+
+$(CHANNEL_VIEWS) &: $(CHANNEL_BUILD)/9_views.sha
+	@rm -f $(CHANNEL_VIEWS)
+	@for corner in SS TT FF; do \
+	  echo "awg_channel 9_views $$corner"; \
+	  CORNER=$$corner BUILD_DIR=$(CHANNEL_BUILD) $(call run_pnr,flow/awg_channel/9_views.tcl,$(CHANNEL_BUILD)/logs/9_views_$$corner.log) || exit 1; \
+	done
+
+.PHONY: awg_channel-9_views awg_channel-views
+awg_channel-9_views awg_channel-views: $(CHANNEL_VIEWS)
+
+# picture of the placed channel
+$(CHANNEL_BUILD)/placed.png: $(CHANNEL_BUILD)/8_place.odb flow/common/picture.tcl
+	@echo "awg_channel picture"
+	@DEF=$(CHANNEL_BUILD)/placed.def IMAGE=$@ $(call run_picture,flow/common/picture.tcl,$(CHANNEL_BUILD)/logs/picture.log)
+
+.PHONY: awg_channel-picture
+awg_channel-picture: $(CHANNEL_BUILD)/placed.png

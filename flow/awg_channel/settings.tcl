@@ -1,0 +1,34 @@
+set build_dir $::env(BUILD_DIR)
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# floorplan
+set core_utilization 0.63
+set core_rows 430
+set site asap7sc7p5t
+set macro_keepout 2.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# scan
+set scan_chains 16
+set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_latch DLLx1_ASAP7_75t_L
+
+# placement
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
+set place_setup_margin 10
+
+# power grid straps, of which those on M6 are the supply pins that the top joins
+set strap_pitch 5.4
+set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
+set sram_strap_pitch 4.0
+set sram_m5_strap {-width 0.12 -spacing 0.072 -offset 1.0}
