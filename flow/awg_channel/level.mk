@@ -1,5 +1,5 @@
 CHANNEL_BUILD := $(BUILD)/awg_channel
-CHANNEL_SETTINGS := flow/awg_channel/settings.tcl
+CHANNEL_SETTINGS := flow/awg_channel/settings.tcl $(BUILD)/awg_channel/1_synth.sdc
 
 $(eval $(call synth_stage,awg_channel,constraints/awg_channel.func.sdc,))
 
@@ -37,3 +37,7 @@ $(CHANNEL_BUILD)/placed.png: $(CHANNEL_BUILD)/8_place.odb flow/common/picture.tc
 
 .PHONY: awg_channel-picture
 awg_channel-picture: $(CHANNEL_BUILD)/placed.png
+
+.PHONY: awg_channel-floorplan-check
+awg_channel-floorplan-check: $(CHANNEL_BUILD)/8_place.odb
+	tclsh scripts/check_floorplan.tcl awg_channel $(CHANNEL_BUILD)/placed.def

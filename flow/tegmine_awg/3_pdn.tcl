@@ -1,0 +1,79 @@
+source flow/common/flow.tcl
+source flow/tegmine_awg/settings.tcl
+source flow/tegmine_awg/layout.tcl
+load_top_stage 2_floorplan
+
+set block [ord::get_db_block]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails in the top's own rows, straps up to the bumps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+lassign $m5_strap width spacing pitch offset
+add_pdn_stripe -grid top -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m6_strap width spacing pitch offset
+add_pdn_stripe -grid top -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m7_strap width spacing pitch offset
+add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m8_strap width spacing pitch offset
+add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# Two M9 straps of each net run under every bump column, so each 16 um pad lands on both of its own.
+foreach {net centre} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
+  foreach shift $bump_strap_offsets {
+    set offset [expr {$centre + $shift - $m9_strap_width / 2}]
+    add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $offset -nets $net
+  }
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# channels: their M6 supply pins meet the M7 straps
+define_pdn_grid -name channels -voltage_domains CORE -macro -cells $channel_master \
+  -halo [list $channel_keepout_x $channel_keepout_y $channel_keepout_x $channel_keepout_y]
+add_pdn_connect -grid channels -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+pdngen
+
+# bump sources: one VDD and one VSS pad in each cell of the bump grid, points on the M9 straps under the pad
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch_x [microns $x]
+    set notch_y [microns $y]
+  }
+}
+set half [expr {$bump_size / 2}]
+set sources [open $build_dir/reports/power_sources.txt w]
+foreach {net x_centre y_centre} [list VDD [expr {$bump_pitch / 4}] [expr {$bump_pitch / 4}] \
+                                       VSS [expr {3 * $bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
+  for {set x $x_centre} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y_centre} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      if {$x + $half > $notch_x && $y + $half > $notch_y} {
+        continue
+      }
+      foreach shift $bump_strap_offsets {
+        foreach along $bump_point_offsets {
+          puts $sources [format "%s M9 %.3f %.3f" $net [expr {$x + $shift}] [expr {$y + $along}]]
+        }
+      }
+    }
+  }
+}
+close $sources
+
+save_stage 3_pdn

@@ -1,0 +1,100 @@
+set build_dir $::env(BUILD_DIR)
+
+# design
+set top tegmine_awg
+set channel_master awg_channel
+set channel_pattern {g_channel\\?\[([0-9]+)\\?\]\.u_channel}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set layout_grid 0.432
+set channel_gap 2.028
+set channel_orient R0
+set west_margin 2.016
+set east_margin 2.016
+set south_margin 1.152
+set channel_keepout_x 1.0
+set channel_keepout_y 0.54
+set spine_rows 20
+set column_rows 100
+set row_min_width 14.0
+set row_min_height 2.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.084
+set pin_step_tracks 3
+set meas_step_tracks 4
+set meas_corner_clearance 1.0
+set west_pins {
+  s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_wready
+  s_axil_bresp* s_axil_bvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_arready
+  s_axil_rdata* s_axil_rresp* s_axil_rvalid s_axil_rready cfg_clk_out cfg_rst_n
+  s_axis_tdata* s_axis_tvalid s_axis_tready s_axis_tlast load_clk load_rst_n
+  test_mode scan_en scan_in* scan_clk core_rst_n core_clk
+}
+set notch_west_pins {meas_valid meas_result[31] meas_result[30] meas_result[29] meas_result[28]
+  meas_result[27] meas_result[26] meas_result[25] meas_result[24] meas_result[23] meas_result[22]
+  meas_result[21] meas_result[20] meas_result[19] meas_result[18] meas_result[17] meas_result[16]}
+set notch_south_pins {meas_result[15] meas_result[14] meas_result[13] meas_result[12] meas_result[11]
+  meas_result[10] meas_result[9] meas_result[8] meas_result[7] meas_result[6] meas_result[5]
+  meas_result[4] meas_result[3] meas_result[2] meas_result[1] meas_result[0]}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 4.856 10.8 2.0}
+set m8_strap {1.6 3.4 10.0 2.0}
+set m9_strap_width 1.6
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_strap_offsets {-6.25 6.25}
+set bump_point_offsets {-6.0 0.0 6.0}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chains 16
+set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_domain_order {load_clk cfg_clk core_clk}
+
+# placement
+set place_density 0.65
+set port_buffer BUFx4_ASAP7_75t_R
+set spine_fence_width 32.0
+set spine_patterns {{g_channel\[%d\].u_spine.*} {u_cond_unit.g_select\[%d\].*}}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
+
+# clock tree trial
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_wire_layer M7
+set cts_channel_budget 220.0
+set cts_inside_budget 150.0
+set cts_total_budget 380.0
+
+# floorplan check
+set util_target 63.0
+set util_tolerance 5.0
+set macro_orient {{g_channel*} {R0}}
+set pin_sides {
+  {dac_*} S
+  {meas_*} notch
+  {scan_out*} E
+  {*} W
+}
+set scan_balance_pct 10.0
+set route_layer_min M1
+set route_layer_max M7
