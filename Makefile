@@ -9,6 +9,7 @@ include flow/common/platform.mk
 include flow/common/stage.mk
 include flow/awg_channel/level.mk
 -include flow/tegmine_awg/level.mk
+include ci.mk
 
 .PHONY: place count clean-flow
 place: awg_channel-place tegmine_awg-place

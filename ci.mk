@@ -1,0 +1,31 @@
+# CI: every check that runs on each landing, as make targets that scripts/ci.sh strings together
+CI_STEPS := model channel-function top-function place channel-early top-early floorplan
+SIGNOFF_OUT := $(BUILD)/signoff-ci
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	bash scripts/ci.sh $(CI_STEPS)
+
+ci-model:
+	verilator --binary --timing -j $(THREADS) --top-module model_selftest \
+	    model/awg_model_pkg.sv tests/model_selftest.sv -Mdir $(BUILD)/model_selftest
+	$(BUILD)/model_selftest/Vmodel_selftest
+
+ci-channel-function:
+	signoff run signoff/awg_channel.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/awg_channel.function
+
+ci-top-function:
+	signoff run signoff/tegmine_awg.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tegmine_awg.function
+
+ci-place: place
+
+ci-channel-early: ci-place
+	signoff run signoff/awg_channel.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/awg_channel/placed.def --out $(SIGNOFF_OUT)/awg_channel.early
+
+ci-top-early: ci-place
+	signoff run signoff/tegmine_awg.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/tegmine_awg/placed.def --out $(SIGNOFF_OUT)/tegmine_awg.early
+
+ci-floorplan: ci-place
+	bash scripts/floorplan_ci.sh

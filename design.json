@@ -1,0 +1,116 @@
+{
+  "top": "tegmine_awg",
+  "files": [
+    "rtl/tegmine_awg.v",
+    "rtl/awg_clock_reset.v",
+    "rtl/awg_regfile.v",
+    "rtl/awg_loader.v",
+    "rtl/awg_fifo_async.v",
+    "rtl/awg_packet_decoder.v",
+    "rtl/awg_cond_unit.v",
+    "rtl/awg_start_ctl.v",
+    "rtl/awg_spine_stage.v",
+    "rtl/clock_mux.v",
+    "rtl/clock_div2.v",
+    "rtl/clock_delay.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/awg_channel.v",
+    "rtl/awg_seq_engine.v",
+    "rtl/awg_prefetch.v",
+    "rtl/awg_stream_queue.v",
+    "rtl/awg_bank_arbiter.v",
+    "rtl/awg_branch_select.v",
+    "rtl/awg_wave_mem.v",
+    "rtl/awg_desc_mem.v",
+    "rtl/awg_write_queue.v",
+    "rtl/awg_gain.v",
+    "rtl/awg_dac_out.v",
+    "rtl/sram_256x64.v",
+    "rtl/sram_128x64.v",
+    "rtl/clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.6896,
+      "target_ns": 0.6896
+    },
+    {
+      "port": "load_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "load_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tegmine_awg_tb",
+    "files": [
+      "model/awg_model_pkg.sv",
+      "tb/tegmine_awg_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=deadline",
+      "+test=segments",
+      "+test=resets",
+      "+test=reset_min +seed=1 +iterations=32",
+      "+test=reset_min +seed=2 +iterations=32 +load_ppm=-8000 +load_phase_ps=577",
+      "+test=loads",
+      "+test=axil",
+      "+test=random +seed=3 +actions=60",
+      "+test=random +seed=4 +actions=60 +load_ppm=9000 +load_phase_ps=41",
+      "+test=random +seed=5 +actions=60 +load_ppm=-3000 +load_phase_ps=903"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/awg_model_pkg.sv",
+  "macros": [
+    "awg_channel",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tegmine_awg.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,59 @@
+include = "signoff/awg_channel.limits.toml"
+design = "designs/awg_channel.json"
+
+[files]
+synth = "build/awg_channel/1_synth.v"
+def = "build/awg_channel/final.def"
+gds = "build/awg_channel/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/awg_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/awg_channel.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# port budgets of the partition, split from the top's (see the plan, section on sizes and margins)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.12]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "cond_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "dac_*"
+output_ns = [0.0, 0.35]
+load_ff = 10
