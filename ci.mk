@@ -29,3 +29,13 @@ ci-top-early: ci-place
 
 ci-floorplan: ci-place
 	bash scripts/floorplan_ci.sh
+
+# small pictures of the placed levels for the documents
+.PHONY: pictures
+pictures: awg_channel-place tegmine_awg-place
+	@mkdir -p doc/images
+	@DEF=$(BUILD)/awg_channel/placed.def IMAGE=doc/images/awg_channel_placed.png RESOLUTION=0.15 \
+	    $(call run_picture,flow/common/picture.tcl,$(BUILD)/awg_channel/logs/picture_small.log) >/dev/null
+	@DEF=$(BUILD)/tegmine_awg/placed.def IMAGE=doc/images/tegmine_awg_placed.png RESOLUTION=0.45 \
+	    MACRO_LEFS="$(MACRO_LEFS) $(CHANNEL_LEF)" \
+	    $(call run_picture,flow/common/picture.tcl,$(BUILD)/tegmine_awg/logs/picture_small.log) >/dev/null

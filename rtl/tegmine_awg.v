@@ -1,5 +1,5 @@
 module tegmine_awg #(
-    parameter CHANNELS = 4
+    parameter CHANNELS = 6
 ) (
     input  wire                   core_clk,
     input  wire                   load_clk,
