@@ -14,7 +14,7 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports dac_*]
 
