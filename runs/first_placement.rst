@@ -31,7 +31,7 @@ load_clk the top placed at -82.1 ps (TNS -283.1 ps), again at the channels' ``co
 the measurement register at the notch corner through the 32:1 select to the farthest channels, needs a
 register in the spine band or a condition unit nearer the row middle; it is open.
 
-The trial clock tree with the stock builder reached the channel pins 513 to 599 ps after the core_clk port
+The trial clock tree with the stock builder reached the channel pins 533 to 627 ps after the core_clk port
 at six channels, against 220 ps. The builder strung about a dozen levels of buffers after the clock mux and
 balanced against the deepest top flops. The planned trunk to the row middle was not built. Hold, routing
 and the shift mode's layout timing were not run.

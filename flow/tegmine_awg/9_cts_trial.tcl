@@ -39,8 +39,8 @@ foreach channel [channels] {
 }
 puts $report "channel insertion from the $source, budgets $cts_channel_budget ps to the pin and $cts_total_budget ps in all"
 puts $report ""
-report_clock_skew >> $report
 close $report
+report_clock_skew >> $build_dir/reports/cts_trial.txt
 report_clock_skew
 report_clock_latency
 report_wns
