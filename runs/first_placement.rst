@@ -35,3 +35,22 @@ The trial clock tree with the stock builder reached the channel pins 533 to 627 
 at six channels, against 220 ps. The builder strung about a dozen levels of buffers after the clock mux and
 balanced against the deepest top flops. The planned trunk to the row middle was not built. Hold, routing
 and the shift mode's layout timing were not run.
+
+Condition select fenced with its multiplexer
+--------------------------------------------
+
+The -82.1 ps path ran from ``u_cond_unit.g_select[5].select_index[0]`` through the 32:1 multiplexer to
+``g_channel[5].u_channel/cond_bit``. The select registers were fenced above channel 5 (x = 444 um), but
+the multiplexer cells carry no register names, so the placer left them at x = 245 um, half way to the
+measurement register at the notch. The select path crossed 200 um of the row twice.
+
+Global placement now also puts into each channel's spine fence the combinational fan-in of that
+channel's ``cond_bit`` and ``cond_valid`` pins, traced back to registers. The worst path is then the
+measurement register at the notch to channel 5's ``cond_bit``, which carries the row-long wire once.
+
+=====================  ===========  ===========
+Run                    WNS (ps)     TNS (ps)
+=====================  ===========  ===========
+top-6ch-driver         -82.1        -283.1
+top-6ch-cone-fence     -4.0         -4.0
+=====================  ===========  ===========

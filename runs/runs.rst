@@ -13,6 +13,7 @@ top-4ch                8_place     +4.0         -2.9      not read    n/a       
 top-6ch                8_place     -0.3         -31.2     not read    n/a       not run    see record
 top-6ch-driver         8_place     -82.1        -283.1    not read    n/a       not run    see record
 top-6ch                9_cts       see record   n/a       n/a         n/a       not run    n/a
+top-6ch-cone-fence     8_place     -4.0         -4.0      not read    n/a       not run    see record
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Records: ``runs/first_placement.rst``.

@@ -47,6 +47,18 @@ foreach channel [channels] {
   if {$members == 0} {
     error "no spine cells of channel $index match $spine_patterns"
   }
+
+  # The condition select's multiplexer has no register names, so it is found from the channel's condition
+  # pins backwards to the registers. Left free, the placer puts it half way between the measurement register
+  # at the notch and the select register in the fence, and the select path crosses the row twice.
+  foreach pin $spine_cone_pins {
+    foreach cell [fan_in_logic [$channel findITerm $pin]] {
+      if {[$cell getGroup] eq "NULL"} {
+        $group addInst $cell
+        incr members
+      }
+    }
+  }
   puts "spine: channel $index fence holds $members cells"
   incr index
 }

@@ -39,3 +39,35 @@ proc channels {} {
   }
   return $ordered
 }
+
+# combinational cells that drive an instance pin, back to registers, macros and ports
+proc fan_in_logic {iterm} {
+  set found {}
+  set pending [list [$iterm getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp $::sequential_masters [$master getName]]} {
+        continue
+      }
+      lappend found $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}

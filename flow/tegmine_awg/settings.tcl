@@ -75,6 +75,8 @@ set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_R
 set spine_fence_width 32.0
 set spine_patterns {{g_channel\[%d\].u_spine.*} {u_cond_unit.g_select\[%d\].*}}
+set spine_cone_pins {cond_bit cond_valid}
+set sequential_masters {^(DFF|SDF|DLL|DHL|ICG)}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 
 # clock tree trial
