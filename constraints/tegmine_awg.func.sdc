@@ -96,8 +96,9 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_load
 set_input_delay 0 -clock core_clk [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay 0 -clock load_clk [get_ports load_rst_n]
 set reset_first_stages [get_pins -of_objects [get_cells {u_clock_reset.u_core_reset.metastable*
-  u_clock_reset.u_cfg_reset.metastable* u_clock_reset.u_load_port_reset.metastable*
-  u_clock_reset.u_load_core_reset.metastable*}] -filter "direction == input && name == D"]
+  u_clock_reset.u_cfg_reset.metastable* u_clock_reset.u_cfg_core_reset.metastable*
+  u_clock_reset.u_load_port_reset.metastable* u_clock_reset.u_load_core_reset.metastable*}] \
+  -filter "direction == input && name == D"]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n load_rst_n}] -to $reset_first_stages
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n load_rst_n}] -to $reset_first_stages
 
@@ -105,10 +106,12 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n load_rst_n}] -to $re
 # Every chain starts in the load_clk slice of the top segment, so its input is timed on load_clk.
 set_input_delay {*}$load_outside -max 350 [get_ports scan_in*]
 set_input_delay {*}$load_outside -min 0 [get_ports scan_in*]
-# A chain ends in the last channel's exit lockup latch, which opens on the falling edge, and the pin carries
-# nothing that anyone reads in this mode, so its setup budget is zero here. Shift mode gives it a real budget.
+# A chain ends in the last channel's exit lockup latch, which opens on the falling edge after the channel's
+# own insertion delay. In this mode the pin drives no register of the block, and the chip reads it only
+# while shifting, so its setup is not checked here. Shift mode times it against its budget.
 set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # The lockup latches join the clock domains of the top segment only while shifting. Here they are
 # crossings like any other and are bounded the same way. They exist once the chains are stitched.

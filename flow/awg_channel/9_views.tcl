@@ -6,7 +6,7 @@ set views $build_dir/views
 file mkdir $views
 
 read_timing_libraries $corner
-read_db $build_dir/8_place.odb
+read_db $build_dir/final.odb
 
 # the views are timed without the ports' driving cells, which would otherwise count into every arc.
 set in [open $build_dir/1_synth.sdc]
@@ -18,10 +18,13 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
-read_sdc $views/awg_channel.views.sdc
 source $::env(SET_RC)
 run_hook load
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_spef $build_dir/final.spef
+read_sdc $views/awg_channel.views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 set name awg_channel_[string tolower $corner]
 write_timing_model -library_name $name -cell_name awg_channel $views/$name.lib

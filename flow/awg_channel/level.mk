@@ -17,8 +17,8 @@ awg_channel-place: $(CHANNEL_BUILD)/8_place.odb
 # hand-off views for the top, each corner in a session of its own
 CHANNEL_VIEWS := $(CHANNEL_BUILD)/views/awg_channel.lef $(foreach corner,ss tt ff,$(CHANNEL_BUILD)/views/awg_channel_$(corner).lib)
 
-$(CHANNEL_BUILD)/9_views.sha: FORCE $(CHANNEL_BUILD)/8_place.odb
-	$(call content_hash,$@,flow/awg_channel/9_views.tcl $(CHANNEL_BUILD)/8_place.odb $(CHANNEL_SETTINGS) $(STAGE_COMMON),$(LIBS_TT) $(LIBS_FF))
+$(CHANNEL_BUILD)/9_views.sha: FORCE $(CHANNEL_BUILD)/final.odb
+	$(call content_hash,$@,flow/awg_channel/9_views.tcl $(CHANNEL_BUILD)/final.odb $(CHANNEL_SETTINGS) $(STAGE_COMMON),$(LIBS_TT) $(LIBS_FF))
 
 $(CHANNEL_VIEWS) &: $(CHANNEL_BUILD)/9_views.sha
 	@rm -f $(CHANNEL_VIEWS)
@@ -41,3 +41,18 @@ awg_channel-picture: $(CHANNEL_BUILD)/placed.png
 .PHONY: awg_channel-floorplan-check
 awg_channel-floorplan-check: $(CHANNEL_BUILD)/8_place.odb
 	tclsh scripts/check_floorplan.tcl awg_channel $(CHANNEL_BUILD)/placed.def
+
+# clock tree and routing
+$(eval $(call layout_stage,awg_channel,9_cts,$(CHANNEL_BUILD)/8_place.odb $(CHANNEL_SETTINGS)))
+$(eval $(call layout_stage,awg_channel,10_grt,$(CHANNEL_BUILD)/9_cts.odb $(CHANNEL_SETTINGS)))
+$(eval $(call layout_stage,awg_channel,11_drt,$(CHANNEL_BUILD)/10_grt.odb $(CHANNEL_SETTINGS)))
+$(eval $(call layout_stage,awg_channel,12_final,$(CHANNEL_BUILD)/11_drt.odb $(CHANNEL_SETTINGS)))
+$(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.def: $(CHANNEL_BUILD)/12_final.odb
+
+$(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.odb flow/common/gds.py
+	@echo "awg_channel gds"
+	@$(call run_gds,$(CHANNEL_BUILD)/final.def,$@,awg_channel,$(CHANNEL_BUILD)/logs/gds.log)
+
+.PHONY: awg_channel-route awg_channel-gds
+awg_channel-route: $(CHANNEL_BUILD)/final.odb
+awg_channel-gds: $(CHANNEL_BUILD)/final.gds

@@ -32,3 +32,27 @@ set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
 set sram_strap_pitch 4.0
 set sram_m5_strap {-width 0.12 -spacing 0.072 -offset 1.0}
+
+# clock tree: SLVT buffers, wires estimated on M5 where the tree is routed
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set sram_clock_pin clk
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_wire_layer M5
+set cts_max_skew 25
+set sram_clock_levels_up 3
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set cts_setup_margin 5
+set hold_margin 0
+
+# routing: a quarter of each layer's tracks kept back in global routing for the detailed router
+set route_adjustment 0.25
+set grt_setup_margin 5
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# cells without logic, left out of the netlist
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -44,3 +44,91 @@ proc report_stage {stage} {
     report_tns >> $file
     report_design_area >> $file
 }
+
+# from the clock tree on, setup is repaired at the slow corner and hold at the slow and fast ones
+proc read_corner_libraries {} {
+    define_corners ss ff
+    foreach {corner name} {ss SS ff FF} {
+        set macros $::env(MACRO_LIBS)
+        if {[info exists ::block_libraries($name)]} {
+            set macros $::block_libraries($name)
+        }
+        foreach lib [concat $::env(LIBS_$name) $macros] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage_corners {stage} {
+    read_corner_libraries
+    read_db $::build_dir/$stage.odb
+    read_sdc $::build_dir/1_synth.sdc
+    source $::env(SET_RC)
+    set_dont_use $::env(LAYOUT_DONT_USE)
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    run_hook load
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# instances of the named masters
+proc instances_of {masters} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# centre of an instance pin's first shape, in database units
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# after the tree: clocks propagated, and the port budgets read again against the tree's mean arrival
+proc load_routing_stage {stage} {
+    load_stage_corners $stage
+    set ::clock_tree_built 1
+    read_constraints_again
+}
+
+# The port budgets count from the register whose clock arrives nearest the mean, which the SDC finds when
+# it is read. Reading it drops the parasitics, so they are made first, the SDC read, and made again.
+proc read_constraints_again {args} {
+    if {[llength $args]} {
+        {*}$args
+    }
+    read_sdc $::build_dir/1_synth.sdc
+    set_propagated_clock [all_clocks]
+    if {[llength $args]} {
+        {*}$args
+    }
+}
+
+# extracted parasitics, handed to the timer
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
+
+# setup at the slow corner and hold at both, on the parasitics in hand
+proc report_corners {stage} {
+    set file $::build_dir/reports/$stage.timing.txt
+    report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $file
+    foreach corner {ss ff} {
+        report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded >> $file
+    }
+    foreach corner {ss ff} {
+        puts "$stage $corner: setup WNS [format %.1f [worst_slack -corner $corner -max]],\
+            hold WNS [format %.1f [worst_slack -corner $corner -min]]"
+    }
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_tns >> $file
+    report_design_area >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/reports/$stage.electrical.txt
+}

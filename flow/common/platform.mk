@@ -25,11 +25,17 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_128x64.lef
 
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# the kit's SRAMs come as abstract views only
+GDS_ALLOW_EMPTY := fakeram
+
 SET_RC := $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-export PLATFORM_DIR LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC RCX_RULES TRACKS
+export CELL_GDS LAYOUT_TECH GDS_ALLOW_EMPTY PLATFORM_DIR LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC RCX_RULES TRACKS
 
 # synthesis leaves out sub-unit drives, Q-output flops (no scan twin), asynchronous and negative-edge
 # flops, latches, scan flops (swapped in after the floorplan) and flops of the other flavours.

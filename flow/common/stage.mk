@@ -60,3 +60,6 @@ $1-1_synth: $(BUILD)/$1/1_synth.v
 $1-count: $(BUILD)/$1/1_synth.v
 	@echo $1; cat $(BUILD)/$1/1_synth.cells
 endef
+
+# GDS of a level from its routed DEF: $(call run_gds,DEF,GDS,TOP,LOG)
+run_gds = klayout -zz -rd def=$1 -rd out=$2 -rd top=$3 -r flow/common/gds.py 2>&1 | tee $4 && test -f $2

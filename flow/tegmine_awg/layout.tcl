@@ -1,3 +1,7 @@
+# the channel's timing view at each corner of the tree and routing stages
+set block_libraries(SS) $::env(CHANNEL_LIB_SS)
+set block_libraries(FF) $::env(CHANNEL_LIB_FF)
+
 # an earlier stage of the top, with the channel's slow view
 proc load_top_stage {stage} {
   read_timing_libraries SS
@@ -70,4 +74,26 @@ proc fan_in_logic {iterm} {
     }
   }
   return $found
+}
+
+# core_clk insertion at SS to each channel's clock pin, and inside it from the channel's slow view
+proc report_insertion {file} {
+  set text [read [open $::env(CHANNEL_LIB_SS)]]
+  set inside 0.0
+  foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text] {
+    set inside [expr {max($inside, $value)}]
+  }
+  set report [open $file w]
+  puts $report "core_clk insertion at SS from the core_clk port, channel insertion from its slow view ($inside ps)"
+  puts $report [format "%-28s %10s %10s %10s %8s" channel to_pin inside total verdict]
+  foreach channel [channels] {
+    set pin [get_pins "[$channel getName]/core_clk"]
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$arrival + $inside}]
+    set verdict [expr {$arrival <= $::cts_channel_budget && $total <= $::cts_total_budget ? "met" : "missed"}]
+    puts $report [format "%-28s %10.1f %10.1f %10.1f %8s" [string map {\\ {}} [$channel getName]] $arrival $inside $total $verdict]
+  }
+  puts $report "budgets: $::cts_channel_budget ps to the pin, $::cts_total_budget ps in all"
+  close $report
+  report_clock_skew >> $file
 }

@@ -39,3 +39,19 @@ tegmine_awg-cts-trial: $(TOP_BUILD)/9_cts_trial.odb
 tegmine_awg-floorplan-check: $(TOP_BUILD)/8_place.odb
 	tclsh scripts/check_floorplan.tcl tegmine_awg $(or $(FLOORPLAN_DEF),$(TOP_BUILD)/placed.def)
 
+
+# clock tree and routing
+$(eval $(call layout_stage,tegmine_awg,9_cts,$(TOP_BUILD)/8_place.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
+$(eval $(call layout_stage,tegmine_awg,10_grt,$(TOP_BUILD)/9_cts.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
+$(eval $(call layout_stage,tegmine_awg,11_drt,$(TOP_BUILD)/10_grt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
+$(eval $(call layout_stage,tegmine_awg,12_final,$(TOP_BUILD)/11_drt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/12_final.odb
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CHANNEL_BUILD)/final.gds flow/common/gds.py
+	@echo "tegmine_awg gds"
+	@MACRO_LEFS="$(CHANNEL_LEF)" CELL_GDS="$(CELL_GDS) $(CHANNEL_BUILD)/final.gds" \
+	$(call run_gds,$(TOP_BUILD)/final.def,$@,tegmine_awg,$(TOP_BUILD)/logs/gds.log)
+
+.PHONY: tegmine_awg-route tegmine_awg-gds
+tegmine_awg-route: $(TOP_BUILD)/final.odb
+tegmine_awg-gds: $(TOP_BUILD)/final.gds

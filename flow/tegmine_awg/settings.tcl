@@ -100,3 +100,16 @@ set pin_sides {
 set scan_balance_pct 10.0
 set route_layer_min M1
 set route_layer_max M7
+
+# clock tree and routing
+set cts_max_skew 30
+set cts_setup_margin 5
+set hold_margin 0
+set route_adjustment 0.25
+set grt_setup_margin 5
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells {TAPCELL* FILLER* DECAP*}

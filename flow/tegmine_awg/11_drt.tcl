@@ -1,0 +1,24 @@
+source flow/common/flow.tcl
+source flow/tegmine_awg/settings.tcl
+source flow/tegmine_awg/layout.tcl
+
+load_routing_stage 10_grt
+set_dont_use $dont_use_cells
+read_guides $build_dir/10_grt.guide
+
+detailed_route -output_drc $build_dir/reports/11_drt.drc.rpt -droute_end_iter 64 -verbose 1
+finish_route
+check_wiring
+
+# timing on the extracted wires, repaired with fresh routes until it holds
+read_constraints_again extract
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin
+
+filler_placement $filler_cells
+global_connect
+check_placement
+drt::check_drc -output_file $build_dir/reports/11_drt.drc.rpt
+
+read_constraints_again extract
+report_corners 11_drt
+save_stage 11_drt

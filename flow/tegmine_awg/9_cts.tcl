@@ -1,0 +1,24 @@
+source flow/common/flow.tcl
+source flow/tegmine_awg/settings.tcl
+source flow/tegmine_awg/layout.tcl
+
+load_stage_corners 8_place
+set_dont_use $dont_use_cells
+
+# SLVT buffers; the builder counts each channel's own insertion from its view's clock tree path
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+set ::clock_tree_built 1
+read_constraints_again estimate_parasitics -placement
+report_insertion $build_dir/reports/cts_insertion.txt
+
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+read_constraints_again estimate_parasitics -placement
+report_corners 9_cts
+report_insertion $build_dir/reports/cts_insertion.txt
+save_stage 9_cts
