@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
