@@ -87,7 +87,8 @@
       "+test=axil",
       "+test=random +seed=3 +actions=60",
       "+test=random +seed=4 +actions=60 +load_ppm=9000 +load_phase_ps=41",
-      "+test=random +seed=5 +actions=60 +load_ppm=-3000 +load_phase_ps=903"
+      "+test=random +seed=5 +actions=60 +load_ppm=-3000 +load_phase_ps=903",
+      "+test=random +seed=6 +actions=60 +wait_pct=70 +max_len=10"
     ],
     "timescale": "1ns/1ps"
   },

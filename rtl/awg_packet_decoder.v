@@ -4,6 +4,7 @@ module awg_packet_decoder #(
     input  wire                clk,
     input  wire                rst_n,
     input  wire                bus_rst_n,
+    input  wire                status_rst_n,
 
     input  wire                head_valid,
     input  wire [64:0]         head_word,
@@ -180,9 +181,9 @@ module awg_packet_decoder #(
         bus_data <= word;
     end
 
-    // load status, kept through a load port reset
+    // load status, cleared by the register file's reset alone
     always @(posedge clk) begin
-        if (!bus_rst_n)
+        if (!status_rst_n)
             load_error <= 1'b0;
         else if (header_error | data_error)
             load_error <= 1'b1;
@@ -192,7 +193,7 @@ module awg_packet_decoder #(
 
     // completed-packet counter, split to keep the carry chain short
     always @(posedge clk) begin
-        if (!bus_rst_n) begin
+        if (!status_rst_n) begin
             packet_count_low <= 8'd0;
             packet_count_low_full <= 1'b0;
         end else if (packet_done) begin
@@ -202,7 +203,7 @@ module awg_packet_decoder #(
     end
 
     always @(posedge clk) begin
-        if (!bus_rst_n)
+        if (!status_rst_n)
             packet_count_high <= 8'd0;
         else if (packet_done & packet_count_low_full)
             packet_count_high <= packet_count_high + 8'd1;
@@ -225,12 +226,18 @@ module awg_packet_decoder #(
             status_path_empty <= 1'b0;
             status_fifo_empty <= 1'b0;
             status_decoder_idle <= 1'b0;
-            status_load_error <= 1'b0;
-            status_packet_count <= 16'd0;
         end else if (cfg_high) begin
             status_path_empty <= path_empty_now;
             status_fifo_empty <= fifo_idle;
             status_decoder_idle <= decoder_idle;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!status_rst_n) begin
+            status_load_error <= 1'b0;
+            status_packet_count <= 16'd0;
+        end else if (cfg_high) begin
             status_load_error <= load_error;
             status_packet_count <= packet_count;
         end

@@ -218,6 +218,7 @@ module tegmine_awg #(
         .clk                 (core_clk_root),
         .rst_n               (fifo_core_reset_n),
         .bus_rst_n           (bus_reset_n),
+        .status_rst_n        (cfg_reset_core_n),
         .head_valid          (head_valid),
         .head_word           (head_word),
         .fifo_idle           (fifo_idle),

@@ -469,7 +469,7 @@ task automatic test_resets();
   load_range(1, 1'b0, 600, word_end - 600);
   wait_load_done();
   reg_read(REG_LOAD_STATUS, status);
-  if (load_count(status) != count0 + 2 && load_count(status) != 2)
+  if (load_count(status) != count0 + 2)
     fail($sformatf("packet count %0d after an idle core_rst_n and two packets, before %0d", load_count(status), count0));
   set_start_ptr(1, start_ptr);
   start_and_wait(all_mask);
@@ -508,6 +508,10 @@ task automatic test_resets();
     model.set_cond_sel(ch, ch);
   end
   reg_expect(REG_RUNNING, all_mask, all_mask, "channels keep playing through cfg_rst_n");
+  // cfg_rst_n clears the packet count; only the load in flight can have ended since
+  reg_read(REG_LOAD_STATUS, status);
+  if (load_count(status) > 1)
+    fail($sformatf("packet count %0d after cfg_rst_n", load_count(status)));
   wait_cycles(20);
   meas_hold = 1'b0;
   wait_load_done();
@@ -1070,11 +1074,17 @@ task automatic test_random();
   int word_end;
   int ch;
   int mask;
+  int wait_pct;
+  int max_len;
   actions = 30;
+  wait_pct = 20;
+  max_len = 24;
   void'($value$plusargs("actions=%d", actions));
+  void'($value$plusargs("wait_pct=%d", wait_pct));
+  void'($value$plusargs("max_len=%d", max_len));
   for (int c = 0; c < channels; c++) begin
-    area_ptr[c][0] = random_program(c, 0, 16, 0, 1, 24, 20, 4, 3, 1'b0, word_end);
-    area_ptr[c][1] = random_program(c, 64, 16, 512, 1, 24, 20, 4, 3, 1'b0, word_end);
+    area_ptr[c][0] = random_program(c, 0, 16, 0, 1, max_len, wait_pct, 4, 3, 1'b0, word_end);
+    area_ptr[c][1] = random_program(c, 64, 16, 512, 1, max_len, wait_pct, 4, 3, 1'b0, word_end);
     area[c] = 0;
     load_range(c, 1'b1, 0, 16);
     load_range(c, 1'b0, 0, 400);
@@ -1109,8 +1119,8 @@ task automatic test_random();
         // new program in the other area of a stopped channel, started at once
         if (chan_state[ch] == CH_IDLE && !chan_model_running[ch]) begin
           area[ch] = 1 - area[ch];
-          area_ptr[ch][area[ch]] = random_program(ch, 64 * area[ch], 16, 512 * area[ch], 1, 24, 20, 4, 3, 1'b0,
-                                                  word_end);
+          area_ptr[ch][area[ch]] = random_program(ch, 64 * area[ch], 16, 512 * area[ch], 1, max_len, wait_pct,
+                                                  4, 3, 1'b0, word_end);
           load_range(ch, 1'b1, 64 * area[ch], 16);
           set_start_ptr(ch, area_ptr[ch][area[ch]]);
           load_range(ch, 1'b0, 512 * area[ch], 400);
