@@ -3,7 +3,9 @@ THREADS ?= 8
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim
+include tools/xprop.mk
 EQUIV := eqcheck
+include tools/equiv.mk
 
 HOOK_DIR := tools/hooks
 export HOOK_DIR
@@ -17,3 +19,10 @@ run_pnr = /usr/bin/time -f '$1: %e s, peak %M kB' $(PNR) $1 2>&1 | tee $2
 # pictures come from OpenROAD's viewer without a display
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 run_picture = $(PICTURE) $1 2>&1 | tee $2
+
+# the tools named above are on this machine
+.PHONY: tools-check
+tools-check:
+	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+	  command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
