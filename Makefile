@@ -5,10 +5,12 @@ SHELL := /bin/bash
 BUILD := build
 
 include tools/tools.mk
+include tools/scan.mk
 include flow/common/platform.mk
 include flow/common/stage.mk
 include flow/awg_channel/level.mk
 -include flow/tegmine_awg/level.mk
+include flow/common/reports.mk
 include ci.mk
 
 .PHONY: place count clean-flow
@@ -22,3 +24,37 @@ clean-flow:
 # a layout session of one's own, as in make awg_channel-shell SCRIPT=file.tcl
 %-shell:
 	BUILD_DIR=$(BUILD)/$* $(call run_pnr,$(SCRIPT),/dev/null)
+
+# scan shift through every chain of both levels, on their routed netlists
+.PHONY: scan-shift
+scan-shift: $(BUILD)/awg_channel/final.odb $(BUILD)/tegmine_awg/final.odb
+	SCAN_SIM="$(SCAN_SIM)" tclsh scripts/scan_shift.tcl $(BUILD)/scan/awg_channel \
+	    $(BUILD)/awg_channel/final.v $(BUILD)/awg_channel/reports/scan_chains.txt
+	SCAN_SIM="$(SCAN_SIM)" tclsh scripts/scan_shift.tcl $(BUILD)/scan/tegmine_awg \
+	    $(BUILD)/tegmine_awg/final.v $(BUILD)/tegmine_awg/reports/scan_chains.txt \
+	    $(BUILD)/awg_channel/final.v $(BUILD)/awg_channel/reports/scan_chains.txt
+
+# four-state simulation of the routed netlists from an unknown start
+XPROP_TOP_NETLIST ?= $(BUILD)/tegmine_awg/final.v
+XPROP_CHANNEL_NETLIST ?= $(BUILD)/awg_channel/final.v
+
+.PHONY: xprop
+xprop: $(BUILD)/tegmine_awg/final.odb $(BUILD)/awg_channel/final.odb
+	bash scripts/xprop.sh $(BUILD)/xprop $(XPROP_TOP_NETLIST) $(XPROP_CHANNEL_NETLIST)
+
+# each level's routed database held to its constraints, supplies, wiring and the listed misses
+.PHONY: flow-checks flow-checks-awg_channel flow-checks-tegmine_awg
+flow-checks: flow-checks-awg_channel flow-checks-tegmine_awg
+flow-checks-awg_channel flow-checks-tegmine_awg: flow-checks-%: $(BUILD)/%/final.odb
+	FLOW_CHECK_LEVEL=$* FLOW_CHECK_MODE=shift BUILD_DIR=$(BUILD)/$* $(PNR) scripts/flow_checks.tcl 2>&1 | tee $(BUILD)/$*/reports/flow_checks_shift.log
+	FLOW_CHECK_LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR) scripts/flow_checks.tcl 2>&1 | tee $(BUILD)/$*/reports/flow_checks.log
+
+# both levels to GDS, then the sign-off command and the project's own checks
+.PHONY: route gds signoff own-checks
+route: awg_channel-route tegmine_awg-route
+gds: awg_channel-gds tegmine_awg-gds
+own-checks: flow-checks scan-shift xprop equiv flat-timing hold-report utilization ir
+signoff: gds
+	signoff run signoff/awg_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel
+	signoff run signoff/tegmine_awg.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg
+	$(MAKE) -k own-checks

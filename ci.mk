@@ -1,11 +1,11 @@
 # CI: every check that runs on each landing, as make targets that scripts/ci.sh strings together
-CI_STEPS := model channel-function top-function place channel-early top-early floorplan
+CI_STEPS := model channel-function top-function place channel-early top-early floorplan route flow-checks equiv scan xprop
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci:
+ci: tools-check
 	bash scripts/ci.sh $(CI_STEPS)
 
 ci-model:
@@ -29,6 +29,22 @@ ci-top-early: ci-place
 
 ci-floorplan: ci-place
 	bash scripts/floorplan_ci.sh
+
+# both levels through detailed routing to GDS, then their checks
+ci-route: ci-place
+	$(MAKE) --no-print-directory gds
+
+ci-flow-checks: ci-route
+	$(MAKE) --no-print-directory flow-checks
+
+ci-equiv: ci-route
+	$(MAKE) --no-print-directory equiv
+
+ci-scan: ci-route
+	$(MAKE) --no-print-directory scan-shift
+
+ci-xprop: ci-route
+	$(MAKE) --no-print-directory xprop
 
 # small pictures of the placed levels for the documents
 .PHONY: pictures

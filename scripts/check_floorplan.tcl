@@ -149,45 +149,61 @@ proc flat_area {design} {
   return $area
 }
 
-# one scan chain, from a port or a block's input pin to the named output, counting flops
+# one scan chain, from a port or a block's input pin to the named output, counting flops. The placement puts
+# port buffers and repair buffers on chain nets, so each hop looks through buffers and inverters.
 proc trace_chain {design start_net end_port} {
   set nets [dict get $design nets]
   set loads [dict get $design terms]
+  set components [dict get $design components]
   set net $start_net
   set length 0
-  set seen {}
+  set seen [dict create]
   while {1} {
-    if {[lsearch -exact $seen $net] >= 0 || [llength $seen] > 1000000} {
-      error "chain loops at net $net"
+    if {[dict exists $seen $net]} {
+      error "chain to $end_port loops at net $net"
     }
-    lappend seen $net
-    set next ""
-    foreach term [lindex [dict get $nets $net] 0] {
-      lassign $term inst pin
-      if {$inst eq "PIN" && $pin eq $end_port} {
-        return $length
-      }
-      if {$inst eq "PIN"} {
-        continue
-      }
-      set master [lindex [dict get $design components $inst] 0]
-      if {$pin eq "SI" && [string match SDF* $master]} {
-        incr length
-        set next [list $inst QN]
-      } elseif {$pin eq "D" && [string match DLL* $master]} {
-        set next [list $inst Q]
-      } elseif {[dict exists $::blocks $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-        incr length [lindex [dict get $::blocks $master chains] $bit]
-        set next [list $inst "scan_out\[$bit\]"]
-      }
-      if {$next ne ""} {
-        break
+    dict set seen $net 1
+
+    set next {}
+    set ended 0
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      foreach term [lindex [dict get $nets $current] 0] {
+        lassign $term inst pin
+        if {$inst eq "PIN"} {
+          if {$pin eq $end_port} {
+            set ended 1
+          }
+          continue
+        }
+        set master [lindex [dict get $components $inst] 0]
+        if {$pin eq "SI" && [string match SDF* $master]} {
+          lappend next [list $inst QN] 1
+        } elseif {$pin eq "D" && [string match DLL* $master]} {
+          lappend next [list $inst Q] 0
+        } elseif {[dict exists $::blocks $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+          if {![dict exists $::blocks $master chains]} {
+            error "chain to $end_port enters $inst, whose own chains were not traced"
+          }
+          lappend next [list $inst "scan_out\[$bit\]"] [lindex [dict get $::blocks $master chains] $bit]
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master] && [dict exists $loads [list $inst Y]]} {
+          lappend pending [dict get $loads [list $inst Y]]
+        }
       }
     }
-    if {$next eq "" || ![dict exists $loads $next]} {
+
+    if {[llength $next] > 2 || ([llength $next] && $ended)} {
+      error "chain to $end_port branches at net $net"
+    }
+    if {$ended} {
+      return $length
+    }
+    if {[llength $next] == 0 || ![dict exists $loads [lindex $next 0]]} {
       error "chain to $end_port stops at net $net"
     }
-    set net [dict get $loads $next]
+    incr length [lindex $next 1]
+    set net [dict get $loads [lindex $next 0]]
   }
 }
 
@@ -226,7 +242,6 @@ if {[info exists channel_master] && [dict exists $masters $channel_master]} {
     dict set blocks $channel_master area [flat_area $block]
     if {[catch {dict set blocks $channel_master chains [chain_lengths $block [setting scan_chains]]} message]} {
       verdict views 0 "$channel_master: $message"
-      dict set blocks $channel_master chains [lrepeat [setting scan_chains] 0]
     }
   }
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the top's floorplan check: every failing item must stand in signoff/pending, and a flipped macro must fail
+# the top's floorplan check: every failing item must stand in signoff/pending, and a flipped macro and a cut
+# scan chain must fail
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,21 @@ if grep -q "^orientation  FAIL" build/ci/floorplan_flipped.txt; then
     echo "floorplan: a mirrored channel is refused"
 else
     echo "floorplan: a mirrored channel was not refused"
+    status=1
+fi
+
+# bad input: chain 7 cut between channels 2 and 3, which the scan trace must refuse
+bad=build/ci/cut_chain.def
+sed -E 's/\( g_channel\\\[3\\\]\.u_channel scan_in\[7\] \) //' build/tegmine_awg/placed.def >"$bad"
+if cmp -s "$bad" build/tegmine_awg/placed.def; then
+    echo "floorplan: no link into channel 3 on chain 7 to cut"
+    status=1
+fi
+make --no-print-directory tegmine_awg-floorplan-check FLOORPLAN_DEF="$bad" >build/ci/floorplan_cut_chain.txt 2>&1
+if grep -q "^scan         FAIL  chain to scan_out\[7\] stops" build/ci/floorplan_cut_chain.txt; then
+    echo "floorplan: a cut scan chain is refused"
+else
+    echo "floorplan: a cut scan chain was not refused"
     status=1
 fi
 exit $status

@@ -8,6 +8,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # repair leaves nets under case analysis alone, so scan_en is freed while its buffer tree is built.
 unset_case_analysis [get_ports scan_en]
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name input_scan_en -net_name scan_en_tree
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L

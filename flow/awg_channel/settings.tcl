@@ -45,6 +45,13 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 5
 set hold_margin 0
 
+# The top times the DAC buses against its own mean clock arrival, which at FF comes up to 30 ps after the
+# channel's, and has no room for a cell on them, so the channel keeps that much more hold at these pins.
+set dac_hold_margin 35
+proc flow_constraints {} {
+  set_output_delay {*}[at_mean_arrival core_clk] -min -$::dac_hold_margin [get_ports dac_*]
+}
+
 # routing: a quarter of each layer's tracks kept back in global routing for the detailed router
 set route_adjustment 0.25
 set grt_setup_margin 5

@@ -105,12 +105,28 @@ proc read_constraints_again {args} {
     }
     read_sdc $::build_dir/1_synth.sdc
     set_propagated_clock [all_clocks]
+    free_scan_enable
+    if {[info procs flow_constraints] ne ""} {
+        flow_constraints
+    }
     if {[llength $args]} {
         {*}$args
     }
 }
 
 # extracted parasitics, handed to the timer
+# In shift mode scan_en is a timed input of scan_clk, which reaches the registers through the core_clk tree.
+# The flow reads the functional SDC alone, so it frees scan_en and gives it the shift mode's hold budget
+# on core_clk, to have its paths repaired for hold too. Its setup is left to the 10 ns of scan_clk, so the
+# flow checks none.
+proc free_scan_enable {} {
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 $port
+    set_input_delay {*}[at_mean_arrival core_clk] -max 0 $port
+    set_false_path -setup -from $port
+}
+
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }

@@ -12,14 +12,14 @@ tech = pya.Technology()
 tech.load(os.environ["LAYOUT_TECH"])
 options = tech.load_layout_options
 config = options.lefdef_config
-config.lef_files = words("TECH_LEF") + words("CELL_LEFS") + words("MACRO_LEFS")
+config.lef_files = [os.path.abspath(path) for path in words("TECH_LEF") + words("CELL_LEFS") + words("MACRO_LEFS")]
 config.read_lef_with_def = False
 
 # cells whose LEF names a foreign layout take it from these files; the others keep only their outline
 libraries = []
 for path in words("CELL_GDS"):
     library = pya.Layout()
-    library.read(path)
+    library.read(os.path.abspath(path))
     libraries.append(library)
 config.macro_layouts = libraries
 config.macro_resolution_mode = 0

@@ -4,6 +4,7 @@ source flow/tegmine_awg/layout.tcl
 
 load_routing_stage 9_cts
 set_dont_use $dont_use_cells
+keep_channel_outputs
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/10_grt.congestion.rpt

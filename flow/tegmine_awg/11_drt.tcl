@@ -4,6 +4,7 @@ source flow/tegmine_awg/layout.tcl
 
 load_routing_stage 10_grt
 set_dont_use $dont_use_cells
+keep_channel_outputs
 read_guides $build_dir/10_grt.guide
 
 detailed_route -output_drc $build_dir/reports/11_drt.drc.rpt -droute_end_iter 64 -verbose 1

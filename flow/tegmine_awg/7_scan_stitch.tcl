@@ -71,7 +71,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set lockup [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_${chain}_$domain"]
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect $previous_clock
-      set previous [odb::dbNet_create $block "scan_lockup_${chain}_$domain"]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${domain}_q"]
       [$lockup findITerm Q] connect $previous
       $lockup setLocation {*}[inst_centre [lindex $part 0]]
       $lockup setPlacementStatus PLACED

@@ -4,12 +4,21 @@ source flow/tegmine_awg/layout.tcl
 
 load_stage_corners 8_place
 set_dont_use $dont_use_cells
+keep_channel_outputs
 
 # SLVT buffers; the builder counts each channel's own insertion from its view's clock tree path
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 set ::clock_tree_built 1
+read_constraints_again estimate_parasitics -placement
+
+# In shift mode scan_clk reaches the load registers through their own short tree, far ahead of the core
+# registers that the chains and synchronizers pass data to, so that tree is delayed at its root to match.
+# In functional mode load_clk is asynchronous to core_clk and its budgets follow its tree.
+pad_clock_root load_clk core_clk $clock_pad_buffer $clock_pad_limit
+global_connect
+detailed_placement
 read_constraints_again estimate_parasitics -placement
 report_insertion $build_dir/reports/cts_insertion.txt
 

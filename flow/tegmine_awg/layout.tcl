@@ -97,3 +97,68 @@ proc report_insertion {file} {
   close $report
   report_clock_skew >> $file
 }
+
+# The DAC buses and scan outputs run straight from the channels' south pins to the die edge below them,
+# where the top has no rows, so no repair may put a cell on them.
+proc keep_channel_outputs {} {
+  set_dont_touch [get_nets -of_objects [get_ports {dac_* scan_out*}]]
+}
+
+# The net that feeds a clock's tree: from one of its registers back through the tree's buffers to the
+# first gate that is not one of them (the clock mux).
+proc clock_root_net {clock buffers} {
+  set block [ord::get_db_block]
+  set pin [lindex [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] 0]
+  set name [get_full_name $pin]
+  set split [string last / $name]
+  set iterm [[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $buffers [[$driver getMaster] getName]] < 0} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Puts buffers ahead of a clock's tree until its registers' mean arrival at SS reaches that of another
+# clock's, and returns how many it took.
+proc pad_clock_root {clock reference buffer limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set root [clock_root_net $clock [concat $::cts_buffers $buffer]]
+  set target [mean_clock_arrival $reference ss]
+  set added 0
+  while {[mean_clock_arrival $clock ss] < $target && $added < $limit} {
+    set driver ""
+    foreach term [$root getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    set cell [odb::dbInst_create $block $master "clkpad_${clock}_$added"]
+    set net [odb::dbNet_create $block "clkpad_${clock}_${added}_net"]
+    $net setSigType CLOCK
+    foreach term [$root getITerms] {
+      if {$term ne $driver} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    [$cell findITerm A] connect $root
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[[$driver getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "clock pad: %d x %s ahead of %s, mean arrival %.1f ps against %.1f ps of %s" \
+    $added $buffer $clock [mean_clock_arrival $clock ss] $target $reference]
+  return $added
+}

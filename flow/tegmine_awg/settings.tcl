@@ -10,6 +10,7 @@ set site asap7sc7p5t
 set row_height 0.27
 set layout_grid 0.432
 set channel_gap 2.028
+set channel_pitch_grid 0.048
 set channel_orient R0
 set west_margin 2.016
 set east_margin 2.016
@@ -53,7 +54,7 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 4.856 10.8 2.0}
 set m8_strap {1.6 3.4 10.0 2.0}
 set m9_strap_width 1.6
-set m6_m7_cut_pitch {0.34 0.08}
+set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set bump_pitch 50.0
 set bump_size 16.0
@@ -103,6 +104,8 @@ set route_layer_max M7
 
 # clock tree and routing
 set cts_max_skew 30
+set clock_pad_buffer BUFx4_ASAP7_75t_SL
+set clock_pad_limit 40
 set cts_setup_margin 5
 set hold_margin 0
 set route_adjustment 0.25

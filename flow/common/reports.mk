@@ -1,0 +1,84 @@
+# checks across both levels that the sign-off command leaves to the project
+REPORT_DIR := $(BUILD)/reports
+TOP_LEVEL := tegmine_awg
+CHANNEL_LEVEL := awg_channel
+export TOP_LEVEL CHANNEL_LEVEL
+
+# the routed layouts of both levels
+TOP_ODB ?= $(BUILD)/$(TOP_LEVEL)/final.odb
+CHANNEL_ODB ?= $(BUILD)/$(CHANNEL_LEVEL)/final.odb
+TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/final.v
+CHANNEL_NETLIST ?= $(BUILD)/$(CHANNEL_LEVEL)/final.v
+# one set of extraction rules serves every corner, so each level has one SPEF
+TOP_SPEF ?= $(BUILD)/$(TOP_LEVEL)/final.spef
+CHANNEL_SPEF ?= $(BUILD)/$(CHANNEL_LEVEL)/final.spef
+TOP_POWER_SOURCES ?= $(BUILD)/$(TOP_LEVEL)/reports/power_sources.txt
+
+# ideal before the clock tree is built
+FLAT_CLOCKS ?= propagated
+
+# $(call stopped,WHAT,LOG) names a session that ended with an error, and its first error
+stopped = echo "$1 stopped: $$(grep -m1 '^Error' $2 || echo 'see $2')"
+
+TIMING_MODES := func shift
+TIMING_CORNERS := SS TT FF
+HOLD_CORNERS := FF SS TT
+
+.PHONY: flat-timing flat-timing-runs hold-report utilization ir census
+
+# one session for each mode and corner, which the hold report reads too
+flat-timing-runs:
+	@mkdir -p $(REPORT_DIR)/flat
+	@rm -f $(REPORT_DIR)/flat/*
+	@for corner in $(TIMING_CORNERS); do \
+	  for mode in $(TIMING_MODES); do \
+	    run=$${mode}_$${corner,,}; \
+	    echo "flat timing $$mode $$corner"; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc \
+	    TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
+	    TIMING_RESULT=$(REPORT_DIR)/flat/$$run.txt TIMING_REPORT=$(REPORT_DIR)/flat/$$run.paths \
+	    $(call run_pnr,scripts/flat_timing.tcl,$(REPORT_DIR)/flat/$$run.log) >/dev/null \
+	    || $(call stopped,flat timing $$mode $$corner,$(REPORT_DIR)/flat/$$run.log); \
+	  done; \
+	done
+
+flat-timing: flat-timing-runs
+	@tclsh scripts/flat_timing_summary.tcl $(REPORT_DIR)/flat "$(TIMING_MODES)" "$(TIMING_CORNERS)" \
+	  | tee $(REPORT_DIR)/flat_timing.txt
+
+# cell, SRAM, tap and hold-fix areas of each level
+census:
+	@mkdir -p $(REPORT_DIR)/census
+	@rm -f $(REPORT_DIR)/census/*
+	@CENSUS_ODB=$(CHANNEL_ODB) CENSUS_RESULT=$(REPORT_DIR)/census/$(CHANNEL_LEVEL).txt \
+	  $(call run_pnr,scripts/level_census.tcl,$(REPORT_DIR)/census/$(CHANNEL_LEVEL).log) >/dev/null \
+	  || $(call stopped,census of $(CHANNEL_LEVEL),$(REPORT_DIR)/census/$(CHANNEL_LEVEL).log)
+	@CENSUS_ODB=$(TOP_ODB) CENSUS_RESULT=$(REPORT_DIR)/census/$(TOP_LEVEL).txt \
+	  $(call run_pnr,scripts/level_census.tcl,$(REPORT_DIR)/census/$(TOP_LEVEL).log) >/dev/null \
+	  || $(call stopped,census of $(TOP_LEVEL),$(REPORT_DIR)/census/$(TOP_LEVEL).log)
+
+utilization: census
+	@tclsh scripts/utilization.tcl $(REPORT_DIR)/census/$(CHANNEL_LEVEL).txt $(REPORT_DIR)/census/$(TOP_LEVEL).txt \
+	  | tee $(REPORT_DIR)/utilization.txt
+
+hold-report: census flat-timing-runs
+	@tclsh scripts/hold_report.tcl $(REPORT_DIR)/census/$(CHANNEL_LEVEL).txt $(REPORT_DIR)/census/$(TOP_LEVEL).txt \
+	  $(REPORT_DIR)/flat "$(HOLD_CORNERS)" | tee $(REPORT_DIR)/hold_report.txt
+
+# static IR drop at the typical corner, the channel first because each copy at the top takes its power
+ir:
+	@mkdir -p $(REPORT_DIR)/ir
+	@rm -f $(REPORT_DIR)/ir/*
+	@IR_LEVEL=$(CHANNEL_LEVEL) IR_ODB=$(CHANNEL_ODB) IR_SDC=constraints/$(CHANNEL_LEVEL).func.sdc \
+	  IR_SPEF=$(CHANNEL_SPEF) IR_DIR=$(REPORT_DIR)/ir IR_RESULT=$(REPORT_DIR)/ir/$(CHANNEL_LEVEL).result \
+	  $(call run_pnr,scripts/ir_drop.tcl,$(REPORT_DIR)/ir/$(CHANNEL_LEVEL).log) >/dev/null \
+	  || $(call stopped,ir drop of $(CHANNEL_LEVEL),$(REPORT_DIR)/ir/$(CHANNEL_LEVEL).log)
+	@IR_LEVEL=$(TOP_LEVEL) IR_ODB=$(TOP_ODB) IR_SDC=constraints/$(TOP_LEVEL).func.sdc \
+	  IR_SPEF=$(TOP_SPEF) IR_DIR=$(REPORT_DIR)/ir IR_RESULT=$(REPORT_DIR)/ir/$(TOP_LEVEL).result \
+	  IR_CHANNEL_RESULT=$(REPORT_DIR)/ir/$(CHANNEL_LEVEL).result IR_SOURCES=$(TOP_POWER_SOURCES) \
+	  BUILD_DIR=$(BUILD)/$(TOP_LEVEL) \
+	  $(call run_pnr,scripts/ir_drop.tcl,$(REPORT_DIR)/ir/$(TOP_LEVEL).log) >/dev/null \
+	  || $(call stopped,ir drop of $(TOP_LEVEL),$(REPORT_DIR)/ir/$(TOP_LEVEL).log)
+	@tclsh scripts/ir_drop_summary.tcl $(REPORT_DIR)/ir/$(CHANNEL_LEVEL).result $(REPORT_DIR)/ir/$(TOP_LEVEL).result \
+	  | tee $(REPORT_DIR)/ir_drop.txt
