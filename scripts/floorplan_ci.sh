@@ -1,23 +1,24 @@
 #!/usr/bin/env bash
-# the top's floorplan check: every failing item must stand in signoff/pending, and a flipped macro and a cut
-# scan chain must fail
+# the floorplan checks of both levels: every failing item must stand in signoff/pending, and a flipped macro
+# and a cut scan chain must fail at the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-report=build/ci/floorplan_top.txt
 mkdir -p build/ci
-make --no-print-directory tegmine_awg-floorplan-check >"$report" 2>&1
-cat "$report"
-grep -q "^floorplan check:" "$report" || { echo "floorplan: the check did not finish"; exit 1; }
-
 status=0
-for item in $(awk '$2 == "FAIL" { print $1 }' "$report"); do
-    if grep -q "^tegmine_awg-floorplan-$item " signoff/pending; then
-        echo "floorplan: $item fails and is listed in signoff/pending"
-    else
-        echo "floorplan: $item fails and is not listed in signoff/pending"
-        status=1
-    fi
+for level in awg_channel tegmine_awg; do
+    report=build/ci/floorplan_$level.txt
+    make --no-print-directory $level-floorplan-check >"$report" 2>&1
+    cat "$report"
+    grep -q "^floorplan check:" "$report" || { echo "floorplan: the $level check did not finish"; exit 1; }
+    for item in $(awk '$2 == "FAIL" { print $1 }' "$report"); do
+        if grep -q "^$level-floorplan-$item " signoff/pending; then
+            echo "floorplan: $level $item fails and is listed in signoff/pending"
+        else
+            echo "floorplan: $level $item fails and is not listed in signoff/pending"
+            status=1
+        fi
+    done
 done
 
 # bad input: channel 0 mirrored, which the orientation check must refuse

@@ -57,3 +57,13 @@ input_ns = [0.0, 0.35]
 name = "dac_*"
 output_ns = [0.0, 0.35]
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment leaves the channel through a lockup latch, so the next segment may be clocked later"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the channel has no clock mux of its own; test_mode is a port for the common scan interface and the top reads it"

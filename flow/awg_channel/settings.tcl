@@ -63,3 +63,17 @@ foreach vt {R L SL} {
 
 # cells without logic, left out of the netlist
 set physical_cells {TAPCELL* FILLER* DECAP*}
+
+# floorplan check
+set util_target 63.0
+set util_tolerance 5.0
+set macro_orient {{u_wave_mem.g_bank?0?.*} {MY} {u_wave_mem.g_bank?1?.*} {MY} {*} {R0}}
+set pin_sides {
+  {dac_*} S
+  {scan_in*} W
+  {scan_out*} E
+  {*} N
+}
+set scan_balance_pct 10.0
+set route_layer_min M1
+set route_layer_max M5

@@ -1,0 +1,16 @@
+name,figure,value
+awg_channel,bench_samples_per_cycle,1
+awg_channel,bench_workload_end_ns,4225.9
+awg_channel,bench_workload_start_ns,2157.1
+awg_channel,cell_area_um2,2993.97
+awg_channel,core_area_um2,9335.14
+awg_channel,die_area_um2,9548.53
+awg_channel,excepted_endpoints,16
+awg_channel,exceptions,2
+awg_channel,hold_slack_ns,0.005421
+awg_channel,period_ns,0.6896
+awg_channel,power_mw,25.8883
+awg_channel,setup_slack_ns,0.019794
+awg_channel,synth_cells,13699
+awg_channel,timed_endpoints,24386
+awg_channel,wire_length_um,117308
