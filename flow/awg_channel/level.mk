@@ -48,6 +48,7 @@ $(eval $(call layout_stage,awg_channel,10_grt,$(CHANNEL_BUILD)/9_cts.odb $(CHANN
 $(eval $(call layout_stage,awg_channel,11_drt,$(CHANNEL_BUILD)/10_grt.odb $(CHANNEL_SETTINGS)))
 $(eval $(call layout_stage,awg_channel,12_final,$(CHANNEL_BUILD)/11_drt.odb $(CHANNEL_SETTINGS)))
 $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.def: $(CHANNEL_BUILD)/12_final.odb
+	@test -f $@
 
 $(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.odb flow/common/gds.py
 	@echo "awg_channel gds"

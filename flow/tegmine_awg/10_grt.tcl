@@ -2,7 +2,7 @@ source flow/common/flow.tcl
 source flow/tegmine_awg/settings.tcl
 source flow/tegmine_awg/layout.tcl
 
-load_routing_stage 9_cts
+load_routing_stage 9_scan_leg
 set_dont_use $dont_use_cells
 keep_channel_outputs
 

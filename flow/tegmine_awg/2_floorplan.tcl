@@ -47,6 +47,27 @@ foreach inst $channel_list {
 cut_rows -endcap_master $tap_cell -halo_width_x $channel_keepout_x -halo_width_y $channel_keepout_y \
   -row_min_width $row_min_width -row_min_height $row_min_height
 
+# The top row of the spine band ends at the notch, where its upper rail would lie on the outline and get
+# no metal. That row keeps only its part under the west column.
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != [dbu $notch_y] || [$box xMax] <= [dbu $notch_x]} {
+    continue
+  }
+  set site_master [$row getSite]
+  set sites [expr {([dbu $notch_x] - [$box xMin]) / [$site_master getWidth]}]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site_master $origin_x $origin_y $orient $direction $sites $spacing
+  }
+}
+
 # pins
 proc track_position {layer position} {
   set grid [[ord::get_db_block] findTrackGrid $layer]

@@ -29,5 +29,14 @@ check_placement -verbose
 
 read_constraints_again estimate_parasitics -placement
 report_corners 9_cts
+
+# the registers of each functional clock, for the shift mode's balance in the next stage
+set domains [open $build_dir/reports/clock_domains.txt w]
+foreach clock {core_clk cfg_clk} {
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    puts $domains "$clock [get_full_name $pin]"
+  }
+}
+close $domains
 report_insertion $build_dir/reports/cts_insertion.txt
 save_stage 9_cts

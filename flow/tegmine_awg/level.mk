@@ -42,10 +42,12 @@ tegmine_awg-floorplan-check: $(TOP_BUILD)/8_place.odb
 
 # clock tree and routing
 $(eval $(call layout_stage,tegmine_awg,9_cts,$(TOP_BUILD)/8_place.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
-$(eval $(call layout_stage,tegmine_awg,10_grt,$(TOP_BUILD)/9_cts.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
+$(eval $(call layout_stage,tegmine_awg,9_scan_leg,$(TOP_BUILD)/9_cts.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF) constraints/tegmine_awg.shift.sdc))
+$(eval $(call layout_stage,tegmine_awg,10_grt,$(TOP_BUILD)/9_scan_leg.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
 $(eval $(call layout_stage,tegmine_awg,11_drt,$(TOP_BUILD)/10_grt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
 $(eval $(call layout_stage,tegmine_awg,12_final,$(TOP_BUILD)/11_drt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/12_final.odb
+	@test -f $@
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CHANNEL_BUILD)/final.gds flow/common/gds.py
 	@echo "tegmine_awg gds"
