@@ -46,12 +46,12 @@ ci-scan: ci-route
 ci-xprop: ci-route
 	$(MAKE) --no-print-directory xprop
 
-# small pictures of the placed levels for the documents
+# small pictures of the routed levels for the documents
 .PHONY: pictures
-pictures: awg_channel-place tegmine_awg-place
+pictures: $(BUILD)/awg_channel/final.def $(BUILD)/tegmine_awg/final.def
 	@mkdir -p doc/images
-	@DEF=$(BUILD)/awg_channel/placed.def IMAGE=doc/images/awg_channel_placed.png RESOLUTION=0.15 \
+	@DEF=$(BUILD)/awg_channel/final.def IMAGE=doc/images/awg_channel_routed.png RESOLUTION=0.15 \
 	    $(call run_picture,flow/common/picture.tcl,$(BUILD)/awg_channel/logs/picture_small.log) >/dev/null
-	@DEF=$(BUILD)/tegmine_awg/placed.def IMAGE=doc/images/tegmine_awg_placed.png RESOLUTION=0.45 \
+	@DEF=$(BUILD)/tegmine_awg/final.def IMAGE=doc/images/tegmine_awg_routed.png RESOLUTION=0.45 \
 	    MACRO_LEFS="$(MACRO_LEFS) $(CHANNEL_LEF)" \
 	    $(call run_picture,flow/common/picture.tcl,$(BUILD)/tegmine_awg/logs/picture_small.log) >/dev/null

@@ -124,4 +124,6 @@ if {[llength $lockups] > 0} {
 # A channel's scan inputs reach only the scan data pins of its flops, whose muxes scan_en holds on the
 # functional input here, so the hops into them (from the top segment, and from the previous channel's exit
 # lockup latch, which opens on the falling edge) are not sensitized in this mode and keep only their hold check.
+# The proof is the channel's equivalence with its RTL at scan_en = 0 (make equiv, and sign-off's equiv and
+# rtl checks), in which no register of the channel reads scan_in.
 set_false_path -setup -through [get_pins {g_channel[*].u_channel/scan_in*}]

@@ -23,18 +23,17 @@ $(eval $(call layout_stage,tegmine_awg,5_scan_swap,$(TOP_BUILD)/4_taps.odb $(TOP
 $(eval $(call layout_stage,tegmine_awg,6_gpl,$(TOP_BUILD)/5_scan_swap.odb $(TOP_SETTINGS)))
 $(eval $(call layout_stage,tegmine_awg,7_scan_stitch,$(TOP_BUILD)/6_gpl.odb $(TOP_SETTINGS)))
 $(eval $(call layout_stage,tegmine_awg,8_place,$(TOP_BUILD)/7_scan_stitch.odb $(TOP_SETTINGS)))
-$(eval $(call layout_stage,tegmine_awg,9_cts_trial,$(TOP_BUILD)/8_place.odb $(TOP_SETTINGS) $(CHANNEL_LIB_TT) $(CHANNEL_LIB_FF)))
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/8_place.odb flow/common/picture.tcl
 	@MACRO_LEFS="$(CHANNEL_LEF)" DEF=$(TOP_BUILD)/placed.def IMAGE=$@ \
 	$(call run_picture,flow/common/picture.tcl,$(TOP_BUILD)/logs/picture.log)
 	@test -f $@
 
-.PHONY: tegmine_awg-place tegmine_awg-cts-trial tegmine_awg-floorplan-check tegmine_awg-floorplan-check-bad
+.PHONY: tegmine_awg-place tegmine_awg-insertion tegmine_awg-floorplan-check
 tegmine_awg-place: $(TOP_BUILD)/8_place.odb $(TOP_BUILD)/placed.png
 
-tegmine_awg-cts-trial: $(TOP_BUILD)/9_cts_trial.odb
-	@cat $(TOP_BUILD)/reports/cts_trial.txt
+tegmine_awg-insertion: $(TOP_BUILD)/12_final.odb
+	@cat $(TOP_BUILD)/reports/12_final.insertion.txt
 
 tegmine_awg-floorplan-check: $(TOP_BUILD)/8_place.odb
 	tclsh scripts/check_floorplan.tcl tegmine_awg $(or $(FLOORPLAN_DEF),$(TOP_BUILD)/placed.def)
