@@ -14,3 +14,19 @@ awg_channel,setup_slack_ns,0.019794
 awg_channel,synth_cells,13699
 awg_channel,timed_endpoints,24386
 awg_channel,wire_length_um,117308
+tegmine_awg,bench_samples_per_cycle,1
+tegmine_awg,bench_workload_end_ns,4225.9
+tegmine_awg,bench_workload_start_ns,2157.1
+tegmine_awg,cell_area_um2,1721.46
+tegmine_awg,core_area_um2,16306.3
+tegmine_awg,die_area_um2,76231.8
+tegmine_awg,excepted_endpoints,350
+tegmine_awg,exceptions,17
+tegmine_awg,hold_slack_ns,-0.038735
+tegmine_awg,max_delays_ns,2.6896
+tegmine_awg,period_ns,0.6896
+tegmine_awg,power_mw,162.915
+tegmine_awg,setup_slack_ns,0.011981
+tegmine_awg,synth_cells,5252
+tegmine_awg,timed_endpoints,13131
+tegmine_awg,wire_length_um,143251
