@@ -143,5 +143,40 @@ foreach check $checks {
     -format full_clock_expanded -fields {slew cap fanout} >> $report
 }
 
+# Clock latency at every edge-triggered register, by domain: the time from the clock's own edge to the
+# register's clock pin, midway between early and late for skew, late for insertion. Registers that drive
+# a clock (the divider) are sources, not sinks, and are left out.
+set scene [lindex [sta::scenes] 0]
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  set name [get_name $clock]
+  lassign [$clock waveform] rise_time fall_time
+  set middles {}
+  set lates {}
+  foreach {edge mark offset} [list rise {\^} $rise_time fall v $fall_time] {
+    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      set cell [$pin instance]
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+      if {![regexp "\\($name $mark\\) r (\\S+):(\\S+)" $text -> early late]
+          || ![string is double -strict $early] || ![string is double -strict $late]} {
+        continue
+      }
+      set offset_ps [sta::time_sta_ui $offset]
+      lappend middles [expr {($early + $late) / 2 - $offset_ps}]
+      lappend lates [expr {$late - $offset_ps}]
+    }
+  }
+  if {[llength $middles] == 0} {
+    continue
+  }
+  puts $result [list clock $name [llength $middles] [tcl::mathfunc::max {*}$lates] \
+    [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
+}
+
 puts $result "complete"
 close $result

@@ -7,6 +7,10 @@ lassign $argv dir modes corners
 set problems {}
 set groups {}
 set crossings {}
+set clocks {}
+set insertion_limit 380.0
+set insertion_cfg 450.0
+set skew_limit 60.0
 set sdc {}
 foreach mode $modes {
   foreach corner $corners {
@@ -38,6 +42,17 @@ foreach mode $modes {
             lappend problems [format "%s %s %s %s %.1f ps" $check $mode $corner $group $wns]
           }
         }
+        clock {
+          lassign $line - clock count insertion skew
+          lappend clocks [list $mode $corner $clock $count $insertion $skew]
+          set limit [expr {$clock eq "cfg_clk" ? $insertion_cfg : $insertion_limit}]
+          if {$insertion > $limit} {
+            lappend problems [format "%s %s %s insertion %.0f ps over %.0f" $mode $corner $clock $insertion $limit]
+          }
+          if {$skew > $skew_limit} {
+            lappend problems [format "%s %s %s skew %.0f ps over %.0f" $mode $corner $clock $skew $skew_limit]
+          }
+        }
         crossing {
           lassign $line - check slack from to
           dict lappend crossings [list $mode $corner $check] [list $slack $from $to]
@@ -51,6 +66,12 @@ puts [format "%-6s %-6s %-6s %-14s %10s %12s %8s" mode corner check group "WNS (
 foreach row $groups {
   lassign $row mode corner check group wns tns failing
   puts [format "%-6s %-6s %-6s %-14s %10.1f %12.1f %8d" $mode $corner $check $group $wns $tns $failing]
+}
+
+puts "\nclock latency at the registers, flat across both levels (ps)"
+puts [format "%-6s %-6s %-12s %10s %10s %8s" mode corner clock registers insertion skew]
+foreach row $clocks {
+  puts [format "%-6s %-6s %-12s %10d %10.1f %8.1f" {*}$row]
 }
 
 puts "\nworst paths across the channel boundary"
