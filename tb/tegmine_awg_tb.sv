@@ -143,6 +143,14 @@ module tegmine_awg_tb;
   longint cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // the divider is held while core_rst_n acts, so cfg_clk_out stays low
+  int core_low_cycles = 0;
+  always @(posedge core_clk) begin
+    core_low_cycles <= core_rst_n ? 0 : core_low_cycles + 1;
+    if (core_low_cycles > 6 && cfg_clk_out !== 1'b0)
+      fail("cfg_clk_out not held low while core_rst_n acts");
+  end
+
   // the run ends 200 cycles after its first failure
   int failures = 0;
   string test_name = "workload";
