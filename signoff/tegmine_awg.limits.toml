@@ -75,3 +75,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline at the starting utilization of 63%
+[[goal]]
+figure = "die_area_um2"
+max = 69400

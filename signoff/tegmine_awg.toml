@@ -29,7 +29,7 @@ name = "shift"
 sdc = ["constraints/tegmine_awg.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_channel[0].u_channel/scan_in[*]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
