@@ -5,7 +5,21 @@ module clock_mux (
     output wire clk_out
 );
 
-    // select_scan is test_mode, which is static, so no glitch-free switch is needed
-    assign clk_out = select_scan ? scan_clk : functional_clk;
+    wire select_functional;
+
+    // library cells by name, so the clock tree script and the constraints find the mux. select_scan is
+    // test_mode, which is static, so no glitch-free switch is needed
+    INVx1_ASAP7_75t_SL u_select_inverter (
+        .A (select_scan),
+        .Y (select_functional)
+    );
+
+    AO22x2_ASAP7_75t_SL u_mux (
+        .A1 (functional_clk),
+        .A2 (select_functional),
+        .B1 (scan_clk),
+        .B2 (select_scan),
+        .Y  (clk_out)
+    );
 
 endmodule
