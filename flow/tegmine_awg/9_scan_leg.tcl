@@ -2,10 +2,10 @@ source flow/common/flow.tcl
 source flow/tegmine_awg/settings.tcl
 source flow/tegmine_awg/layout.tcl
 
-# Shift mode alone: scan_clk clocks every register, and reaches the cfg registers through the scan leg of
-# the cfg clock mux, which in functional mode the divider's own delay replaces. Buffers go ahead of that
-# leg until the cfg registers' mean arrival at SS reaches the core registers', so that data between the
-# two domains keeps its functional-mode hold in shift mode too.
+# In shift mode the core_clk tree carries scan_clk. The cfg and load clock muxes take their scan input from a
+# node of that tree, so that their registers' scan_clk shares the trunk's wire and cells and tracks it across
+# corners. SLVT buffers in each leg then bring the mean arrival of the leg's registers at SS up to that of the
+# core registers. In functional mode the legs are deselected and each clock keeps its own tree.
 read_corner_libraries
 read_db $build_dir/9_cts.odb
 source $::env(SET_RC)
@@ -16,13 +16,23 @@ read_sdc constraints/tegmine_awg.shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set registers [dict create core_clk {} cfg_clk {}]
+set block [ord::get_db_block]
+set registers [dict create core_clk {} cfg_clk {} load_clk {}]
 set in [open $build_dir/reports/clock_domains.txt]
 foreach line [split [string trim [read $in]] \n] {
   lassign $line clock pin
   dict set registers $clock $pin 1
 }
 close $in
+
+# The timer keeps its clock network from the last constraints, so after each change to a leg the SDC is read
+# again, or the new cells would be timed as data.
+proc time_again {} {
+  detailed_placement
+  read_sdc constraints/tegmine_awg.shift.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 proc mean_arrival {names} {
   set total 0.0
@@ -39,65 +49,99 @@ proc mean_arrival {names} {
   return [expr {$total / $count}]
 }
 
-# the cfg mux: from a cfg register back through single-input cells to the first gate with more inputs
-set block [ord::get_db_block]
-set name [lindex [dict keys [dict get $registers cfg_clk]] 0]
-set split [string last / $name]
-set net [[[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]] getNet]
-while {1} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
+set core_mux [$block findInst $core_clock_mux]
+# Candidate taps are the trunk and the top's own branches. A leg on a branch to the channels would load it
+# after the builder balanced it.
+set tree {}
+foreach node [clock_tree_nodes $core_mux] {
+  if {![lindex $node 3] || [string match clock_trunk_* [[lindex $node 0] getName]]} {
+    lappend tree [lrange $node 0 2]
   }
-  set inputs [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-  if {[llength $inputs] != 1} {
-    break
-  }
-  set net [[lindex $inputs 0] getNet]
 }
+set core_mean [mean_arrival [dict get $registers core_clk]]
+set scan_port_net [[$block findBTerm scan_clk] getNet]
 
-# its input from scan_clk, straight from the port or through one inverter
-set port_net [[$block findBTerm scan_clk] getNet]
-set leg ""
-foreach term [$driver getITerms] {
-  if {![$term isInputSignal]} {
-    continue
-  }
-  if {[$term getNet] eq $port_net} {
-    set leg $term
-    break
-  }
-  foreach source [[$term getNet] getITerms] {
-    if {![$source isOutputSignal]} {
-      continue
-    }
-    set cell_inputs [lmap t [[$source getInst] getITerms] { expr {[$t isInputSignal] ? $t : [continue]} }]
-    if {[llength $cell_inputs] == 1 && [[lindex $cell_inputs 0] getNet] eq $port_net} {
-      set leg [lindex $cell_inputs 0]
-    }
-  }
-  if {$leg ne ""} {
-    break
-  }
-}
-if {$leg eq ""} {
-  error "no scan_clk leg at the cfg clock mux [$driver getName]"
-}
-set leg_pin "[[$leg getInst] getName]/[[$leg getMTerm] getName]"
+foreach {clock mux_name} [list cfg_clk $cfg_clock_mux load_clk $load_clock_mux] {
+  set mux [$block findInst $mux_name]
+  set leg [$mux findITerm B1]
+  set names [dict get $registers $clock]
+  set aim [expr {$core_mean + [dict get $scan_leg_offset $clock]}]
+  lassign [iterm_centre $leg] mux_x mux_y
 
-set core [dict get $registers core_clk]
-set cfg [dict get $registers cfg_clk]
-set added 0
-while {[mean_arrival $cfg] < [mean_arrival $core] && $added < $clock_pad_limit} {
-  lassign [[$leg getInst] getLocation] x y
-  insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $leg_pin] -buffer_name scan_leg_pad \
-    -net_name scan_leg_pad -location [list [microns $x] [microns $y]]
-  estimate_parasitics -placement
-  incr added
+  # The tap is the latest node of the tree, nearest the mux, at which the leg's registers still land no later
+  # than the core registers, found by trying the nodes from the latest down.
+  set before [mean_arrival $names]
+  $leg disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_leg_tap_buffer] scan_leg_${clock}_tap]
+  set leg_net [odb::dbNet_create $block scan_leg_${clock}]
+  $leg_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leg_net
+  $leg connect $leg_net
+  set candidates {}
+  foreach node $tree {
+    lassign $node net driver arrival
+    lassign [$driver getLocation] x y
+    lappend candidates [list $net $driver $arrival [expr {abs($x - $mux_x) + abs($y - $mux_y)}]]
+  }
+  set candidates [lsort -real -decreasing -index 2 $candidates]
+  set tap ""
+  foreach node $candidates {
+    lassign $node tap_net tap_driver tap_arrival distance
+    if {[llength $tap] && $tap_arrival < [lindex $tap 2] - $scan_leg_window} {
+      break
+    }
+    lassign [$tap_driver getLocation] tap_x tap_y
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    time_again
+    if {[mean_arrival $names] <= $aim && ([llength $tap] == 0 || $distance < [lindex $tap 3])} {
+      set tap $node
+    }
+    set earliest $node
+    [$buffer findITerm A] disconnect
+  }
+  if {$tap eq ""} {
+    puts "scan leg of $clock: no node lets the leg land by the aim, so it takes the earliest"
+    set tap $earliest
+  }
+  lassign $tap tap_net tap_driver tap_arrival best
+  lassign [$tap_driver getLocation] tap_x tap_y
+  $buffer setLocation $tap_x $tap_y
+  [$buffer findITerm A] connect $tap_net
+  time_again
+
+  # stages beside the mux while each brings the mean nearer the aim
+  set added 0
+  while {$added < $scan_leg_limit} {
+    set miss [expr {$aim - [mean_arrival $names]}]
+    if {$miss <= 0} {
+      break
+    }
+    set upstream [$leg getNet]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $scan_leg_buffer] scan_leg_${clock}_stage_$added]
+    set stage_net [odb::dbNet_create $block scan_leg_${clock}_stage_$added]
+    $stage_net setSigType CLOCK
+    $stage setLocation $mux_x $mux_y
+    $stage setPlacementStatus PLACED
+    $leg disconnect
+    [$stage findITerm A] connect $upstream
+    [$stage findITerm Y] connect $stage_net
+    $leg connect $stage_net
+    time_again
+    if {abs($aim - [mean_arrival $names]) >= $miss} {
+      $leg disconnect
+      $leg connect $upstream
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      time_again
+      break
+    }
+    incr added
+  }
+  puts [format "scan leg of %s: tap %s at %.1f ps (%.0f um from the mux), %d more stages, registers at %.1f ps (were %.1f), aim %.1f ps, core registers at %.1f ps" \
+    $clock [$tap_net getName] $tap_arrival [microns $best] $added [mean_arrival $names] $before $aim $core_mean]
 }
-puts [format "scan leg: %d x %s ahead of %s, cfg registers at %.1f ps against %.1f ps of the core registers" \
-  $added $clock_pad_buffer $leg_pin [mean_arrival $cfg] [mean_arrival $core]]
 global_connect
 detailed_placement
 

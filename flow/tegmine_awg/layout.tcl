@@ -162,3 +162,48 @@ proc pad_clock_root {clock reference buffer limit} {
     $added $buffer $clock [mean_clock_arrival $clock ss] $target $reference]
   return $added
 }
+
+# The nets of a clock tree below a cell's output, through buffers, each with its driving buffer, the
+# arrival at that buffer's output at SS, and whether a channel clock pin lies below it.
+proc clock_tree_nodes {cell} {
+  set nodes {}
+  set children [dict create]
+  set order {}
+  set pending [list [[$cell findITerm Y] getNet]]
+  set below_channel [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend order $net
+    dict set below_channel $net 0
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[[$inst getMaster] isBlock]} {
+        dict set below_channel $net 1
+      }
+      if {[$sink isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set child [[$inst findITerm Y] getNet]
+        if {$child ne "NULL"} {
+          dict lappend children $net $child
+          dict set driver $child $inst
+          lappend pending $child
+        }
+      }
+    }
+  }
+  foreach net [lreverse $order] {
+    if {[dict exists $children $net]} {
+      foreach child [dict get $children $net] {
+        if {[dict get $below_channel $child]} {
+          dict set below_channel $net 1
+        }
+      }
+    }
+  }
+  foreach net [lrange $order 1 end] {
+    set inst [dict get $driver $net]
+    set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+    lappend nodes [list $net $inst $arrival [dict get $below_channel $net]]
+  }
+  return $nodes
+}

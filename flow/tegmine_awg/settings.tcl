@@ -80,12 +80,21 @@ set spine_cone_pins {cond_bit cond_valid}
 set sequential_masters {^(DFF|SDF|DLL|DHL|ICG)}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 
-# clock tree trial
+# clock tree: the core_clk mux beside its pin, a trunk of SLVT buffers along the spine band to the middle of
+# the channel row, one branch buffer over each half of the row, and the builder for the trees below them
+set core_clock_mux u_clock_reset.u_core_mux.u_mux
+set cfg_clock_mux u_clock_reset.u_cfg_mux.u_mux
+set load_clock_mux u_clock_reset.u_load_mux.u_mux
+set divider_register {u_clock_reset.u_divider.divided$_DFF_P_}
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_step 135.0
+set trunk_offset 1.5
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
-set cts_wire_layer M7
+set cts_wire_layer M6
+set cts_buffer_distance 120
 set cts_channel_budget 220.0
-set cts_inside_budget 150.0
+set cts_inside_budget 160.0
 set cts_total_budget 380.0
 
 # floorplan check
@@ -104,8 +113,14 @@ set route_layer_max M7
 
 # clock tree and routing
 set cts_max_skew 30
-set clock_pad_buffer BUFx4_ASAP7_75t_SL
-set clock_pad_limit 40
+set scan_leg_tap_buffer BUFx12f_ASAP7_75t_SL
+set scan_leg_buffer BUFx2_ASAP7_75t_SL
+set scan_leg_limit 40
+set scan_leg_window 20.0
+# Aim of each leg against the core registers' mean arrival at SS, in ps. The estimate before routing reads the
+# legs early against the routed and extracted layout, by about 20 ps for cfg and 40 ps for load (measured flat
+# on the routed top), so each leg aims that much earlier.
+set scan_leg_offset {cfg_clk -18.0 load_clk -40.0}
 set cts_setup_margin 5
 set hold_margin 0
 set route_adjustment 0.25
