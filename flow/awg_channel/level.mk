@@ -57,3 +57,15 @@ $(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.odb flow/common/gds.py
 .PHONY: awg_channel-route awg_channel-gds
 awg_channel-route: $(CHANNEL_BUILD)/final.odb
 awg_channel-gds: $(CHANNEL_BUILD)/final.gds
+
+# latency of every register and SRAM of the channel's tree at SS, TT and FF, one corner a session
+CLOCK_STAGE ?= 9_cts
+
+.PHONY: awg_channel-clock-report
+awg_channel-clock-report: $(CHANNEL_BUILD)/$(CLOCK_STAGE).odb
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_RESULT=$(CHANNEL_BUILD)/reports/$(CLOCK_STAGE).clock_$${corner,,}.txt \
+	  BUILD_DIR=$(CHANNEL_BUILD) $(call run_pnr,flow/awg_channel/clock_report.tcl,$(CHANNEL_BUILD)/logs/clock_report_$$corner.log) \
+	  >/dev/null || { $(call stopped,clock report $$corner,$(CHANNEL_BUILD)/logs/clock_report_$$corner.log); exit 1; }; \
+	done
+	@cat $(foreach corner,ss tt ff,$(CHANNEL_BUILD)/reports/$(CLOCK_STAGE).clock_$(corner).txt)
