@@ -5,7 +5,7 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 
 # floorplan
-set core_utilization 0.63
+set core_utilization 0.67
 set core_rows 430
 set site asap7sc7p5t
 set macro_keepout 2.0
@@ -65,7 +65,7 @@ foreach vt {R L SL} {
 set physical_cells {TAPCELL* FILLER* DECAP*}
 
 # floorplan check
-set util_target 63.0
+set util_target 67.0
 set util_tolerance 5.0
 set macro_orient {{u_wave_mem.g_bank?0?.*} {MY} {u_wave_mem.g_bank?1?.*} {MY} {*} {R0}}
 set pin_sides {
