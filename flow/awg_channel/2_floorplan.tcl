@@ -103,8 +103,12 @@ set column_low [expr {$west_x + $macro_width + $macro_keepout}]
 set column_high [expr {$east_x - $macro_keepout}]
 set north [concat \
     [bus_bits {wr_data[*]}] [bus_bits {wr_addr[*]}] wr_mem wr_valid wr_credit wr_idle \
-    rst_n core_clk test_mode scan_en \
+    rst_n test_mode scan_en \
     ctl_start ctl_stop [bus_bits {ctl_start_ptr[*]}] sts_running sts_error cond_valid cond_bit]
+
+# core_clk goes in the middle of the north edge, straight above the register column, which keeps the
+# tree's first wire short
+set north [linsert $north [expr {[llength $north] / 2}] core_clk]
 spread_pins $north north $pin_layer_vertical $column_low $column_high
 
 set south [concat [bus_bits {dac_data[*]}] dac_valid]
