@@ -68,7 +68,9 @@ foreach sram $srams {
     error "no leaf of the register tree for [$sram getName]"
   }
   set feed $best
+  set below $best
   for {set level 0} {$level < $sram_clock_levels_up && [dict get $tree $feed parent] ne ""} {incr level} {
+    set below $feed
     set feed [dict get $tree $feed parent]
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "clkbuf_sram_$index"]
@@ -77,6 +79,11 @@ foreach sram $srams {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
+
+  # The buffer stands beside the tree buffer that the feed net drives on the way to the SRAM, so that the
+  # long wire to the SRAM hangs on the buffer's own net. Placed at the SRAM, that wire loaded the tree's
+  # upper levels and slowed every register.
+  lassign [[dict get $tree $below driver] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s from %s, %d levels above the nearest leaf" \
