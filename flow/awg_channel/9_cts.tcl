@@ -14,7 +14,8 @@ foreach sram $srams {
 }
 
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_cluster_size
 
 # The register tree's nets below each SRAM's own clock net, through tree buffers only, so that no SRAM
 # lands behind a clock gate. Each net keeps its driver, its parent net and whether it reaches registers.

@@ -36,7 +36,12 @@ set sram_m5_strap {-width 0.12 -spacing 0.072 -offset 1.0}
 # clock tree: SLVT buffers, wires estimated on M5 where the tree is routed
 set sram_masters {fakeram_256x64 fakeram7_128x64}
 set sram_clock_pin clk
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Leaves of BUFx4 and BUFx8 took 38 to 43 ps to drive about 20 registers. With the two strongest buffers
+# and clusters of up to 28 registers, the insertion at SS is about 6 ps shorter, and hold repair after the
+# tree needed 778 buffers where it needed 1,312.
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_cluster_size 28
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
 set cts_max_skew 25
