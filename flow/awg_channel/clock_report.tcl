@@ -37,19 +37,20 @@ while {[llength $pending]} {
       dict set sinks $name [list sram $gate $depth]
       continue
     }
+    set below $gate
     if {[string match ICG* [$master getName]]} {
       if {[[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
-      set gate [string map {\\ {}} [$inst getName]]
-      dict set sinks $name [list gate $gate $depth]
+      set below [string map {\\ {}} [$inst getName]]
+      dict set sinks $name [list gate $below $depth]
     } elseif {[$master isSequential]} {
       dict set sinks $name [list register $gate $depth]
       continue
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] $gate [expr {$depth + 1}]]
+        lappend pending [list [$output getNet] $below [expr {$depth + 1}]]
       }
     }
   }
