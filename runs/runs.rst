@@ -19,8 +19,11 @@ channel-route          12_final    +19.8 (so)   0         +5.4 (so)   none      
 top-first-route        11_drt      -            -         -           none      8,219      -
 top-route-on-track     12_final    +2.4         0         +10.3       none      72         1,708
 top-scan-leg           12_final    +12.0 (so)   0         see text    none      72         1,722
+channel-clock-tree     9_cts       +19.6        0         +3.0        n/a       not run    2,955
+channel-clock-route    12_final    +14.8 (so)   0         +2.0 (so)   none      0          2,983
+top-channel-clock      12_final    +9.8         0         +6.5        none      68         1,572
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``.
