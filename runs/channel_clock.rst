@@ -59,7 +59,8 @@ BUFx12f and BUFx16f, clusters of 28  f65213d  188.1      161.6          21.2    
 ===================================  =======  =========  =============  ======  =====  ============
 
 Times are in ps. Cells are those from the port to a register. The hold buffers are those of the
-repair after the tree.
+repair after the tree. Clusters of 22, 26, 30 and 34 registers gave 190.1, 190.1, 194.3 and 200.2 ps
+with 954 to 1,276 hold buffers, so 28 was kept.
 
 Results
 -------
