@@ -111,6 +111,26 @@ detailed_placement
 clock_tree_synthesis -clk_nets [list [$net getName] [$cfg_root getName]] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance
 
+# The trunk's long nets, down to the branches over the channels, are routed five tracks wide, because at SS
+# their wire takes about a third of each stage's delay.
+create_ndr -name clock_trunk -width $trunk_wire_width -spacing $trunk_wire_spacing
+set wide 0
+foreach node [clock_tree_nodes $mux] {
+  lassign $node tree_net driver arrival below_channel
+  set leaf 0
+  foreach sink [$tree_net getITerms] {
+    if {[$sink isInputSignal] && ![string match BUF* [[[$sink getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {$below_channel && !$leaf} {
+    assign_ndr -ndr clock_trunk -net [$tree_net getName]
+    incr wide
+  }
+}
+assign_ndr -ndr clock_trunk -net [$root getName]
+puts "clock trunk: [expr {$wide + 1}] nets with the wide rule"
+
 set ::clock_tree_built 1
 global_connect
 detailed_placement

@@ -89,6 +89,8 @@ set divider_register {u_clock_reset.u_divider.divided$_DFF_P_}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_step 135.0
 set trunk_offset 1.5
+set trunk_wire_width {M4:M5 0.12 M6:M7 0.16}
+set trunk_wire_spacing {M4:M5 0.048 M6:M7 0.064}
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_wire_layer M6
