@@ -95,7 +95,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 set divider_clock [[$block findInst $divider_register] findITerm CLK]
 foreach sink $sinks {
   if {$sink eq $divider_clock} {
-    $sink connect [$block findNet clock_trunk_0]
+    $sink connect [$block findNet $divider_trunk_net]
   } else {
     $sink connect $net
   }

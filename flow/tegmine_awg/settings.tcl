@@ -86,6 +86,7 @@ set core_clock_mux u_clock_reset.u_core_mux.u_mux
 set cfg_clock_mux u_clock_reset.u_cfg_mux.u_mux
 set load_clock_mux u_clock_reset.u_load_mux.u_mux
 set divider_register {u_clock_reset.u_divider.divided$_DFF_P_}
+set divider_trunk_net clock_trunk_0
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_step 135.0
 set trunk_offset 1.5
