@@ -24,6 +24,28 @@ set scan_outside [at_mean_arrival scan_clk]
 # The tester holds the functional clocks low, which also takes them out of the clock muxes' consensus terms.
 set_case_analysis 0 [get_ports {core_clk load_clk}]
 
+# The divider's register is data on scan_clk in this mode, and it meets scan_clk again in the cfg clock mux,
+# whose mapped gate takes it only in the consensus term (scan AND (scan OR divided)). The timer infers a
+# clock gating check there, which is false because the term is covered by the scan input alone while
+# test_mode is 1, so the mux output is scan_clk whatever the divider does. The check is turned off at the
+# pins of gates that carry scan_clk out and that the divided signal reaches through buffers and inverters.
+set divided_pins {}
+set front [get_nets -of_objects [get_pins -of_objects [get_cells {u_clock_reset.u_divider.divided*}] \
+  -filter "direction == output"]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach load [get_pins -quiet -of_objects $front -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {[llength [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] > 0} {
+      lappend divided_pins $load
+    }
+  }
+  set front $next
+}
+set_disable_inferred_clock_gating $divided_pins
+
 # scan enable and chains
 set_input_delay {*}$scan_outside -max 2000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_en scan_in*}]

@@ -70,6 +70,11 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Gating, recovery and removal checks are turned on as sign-off does, so the report never rests on the
+# timer's own defaults.
+set ::sta_gated_clock_checks_enabled 1
+set ::sta_recovery_removal_checks_enabled 1
+
 # The SRAM views are typical only. The channel's own SDC derates them by 10%, and the top's SDC cannot see
 # them, so the same derate is set here.
 set srams [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
