@@ -24,11 +24,12 @@ set scan_outside [at_mean_arrival scan_clk]
 # The tester holds the functional clocks low, which also takes them out of the clock muxes' consensus terms.
 set_case_analysis 0 [get_ports {core_clk load_clk}]
 
-# The divider's register is data on scan_clk in this mode, and it meets scan_clk again in the cfg clock mux,
-# whose mapped gate takes it only in the consensus term (scan AND (scan OR divided)). The timer infers a
-# clock gating check there, which is false because the term is covered by the scan input alone while
-# test_mode is 1, so the mux output is scan_clk whatever the divider does. The check is turned off at the
-# pins of gates that carry scan_clk out and that the divided signal reaches through buffers and inverters.
+# The divider's register is data on scan_clk in this mode, and it meets scan_clk again in the cfg clock mux.
+# The mapped gate is OA222 with A1 = !test_mode, B1 = test_mode and the scan input on both A2 and C1, so
+# with test_mode at 1 its output is scan AND (scan OR divided), which is scan alone (absorption). The
+# divided signal can never reach the mux output here, so the arcs from the gate pins that it reaches through
+# buffers and inverters are disabled in this mode. This removes a false clock gating check on the
+# consensus term and false hold paths from the divider through the cfg tree to cfg_clk_out.
 set divided_pins {}
 set front [get_nets -of_objects [get_pins -of_objects [get_cells {u_clock_reset.u_divider.divided*}] \
   -filter "direction == output"]]
@@ -44,7 +45,19 @@ while {[llength $front] > 0} {
   }
   set front $next
 }
-set_disable_inferred_clock_gating $divided_pins
+# the absorption holds only for that mapping, so any other stops here
+if {[llength $divided_pins] == 0} {
+  error "the divider reaches no gate that carries scan_clk"
+}
+foreach pin $divided_pins {
+  set cell [get_cells -of_objects $pin]
+  set inputs [lmap name {A2 C1} { get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/$name]] }]
+  if {![string match OA222* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ni {B2 C2}
+      || [lindex $inputs 0] ne [lindex $inputs 1]} {
+    error "[get_full_name $pin] is not the divided input of an OA222 cfg clock mux"
+  }
+}
+set_disable_timing $divided_pins
 
 # scan enable and chains
 set_input_delay {*}$scan_outside -max 2000 [get_ports {scan_en scan_in*}]
