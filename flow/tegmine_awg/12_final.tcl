@@ -2,7 +2,7 @@ source flow/common/flow.tcl
 source flow/tegmine_awg/settings.tcl
 source flow/tegmine_awg/layout.tcl
 
-load_routing_stage 11_drt
+load_routing_stage 11_shift_hold
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/final.spef

@@ -1,0 +1,130 @@
+source flow/common/flow.tcl
+source flow/tegmine_awg/settings.tcl
+source flow/tegmine_awg/layout.tcl
+
+# slow, typical and fast views, the channel's own at each
+set block_libraries(TT) $::env(CHANNEL_LIB_TT)
+define_corners ss tt ff
+foreach {corner name} {ss SS tt TT ff FF} {
+  foreach lib [concat $::env(LIBS_$name) $block_libraries($name)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/11_drt.odb
+source $::env(SET_RC)
+run_hook load
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_channel_outputs
+set ::clock_tree_built 1
+
+# Both modes are timed together, so the repair sees functional setup while it pads shift-mode hold. Each
+# SDC finds its reference pins on the propagated tree of its own scenes, and is read on extracted wires.
+extract
+read_sdc -mode func $build_dir/1_synth.sdc
+set_propagated_clock [all_clocks]
+free_scan_enable
+set_mode shift
+foreach {corner name} {ss SS tt TT ff FF} {
+  define_scene shift_$corner -mode shift -liberty [concat $::env(LIBS_$name) $block_libraries($name)]
+}
+read_sdc -mode shift constraints/tegmine_awg.shift.sdc
+set_propagated_clock [all_clocks]
+extract
+
+proc report_modes {file label} {
+  set out [open $file a]
+  foreach scene {ss shift_ss shift_tt shift_ff tt ff} {
+    with_output_to_variable failing {report_checks -path_delay min -scene $scene -format end -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1}
+    set line [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps, %d hold endpoints below 0" $label $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene] \
+      [llength [regexp -all -inline -line {VIOLATED} $failing]]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+
+set mode_report $build_dir/reports/11_shift_hold.modes.txt
+file delete $mode_report
+report_modes $mode_report before
+
+# Only the repair's own cells may move. Every other cell is locked while the new ones are legalized, and
+# set back to placed afterwards.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The margin covers the gap between this extraction and sign-off's on the shift-mode endpoints.
+set shift_hold_margin 5
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "shift hold repair: [llength $changed] cells added or resized"
+
+# fresh routes for every net that touches a new or resized cell
+set touched [dict create]
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/11_shift_hold.drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement
+drt::check_drc -output_file $build_dir/reports/11_shift_hold.drc.rpt
+
+# both modes on the new wires
+extract
+report_modes $mode_report after
+set timing_report $build_dir/reports/11_shift_hold.timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $timing_report
+report_checks -path_delay max -scene ss -group_path_count 5 -format full_clock_expanded >> $timing_report
+report_design_area >> $timing_report
+
+# The repair is kept only if functional setup at SS and functional hold at every corner still hold.
+set setup [worst_slack -max -scene ss]
+if {$setup < 0} {
+  error [format "shift hold repair refused: functional setup at SS falls to %.1f ps" $setup]
+}
+foreach scene {ss tt ff} {
+  if {[worst_slack -min -scene $scene] < 0} {
+    error [format "shift hold repair refused: functional hold at %s falls to %.1f ps" $scene \
+      [worst_slack -min -scene $scene]]
+  }
+}
+
+save_stage 11_shift_hold
