@@ -19,8 +19,12 @@ channel-route          12_final    +19.8 (so)   0         +5.4 (so)   none      
 top-first-route        11_drt      -            -         -           none      8,219      -
 top-route-on-track     12_final    +2.4         0         +10.3       none      72         1,708
 top-scan-leg           12_final    +12.0 (so)   0         see text    none      72         1,722
+top-shift-hold-1       11_shift    -86.4        not read  -65.8 (sh)  none      72         see record
+top-shift-hold-2       11_shift    -10.4        not read  +1.7 (sh)   none      72         see record
+top-shift-hold         12_final    +10.7 (so)   0         +8.2 (so)   none      72         1,729
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
-Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
+Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
+(sh) is shift-mode hold at FF, and the first two ``11_shift_hold`` runs were refused by the stage.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/shift_hold.rst``.
