@@ -27,27 +27,40 @@ set_case_analysis 0 [get_ports {core_clk load_clk}]
 # The divider's register is data on scan_clk in this mode, and it meets scan_clk again in the cfg clock mux.
 # The mapped gate is OA222 with A1 = !test_mode, B1 = test_mode and the scan input on both A2 and C1, so
 # with test_mode at 1 its output is scan AND (scan OR divided), which is scan alone (absorption). The
-# divided signal can never reach the mux output here, so the arcs from the gate pins that it reaches through
-# buffers and inverters are disabled in this mode. This removes a false clock gating check on the
-# consensus term and false hold paths from the divider through the cfg tree to cfg_clk_out.
-set divided_pins {}
-set front [get_nets -of_objects [get_pins -of_objects [get_cells {u_clock_reset.u_divider.divided*}] \
-  -filter "direction == output"]]
-while {[llength $front] > 0} {
-  set next {}
-  foreach load [get_pins -quiet -of_objects $front -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    } elseif {[llength [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] > 0} {
-      lappend divided_pins $load
+# divided signal can never reach the mux output here, so the arcs from its pins on the gate that both it
+# and scan_clk reach through buffers and inverters are disabled in this mode. This removes a false clock
+# gating check on the consensus term and false hold paths from the divider through the cfg tree to
+# cfg_clk_out.
+proc gate_pins_behind {nets} {
+  set pins {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend pins $load
+      }
     }
+    set nets $next
   }
-  set front $next
+  return $pins
 }
+set scan_gates [lmap pin [gate_pins_behind [get_nets scan_clk]] {
+  get_full_name [get_cells -of_objects $pin]
+}]
+set divided_pins {}
+foreach pin [gate_pins_behind [get_nets -of_objects [get_pins -of_objects [get_cells {u_clock_reset.u_divider.divided*}] \
+    -filter "direction == output"]]] {
+  if {[get_full_name [get_cells -of_objects $pin]] in $scan_gates} {
+    lappend divided_pins $pin
+  }
+}
+
 # the absorption holds only for that mapping, so any other stops here
 if {[llength $divided_pins] == 0} {
-  error "the divider reaches no gate that carries scan_clk"
+  error "the divider reaches no gate that scan_clk reaches"
 }
 foreach pin $divided_pins {
   set cell [get_cells -of_objects $pin]
