@@ -42,7 +42,8 @@ Flat timing now turns its gating, recovery and removal checks on itself, as sign
 resting on the timer's defaults. No run of one database was found to differ from another. Runs with 1,
 4 and 8 threads, with the two netlists read in either order, and with and without a Liberty cache all
 showed the gating check, and two whole runs of ``make flat-timing`` gave byte-equal results, both at
-commit 7839398 and on the repaired layout of commit 960b94e. The report that did not show the check was not found again.
+commit 7839398 and on the repaired layout of commit d0edb7a. The report that did not show the check
+was not found again.
 
 Repair in shift mode
 --------------------
@@ -65,9 +66,9 @@ result                             refused             refused             kept
 
 The first run read the shift SDC of commit 7839398, which left the divider's path to ``cfg_clk_out``
 in place (its one remaining miss, -81.7 ps at SS, against -82.1 ps on that path before), and used the
-repair's default padding of ends that meet hold narrowly. In the second, two hold buffers (``hold9042``, ``hold9043``) went on the D pin
-of ``u_fifo.read_data[13]``, which the FIFO entries (shift-mode hold) and the read pointer (functional
-setup, 3.2 ps at SS) share::
+repair's default padding of ends that meet hold narrowly. In the second, two hold buffers (``hold9042``
+and ``hold9043``) went on the D pin of ``u_fifo.read_data[13]``, which the FIFO entries (shift-mode
+hold) and the read pointer (functional setup, 3.2 ps at SS) share::
 
    u_fifo.read_pointer[3]$_DFFE_PP_/CLK -> ... -> hold9042/Y -> hold9043/Y -> u_fifo.read_data[13]$_DFFE_PP_/D
    -10.36   slack (VIOLATED)
@@ -83,7 +84,7 @@ commit named, flow figures from the stage's own extraction (``reports/11_shift_h
 flat figures from ``make flat-timing``.
 
 ======================================  ======================  ======================
-Item                                    before                  after (960b94e)
+Item                                    before                  after (d0edb7a)
 ======================================  ======================  ======================
 sign-off hold, shift, SS / TT / FF      -14.1 / -19.5 / -38.7   +21.1 / +16.8 / +8.2
 sign-off output hold, shift, FF         -3.5 (``cfg_clk_out``)  +16.4 (``cfg_clk_out``)
@@ -113,13 +114,13 @@ all 30,348 registers, which the channels' later leaves put about 50 ps after the
 Sign-off times them against the top's own registers and passes both. Delaying the forwarded clock would
 cost the functional AXI4-Lite input hold, so they wait for the scan_clk balance.
 
-A session that reads the shift SDC alone on this layout chooses its reference registers differently
-and reads ``cfg_clk_out`` 55 ps short at SS, where sign-off passes and the register file inputs fail
-instead. The stage reads both SDCs, which gave sign-off's worst endpoint and figure at SS (-13.9 against
+A session that reads the shift SDC alone on this layout chooses its reference registers differently.
+It reads ``cfg_clk_out`` 55 ps short at SS and the register file inputs clean, where sign-off finds the
+opposite. The stage reads both SDCs, which gave sign-off's worst endpoint and figure at SS (-13.9 against
 -14.1 ps). The cause was not pinned down.
 
-The stage's margin is 5 ps, and it reached only +1.8 ps at FF on its own extraction (the repair stops
-where more padding would take functional setup). Sign-off reads +8.2 ps there. The top's hold-fix share
+The stage's margin is 5 ps, and it reached only +1.8 ps at FF on its own extraction (the repair
+reported that some ends stay under the margin). Sign-off reads +8.2 ps there. The top's hold-fix share
 is over its 7% budget before and after the stage. ``make equiv``, ``make scan-shift`` and ``make xprop``
 pass on the repaired netlist, and the GDS was written. Sign-off's sdc, exceptions and constrained
 checks pass with the disabled arcs, and the exceptions check notes that paths through them are not
