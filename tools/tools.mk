@@ -10,6 +10,11 @@ include tools/equiv.mk
 HOOK_DIR := tools/hooks
 export HOOK_DIR
 
+# The router's hold repair also pads ends that meet hold narrowly, which OpenROAD's does not. The shift-mode
+# repair asks it for the failing ends only.
+HOLD_REPAIR_ARGS := -hold_missed_only
+export HOLD_REPAIR_ARGS
+
 # synthesis: $(call run_synth,LOG) with the SYNTH_* variables in the environment
 run_synth = $(SYNTH) tools/synth.tcl 2>&1 | tee $1
 
