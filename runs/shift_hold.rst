@@ -74,7 +74,9 @@ hold) and the read pointer (functional setup, 3.2 ps at SS) share::
    -10.36   slack (VIOLATED)
 
 With both modes in the session the repair sees functional setup, pads the entries' branch instead,
-and leaves functional setup where it was.
+and leaves functional setup where it was. The repair pads only the ends that miss its margin (the
+router's option for that is set in ``tools/``). Without it, the same run took 1,236 hold buffers for the
+same slack (+18.0 / +8.0 / +1.9 ps in shift mode, functional setup +2.5 ps at SS).
 
 Results
 -------

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 set shift_hold_margin 5
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $shift_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 
 set locked {}
 set changed {}
