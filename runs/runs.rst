@@ -22,8 +22,12 @@ top-scan-leg           12_final    +12.0 (so)   0         see text    none      
 channel-clock-tree     9_cts       +19.6        0         +3.0        n/a       not run    2,955
 channel-clock-route    12_final    +14.8 (so)   0         +2.0 (so)   none      0          2,983
 top-channel-clock      12_final    +9.8         0         +6.5        none      68         1,572
+top-shift-hold-1       11_shift    -86.4        not read  -65.8 (sh)  none      72         see record
+top-shift-hold-2       11_shift    -10.4        not read  +1.7 (sh)   none      72         see record
+top-shift-hold         12_final    +10.7 (so)   0         +8.2 (so)   none      72         1,729
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
-Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
+Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
+(sh) is shift-mode hold at FF, and the first two ``11_shift_hold`` runs were refused by the stage.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``, ``runs/shift_hold.rst``.
