@@ -21,56 +21,9 @@ set_load 10 [get_ports dac_*]
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
-# The tester holds the functional clocks low, which also takes them out of the clock muxes' consensus terms.
+# The tester holds the functional clocks low.
 set_case_analysis 0 [get_ports {core_clk load_clk}]
 
-# The divider's register is data on scan_clk in this mode, and it meets scan_clk again in the cfg clock mux.
-# The mapped gate is OA222 with A1 = !test_mode, B1 = test_mode and the scan input on both A2 and C1, so
-# with test_mode at 1 its output is scan AND (scan OR divided), which is scan alone (absorption). The
-# divided signal can never reach the mux output here, so the arcs from its pins on the gate that both it
-# and scan_clk reach through buffers and inverters are disabled in this mode. This removes a false clock
-# gating check on the consensus term and false hold paths from the divider through the cfg tree to
-# cfg_clk_out.
-proc gate_pins_behind {nets} {
-  set pins {}
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } else {
-        lappend pins $load
-      }
-    }
-    set nets $next
-  }
-  return $pins
-}
-set scan_gates [lmap pin [gate_pins_behind [get_nets scan_clk]] {
-  get_full_name [get_cells -of_objects $pin]
-}]
-set divided_pins {}
-foreach pin [gate_pins_behind [get_nets -of_objects [get_pins -of_objects [get_cells {u_clock_reset.u_divider.divided*}] \
-    -filter "direction == output"]]] {
-  if {[get_full_name [get_cells -of_objects $pin]] in $scan_gates} {
-    lappend divided_pins $pin
-  }
-}
-
-# the absorption holds only for that mapping, so any other stops here
-if {[llength $divided_pins] == 0} {
-  error "the divider reaches no gate that scan_clk reaches"
-}
-foreach pin $divided_pins {
-  set cell [get_cells -of_objects $pin]
-  set inputs [lmap name {A2 C1} { get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/$name]] }]
-  if {![string match OA222* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ni {B2 C2}
-      || [lindex $inputs 0] ne [lindex $inputs 1]} {
-    error "[get_full_name $pin] is not the divided input of an OA222 cfg clock mux"
-  }
-}
-set_disable_timing $divided_pins
 
 # scan enable and chains
 set_input_delay {*}$scan_outside -max 2000 [get_ports {scan_en scan_in*}]

@@ -150,7 +150,8 @@ foreach check $checks {
 
 # Clock latency at every edge-triggered register, by domain: the time from the clock's own edge to the
 # register's clock pin, midway between early and late for skew, late for insertion. Registers that drive
-# a clock (the divider) are sources, not sinks, and are left out.
+# a clock (the divider) are sources, not sinks, and are left out. The SRAMs are clocked early on purpose, by
+# a buffer each, to give their inputs hold, so their offset from the registers' mean is reported apart.
 set scene [lindex [sta::scenes] 0]
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} {
@@ -160,6 +161,7 @@ foreach clock [all_clocks] {
   lassign [$clock waveform] rise_time fall_time
   set middles {}
   set lates {}
+  set macro_middles {}
   foreach {edge mark offset} [list rise {\^} $rise_time fall v $fall_time] {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
       set cell [$pin instance]
@@ -172,6 +174,10 @@ foreach clock [all_clocks] {
         continue
       }
       set offset_ps [sta::time_sta_ui $offset]
+      if {[get_property $cell is_memory]} {
+        lappend macro_middles [expr {($early + $late) / 2 - $offset_ps}]
+        continue
+      }
       lappend middles [expr {($early + $late) / 2 - $offset_ps}]
       lappend lates [expr {$late - $offset_ps}]
     }
@@ -181,6 +187,11 @@ foreach clock [all_clocks] {
   }
   puts $result [list clock $name [llength $middles] [tcl::mathfunc::max {*}$lates] \
     [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
+  if {[llength $macro_middles] > 0} {
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    puts $result [list sram $name [llength $macro_middles] [expr {[tcl::mathfunc::min {*}$macro_middles] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$macro_middles] - $mean}]]
+  }
 }
 
 puts $result "complete"

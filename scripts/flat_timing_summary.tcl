@@ -8,6 +8,7 @@ set problems {}
 set groups {}
 set crossings {}
 set clocks {}
+set srams {}
 set insertion_limit 380.0
 set insertion_cfg 450.0
 set skew_limit 60.0
@@ -53,9 +54,18 @@ foreach mode $modes {
             lappend problems [format "%s %s %s skew %.0f ps over %.0f" $mode $corner $clock $skew $skew_limit]
           }
         }
+        sram {
+          lassign $line - clock count earliest latest
+          lappend srams [list $mode $corner $clock $count $earliest $latest]
+        }
         crossing {
           lassign $line - check slack from to
           dict lappend crossings [list $mode $corner $check] [list $slack $from $to]
+        }
+        run - level - complete {
+        }
+        default {
+          lappend problems "$mode $corner: an unknown result line ([lindex $line 0])"
         }
       }
     }
@@ -72,6 +82,12 @@ puts "\nclock latency at the registers, flat across both levels (ps)"
 puts [format "%-6s %-6s %-12s %10s %10s %8s" mode corner clock registers insertion skew]
 foreach row $clocks {
   puts [format "%-6s %-6s %-12s %10d %10.1f %8.1f" {*}$row]
+}
+
+puts "\nSRAM clock pins, clocked early on purpose, against the registers' mean arrival (ps)"
+puts [format "%-6s %-6s %-12s %10s %10s %10s" mode corner clock srams earliest latest]
+foreach row $srams {
+  puts [format "%-6s %-6s %-12s %10d %10.1f %10.1f" {*}$row]
 }
 
 puts "\nworst paths across the channel boundary"
