@@ -19,9 +19,9 @@ $(TOP_BUILD)/1_synth.sha: $(CHANNEL_LIB_SS)
 $(eval $(call layout_stage,tegmine_awg,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.sdc $(TOP_SETTINGS) $(CHANNEL_LEF) $(CHANNEL_LIB_SS)))
 $(eval $(call layout_stage,tegmine_awg,3_pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_SETTINGS)))
 $(eval $(call layout_stage,tegmine_awg,4_taps,$(TOP_BUILD)/3_pdn.odb $(TOP_SETTINGS)))
-$(eval $(call layout_stage,tegmine_awg,5_scan_swap,$(TOP_BUILD)/4_taps.odb $(TOP_SETTINGS)))
+$(eval $(call layout_stage,tegmine_awg,5_scan_swap,$(TOP_BUILD)/4_taps.odb $(TOP_SETTINGS) flow/common/scan.tcl))
 $(eval $(call layout_stage,tegmine_awg,6_gpl,$(TOP_BUILD)/5_scan_swap.odb $(TOP_SETTINGS)))
-$(eval $(call layout_stage,tegmine_awg,7_scan_stitch,$(TOP_BUILD)/6_gpl.odb $(TOP_SETTINGS)))
+$(eval $(call layout_stage,tegmine_awg,7_scan_stitch,$(TOP_BUILD)/6_gpl.odb $(TOP_SETTINGS) flow/common/scan.tcl))
 $(eval $(call layout_stage,tegmine_awg,8_place,$(TOP_BUILD)/7_scan_stitch.odb $(TOP_SETTINGS)))
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/8_place.odb flow/common/picture.tcl
