@@ -1,8 +1,8 @@
-if {[llength $argv] != 4} {
-  puts stderr "usage: tclsh scripts/hold_report.tcl CHANNEL_CENSUS TOP_CENSUS FLAT_RESULT_DIR CORNERS"
+if {[llength $argv] != 5} {
+  puts stderr "usage: tclsh scripts/hold_report.tcl CHANNEL_CENSUS TOP_CENSUS FLAT_RESULT_DIR CORNERS CLASS_DIR"
   exit 1
 }
-lassign $argv channel_file top_file flat_dir corners
+lassign $argv channel_file top_file flat_dir corners class_dir
 set budget_pct 7.0
 
 proc read_lines {file} {
@@ -60,6 +60,40 @@ foreach corner $corners {
         dict set wns $key [list $slack $endpoint]
       }
     }
+  }
+}
+
+# hold-fix cells by endpoint class, for each level at each corner
+set classes [dict create]
+foreach level [list $channel_level $top_level] census [list $channel $top] {
+  foreach corner $corners {
+    set file [file join $class_dir ${level}_[string tolower $corner].txt]
+    if {[catch {read_lines $file} lines]} {
+      lappend problems $lines
+      continue
+    }
+    set found [dict create]
+    set total 0
+    foreach line $lines {
+      switch [lindex $line 0] {
+        buffers {
+          set total [lindex $line 1]
+        }
+        class {
+          lassign $line - name count area slack
+          dict set found $name [list $count $area $slack]
+        }
+      }
+    }
+    set classed [tcl::mathop::+ 0 {*}[lmap figures [dict values $found] { lindex $figures 0 }]]
+    set expected [expr {[dict get $census hold] + [dict get $census delay]}]
+    if {$classed != $total} {
+      lappend problems "$level at $corner: classes sum to $classed of $total hold-fix cells"
+    }
+    if {$total != $expected} {
+      lappend problems "$level at $corner: $total hold-fix cells classed against $expected in the census"
+    }
+    dict set classes $level $corner $found
   }
 }
 
@@ -130,6 +164,62 @@ foreach census [list $channel $top] {
     puts "delay cells in [dict get $census level] by name: [dict get $census delay_names]"
   }
 }
+
+# one table a corner: count, area, share of the level's cell area and the worst hold slack through the class
+proc class_figures {classes level corner name} {
+  if {![dict exists $classes $level $corner $name]} {
+    return {0 0.0 ""}
+  }
+  dict get $classes $level $corner $name
+}
+proc slack_text {slack} {
+  expr {$slack eq "" ? "-" : [format %.1f $slack]}
+}
+foreach corner $corners {
+  set names [dict create]
+  foreach level [list $channel_level $top_level] {
+    if {[dict exists $classes $level $corner]} {
+      dict for {name figures} [dict get $classes $level $corner] {
+        dict set names $name 1
+      }
+    }
+  }
+  set order {}
+  foreach name [dict keys $names] {
+    lassign [class_figures $classes $channel_level $corner $name] - channel_area
+    lassign [class_figures $classes $top_level $corner $name] - top_area
+    lappend order [list $name [expr {$top_area + $copies * $channel_area}]]
+  }
+  puts "\nhold-fix cells by endpoint class at $corner (area in um2, share of the level's cell area, worst slack in ps)"
+  puts [format "%-28s %-29s   %-29s   %-22s" "" $channel_level "$top_level (own cells)" "design ($copies channels)"]
+  puts [format "%-28s %6s %7s %6s %7s   %6s %7s %6s %7s   %6s %8s %6s" class \
+    cells um2 share slack cells um2 share slack cells um2 share]
+  set sums [dict create]
+  foreach item [lsort -real -decreasing -index 1 $order] {
+    set name [lindex $item 0]
+    lassign [class_figures $classes $channel_level $corner $name] channel_count channel_area channel_slack
+    lassign [class_figures $classes $top_level $corner $name] top_count top_area top_slack
+    set design_count [expr {$top_count + $copies * $channel_count}]
+    set design_area [expr {$top_area + $copies * $channel_area}]
+    puts [format "%-28s %6d %7.2f %5.2f%% %7s   %6d %7.2f %5.2f%% %7s   %6d %8.2f %5.2f%%" $name \
+      $channel_count $channel_area [expr {100.0 * $channel_area / $channel_cells}] [slack_text $channel_slack] \
+      $top_count $top_area [expr {100.0 * $top_area / $top_cells}] [slack_text $top_slack] \
+      $design_count $design_area [expr {100.0 * $design_area / ($top_cells + $copies * $channel_cells)}]]
+    foreach key {channel_count channel_area top_count top_area design_count design_area} {
+      dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0) + [set $key]}]
+    }
+  }
+  if {[dict size $sums] > 0} {
+    dict with sums {
+      puts [format "%-28s %6d %7.2f %5.2f%% %7s   %6d %7.2f %5.2f%% %7s   %6d %8.2f %5.2f%%" "all, against $budget_pct%" \
+        $channel_count $channel_area [expr {100.0 * $channel_area / $channel_cells}] "" \
+        $top_count $top_area [expr {100.0 * $top_area / $top_cells}] "" \
+        $design_count $design_area [expr {100.0 * $design_area / ($top_cells + $copies * $channel_cells)}]]
+    }
+  }
+}
+puts "\nA cell's class is that of the worst hold path through it at the corner, with the functional constraints\
+  and scan_en free, as the flow's repair times them."
 
 puts ""
 foreach verdict $verdicts {

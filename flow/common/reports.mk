@@ -24,7 +24,7 @@ TIMING_MODES := func shift
 TIMING_CORNERS := SS TT FF
 HOLD_CORNERS := FF SS TT
 
-.PHONY: flat-timing flat-timing-runs hold-report utilization ir census
+.PHONY: flat-timing flat-timing-runs hold-classes hold-report utilization ir census
 
 # one session for each mode and corner, which the hold report reads too
 flat-timing-runs:
@@ -62,9 +62,23 @@ utilization: census
 	@tclsh scripts/utilization.tcl $(REPORT_DIR)/census/$(CHANNEL_LEVEL).txt $(REPORT_DIR)/census/$(TOP_LEVEL).txt \
 	  | tee $(REPORT_DIR)/utilization.txt
 
-hold-report: census flat-timing-runs
+# hold-fix cells of each level by endpoint class, one session a corner
+hold-classes:
+	@mkdir -p $(REPORT_DIR)/hold
+	@rm -f $(REPORT_DIR)/hold/*
+	@for level in "$(CHANNEL_LEVEL) $(CHANNEL_ODB) $(CHANNEL_SPEF)" "$(TOP_LEVEL) $(TOP_ODB) $(TOP_SPEF)"; do \
+	  set -- $$level; \
+	  for corner in $(HOLD_CORNERS); do \
+	    run=$$1_$${corner,,}; \
+	    CLASS_LEVEL=$$1 CLASS_ODB=$$2 CLASS_SPEF=$$3 CLASS_CORNER=$$corner CLASS_RESULT=$(REPORT_DIR)/hold/$$run.txt \
+	    BUILD_DIR=$(BUILD)/$$1 $(call run_pnr,scripts/hold_classes.tcl,$(REPORT_DIR)/hold/$$run.log) >/dev/null \
+	    || $(call stopped,hold classes of $$1 at $$corner,$(REPORT_DIR)/hold/$$run.log); \
+	  done; \
+	done
+
+hold-report: census flat-timing-runs hold-classes
 	@tclsh scripts/hold_report.tcl $(REPORT_DIR)/census/$(CHANNEL_LEVEL).txt $(REPORT_DIR)/census/$(TOP_LEVEL).txt \
-	  $(REPORT_DIR)/flat "$(HOLD_CORNERS)" | tee $(REPORT_DIR)/hold_report.txt
+	  $(REPORT_DIR)/flat "$(HOLD_CORNERS)" $(REPORT_DIR)/hold | tee $(REPORT_DIR)/hold_report.txt
 
 # static IR drop at the typical corner, the channel first because each copy at the top takes its power
 ir:
