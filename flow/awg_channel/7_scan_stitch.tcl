@@ -19,7 +19,8 @@ read_constraints_again estimate_parasitics -placement
 set leaves [clock_nets $flops]
 set arrival [flop_arrivals $flops ff]
 set ::clock_tree_built 0
-puts "scan: trial tree of [restore_netlist $snapshot] cells taken out"
+lassign [restore_netlist $snapshot] removed changed
+puts "scan: trial tree of $removed cells taken out, $changed cells put back as they were"
 
 set ordered [order_by_clock $flops $leaves $arrival]
 set parts [cut_segments $ordered $scan_chains]

@@ -60,13 +60,15 @@ proc clock_nets {flops} {
     return $nets
 }
 
-# every instance, connection and net type of the block, so that a trial clock tree can be taken out again
+# every instance with its cell and place, every connection and every net type of the block, so that a trial
+# clock tree can be taken out again. The tree builder also sizes the clock gates and muxes.
 proc netlist_snapshot {} {
     set block [ord::get_db_block]
     set insts [dict create]
     set connections {}
     foreach inst [$block getInsts] {
-        dict set insts [$inst getName] 1
+        dict set insts [$inst getName] \
+            [list $inst [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
         foreach iterm [$inst getITerms] {
             lappend connections $iterm [$iterm getNet]
         }
@@ -88,6 +90,19 @@ proc restore_netlist {snapshot} {
             incr removed
         }
     }
+    set changed 0
+    dict for {name place} $insts {
+        lassign $place inst master x y orient status
+        if {[$inst getMaster] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            if {[$inst getMaster] ne $master} {
+                $inst swapMaster $master
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr changed
+        }
+        $inst setPlacementStatus $status
+    }
     foreach {iterm net} $connections {
         if {[$iterm getNet] ne $net} {
             $iterm disconnect
@@ -103,7 +118,7 @@ proc restore_netlist {snapshot} {
             $net setSigType [dict get $nets [$net getName]]
         }
     }
-    return $removed
+    list $removed $changed
 }
 
 # clock arrival at each flop, by flop name, from the tree in hand at one corner: the rising arrival at its

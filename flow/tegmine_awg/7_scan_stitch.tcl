@@ -42,7 +42,8 @@ set leaves [clock_nets $flops]
 set arrival [flop_arrivals $flops ff]
 set ::clock_tree_built 0
 unset_dont_touch [get_nets -of_objects [get_ports {dac_* scan_out*}]]
-puts "scan: trial tree of [restore_netlist $snapshot] cells taken out"
+lassign [restore_netlist $snapshot] removed changed
+puts "scan: trial tree of $removed cells taken out, $changed cells put back as they were"
 
 # Domain k of every chain is one part of that domain's flops in the clock order, so each chain passes
 # the load, cfg and core parts in turn.
