@@ -19,8 +19,10 @@ channel-route          12_final    +19.8 (so)   0         +5.4 (so)   none      
 top-first-route        11_drt      -            -         -           none      8,219      -
 top-route-on-track     12_final    +2.4         0         +10.3       none      72         1,708
 top-scan-leg           12_final    +12.0 (so)   0         see text    none      72         1,722
+channel-stitch-leaf    12_final    +9.8         0         +9.0        none      0          2,930
+top-stitch-leaf        12_final    +16.4 (so)   0         +6.5        none      72         1,556
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/hold_share.rst``.
