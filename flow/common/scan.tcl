@@ -118,6 +118,9 @@ proc restore_netlist {snapshot} {
             $net setSigType [dict get $nets [$net getName]]
         }
     }
+    if {[llength [$block getInsts]] != [dict size $insts] || [llength [$block getNets]] != [dict size $nets]} {
+        error "the block differs from its snapshot after the trial tree was taken out"
+    }
     list $removed $changed
 }
 
