@@ -3,7 +3,8 @@ Hold-fix share and scan stitching by clock leaf
 
 Both levels were routed with ``make THREADS=4 route`` and measured with ``make hold-report``, which now
 sorts every hold-fix cell by the class of the worst hold path through it. Before is commit bb059a2 and
-after is commit 2a2d09b. SRAM timing rests on the typical-only view, so the slacks are estimates.
+after is commit 2a2d09b, whose layouts 067e059 repeats exactly. SRAM timing rests on the typical-only
+view, so the slacks are estimates.
 
 Cause
 -----
@@ -114,6 +115,11 @@ to others, and its insertion was already a listed miss.
 ``u_regfile.read_addr[7]`` (-51.7 ps at SS, -54.5 ps at TT and -48.4 ps at FF, 27, 33 and 96 endpoints),
 against -14, -19 and -39 ps before, and the forwarded clock's output hold by up to 20.5 ps. Both items
 were listed misses already.
+
+The top's share moves far with changes that leave its own scripts alone. A trial that stitched each
+channel chain within a band of height, to keep its hops short, gave the channel 1.94% but the top 13.05%,
+with 953 cells on scan hops within a leaf from the repairs on the routes, and flow setup at -14.9 ps. It
+was dropped, and 8.01% is one sample of a figure that these repairs decide.
 
 The report's classes time the functional constraints with scan_en free, as the flow's repair does. The
 sign-off command's shift mode was not used for them. One run fed the report a class file without its
