@@ -83,11 +83,11 @@ Each input port is timed from the clock arrival at the register nearest the mean
 derate over its whole tree while the capturing register takes the late one, and the two paths get no
 reconvergence credit. At FF, ``s_axis_tdata[5]`` into ``u_loader.fifo_data[5]`` sees its reference at
 350.2 ps and its capture at 409.0 ps, of which about 38 ps is derate alone, and seven buffers (86 ps)
-stand on the net, which leaves 32.8 ps. The crossings from cfg_clk to core_clk are repaired in sessions that hold the slow and the
-fast corner together, where the divided clock carries the slow corner's latency up to its divider at the
-fast one too. Every class keeps at least 11.7 ps of hold at FF through its cells, the crossings 22.1 ps.
+stand on the net, which leaves 32.8 ps. The crossings from cfg_clk to core_clk are repaired in sessions
+that hold the slow and the fast corner together, where the divided clock carries the slow corner's
+latency up to its divider at the fast one too. Every class keeps at least 11.7 ps of hold at FF through its cells, the crossings 22.1 ps.
 Of the top's within-leaf scan hops, 214 were padded by the repair on the global routes, which also pads
-ends that meet hold narrowly. None of these causes lies in the stitch, and their stages belong to others.
+ends that meet hold narrowly. None of these causes lies in the stitch stage.
 
 A scratch run outside the flow, on the routed top of 2a2d09b, limited the repairs on global and detailed
 routes to the ends that miss hold. The top then had 1,094 hold-fix cells (5.69%), flat setup at SS rose
@@ -107,14 +107,14 @@ FF (-36.7 ps before) at the same AXI4-Lite and FIFO endpoints as before. The cor
 to the channel pins grew from 347 to 362 ps to 388 to 408 ps at SS, and the channel's own insertion from
 180.6 to 191.7 ps. Two scratch runs split the cause. The old top stitch over the new channel gave 361 to
 385 ps and 4,555 hold-fix cells at the top, and the new top stitch over the old channel 382 to 402 ps and
-1,644 cells. The tree builder thus answers both new netlists with a longer tree. The tree stage belongs
-to others, and its insertion was already a listed miss.
+1,644 cells. The tree builder thus answers both new netlists with a longer tree, and the tree's insertion
+was already a listed miss.
 
 ``signoff run signoff/tegmine_awg.toml --only slack`` on the routed top of 2a2d09b passed functional setup
 (+16.4 ps) and hold at SS, TT and FF. Shift-mode hold failed at the AXI4-Lite inputs, the worst at
 ``u_regfile.read_addr[7]`` (-51.7 ps at SS, -54.5 ps at TT and -48.4 ps at FF, 27, 33 and 96 endpoints),
-against -14, -19 and -39 ps before, and the forwarded clock's output hold by up to 20.5 ps. Both items
-were listed misses already.
+against -14.1, -19.5 and -38.7 ps from the same command on the layout of bb059a2, and the forwarded
+clock's output hold by up to 20.5 ps (3.5 ps before). Both items were listed misses already.
 
 The top's share moves far with changes that leave its own scripts alone. A trial that stitched each
 channel chain within a band of height, to keep its hops short, gave the channel 1.94% but the top 13.05%,
@@ -122,8 +122,8 @@ with 953 cells on scan hops within a leaf from the repairs on the routes, and fl
 was dropped, and 8.01% is one sample of a figure that these repairs decide.
 
 The report's classes time the functional constraints with scan_en free, as the flow's repair does. The
-sign-off command's shift mode was not used for them. One run fed the report a class file without its
-last line and another whose classes did not add up to the census, and it failed on both:
+sign-off command's shift mode was not used for them. A run with two bad class files, one without its
+last line and one whose classes did not add up to the census, failed on both:
 
 ::
 
