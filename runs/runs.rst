@@ -25,9 +25,11 @@ top-channel-clock      12_final    +9.8         0         +6.5        none      
 top-shift-hold-1       11_shift    -86.4        not read  -65.8 (sh)  none      72         see record
 top-shift-hold-2       11_shift    -10.4        not read  +1.7 (sh)   none      72         see record
 top-shift-hold         12_final    +10.7 (so)   0         +8.2 (so)   none      72         1,729
+channel-stitch-leaf    12_final    +9.8         0         +9.0        none      0          2,930
+top-stitch-leaf        12_final    +16.4 (so)   0         +6.5        none      72         1,556
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
 (sh) is shift-mode hold at FF, and the first two ``11_shift_hold`` runs were refused by the stage.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``, ``runs/shift_hold.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``, ``runs/shift_hold.rst``, ``runs/hold_share.rst``.
