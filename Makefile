@@ -11,6 +11,7 @@ include flow/common/stage.mk
 include flow/awg_channel/level.mk
 -include flow/tegmine_awg/level.mk
 include flow/common/reports.mk
+include flow/common/handoff.mk
 include ci.mk
 
 .PHONY: place count clean-flow
