@@ -35,3 +35,42 @@ hold-tt-short-path: $(TOP_ODB)
 	  grep -qF -- "-> $$endpoint" $(SHORT_PATH_DIR)/hold_tt.txt \
 	  || { echo "hold at TT failed, but not at $$endpoint"; exit 1; }
 	@echo "hold at TT refused the copy without its hold buffers"
+
+# the top's timing views and abstract, each corner in a session of its own
+TOP_VIEW_DIR := $(BUILD)/tegmine_awg/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/tegmine_awg.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/tegmine_awg_$(corner).lib)
+
+$(TOP_BUILD)/9_views.sha: FORCE $(TOP_BUILD)/final.odb $(CHANNEL_VIEWS)
+	$(call content_hash,$@,flow/tegmine_awg/9_views.tcl constraints/tegmine_awg.func.sdc $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(CHANNEL_VIEWS) $(TOP_SETTINGS) $(STAGE_COMMON),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/9_views.sha
+	@rm -f $(TOP_VIEWS)
+	@for corner in SS TT FF; do \
+	  echo "tegmine_awg 9_views $$corner"; \
+	  CORNER=$$corner VIEW_DIR=$(TOP_VIEW_DIR) BUILD_DIR=$(TOP_BUILD) \
+	  $(call run_pnr,flow/tegmine_awg/9_views.tcl,$(TOP_BUILD)/logs/9_views_$$corner.log) || exit 1; \
+	done
+
+.PHONY: tegmine_awg-9_views tegmine_awg-views
+tegmine_awg-9_views tegmine_awg-views: $(TOP_VIEWS)
+
+# hand-off views of both levels, copied into one folder from their own stages
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEVELS := $(TOP_LEVEL) $(CHANNEL_LEVEL)
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/final.gds $(CHANNEL_BUILD)/final.gds $(TOP_VIEWS) $(CHANNEL_VIEWS)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@for level in $(HANDOFF_LEVELS); do \
+	  for kind in odb def gds spef v; do \
+	    cp $(BUILD)/$$level/final.$$kind $(HANDOFF_DIR)/$$level.$$kind || exit 1; \
+	  done; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_{ss,tt,ff}.lib $(HANDOFF_DIR)/ || exit 1; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/ || exit 1; \
+	  NETLIST_ODB=$(BUILD)/$$level/final.odb NETLIST=$(HANDOFF_DIR)/$$level.physical.v \
+	  $(call run_pnr,scripts/write_netlist.tcl,$(HANDOFF_DIR)/logs/$$level.netlist.log) >/dev/null \
+	  || { $(call stopped,physical netlist of $$level,$(HANDOFF_DIR)/logs/$$level.netlist.log); exit 1; }; \
+	done
+	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v logs) > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
