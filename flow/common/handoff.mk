@@ -74,3 +74,23 @@ handoff: $(TOP_BUILD)/final.gds $(CHANNEL_BUILD)/final.gds $(TOP_VIEWS) $(CHANNE
 	done
 	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v logs) > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
+
+# The top's Liberty arcs at its ports against the flat timing at those ports, at each corner. Both are
+# timed from the views' constraints, without the ports' driving cells.
+COMPARE_DIR := $(REPORT_DIR)/handoff_compare
+
+.PHONY: handoff-compare
+handoff-compare: $(TOP_VIEWS)
+	@mkdir -p $(COMPARE_DIR)
+	@rm -f $(COMPARE_DIR)/*
+	@for corner in $(TIMING_CORNERS); do \
+	  echo "port timing $$corner"; \
+	  run=$(COMPARE_DIR)/ports_$$(tr A-Z a-z <<< $$corner); \
+	  TIMING_MODE=func TIMING_CORNER=$$corner TIMING_SDC=$(TOP_VIEW_DIR)/$(TOP_LEVEL).views.sdc \
+	  TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=propagated \
+	  TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
+	  TIMING_RESULT=$$run.flat.txt TIMING_REPORT=$$run.flat.paths PORT_RESULT=$$run.txt \
+	  $(call run_pnr,scripts/port_timing.tcl,$$run.log) >/dev/null \
+	  || { $(call stopped,port timing $$corner,$$run.log); exit 1; }; \
+	done
+	@tclsh scripts/compare_ports.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" | tee $(REPORT_DIR)/handoff_compare.txt
