@@ -196,6 +196,17 @@ foreach corner $corners {
     lappend problems "no arcs in $lib"
     continue
   }
+  if {[catch {read_result [file join $dir ports_$lower.flat.txt]} lines]} {
+    lappend problems $lines
+    continue
+  }
+  foreach line $lines {
+    if {[lindex $line 0] eq "unannotated" && [lindex $line 1] > 0} {
+      lappend problems "$corner: [lindex $line 1] loaded nets without parasitics"
+    } elseif {[lindex $line 0] eq "sdc"} {
+      lappend problems "$corner: [lindex $line 1]"
+    }
+  }
   if {[catch {read_result [file join $dir ports_$lower.txt]} lines]} {
     lappend problems $lines
     continue
