@@ -73,7 +73,8 @@ handoff: $(TOP_BUILD)/final.gds $(CHANNEL_BUILD)/final.gds $(TOP_VIEWS) $(CHANNE
 	  || { $(call stopped,physical netlist of $$level,$(HANDOFF_DIR)/logs/$$level.netlist.log); exit 1; }; \
 	done
 	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v logs) > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)
+	@echo "hand-off views in $(HANDOFF_DIR)"
+	@$(MAKE) --no-print-directory handoff-compare
 
 # The top's Liberty arcs at its ports against the flat timing at those ports, at each corner. Both are
 # timed from the views' constraints, without the ports' driving cells.
@@ -94,3 +95,19 @@ handoff-compare: $(TOP_VIEWS)
 	  || { $(call stopped,port timing $$corner,$$run.log); exit 1; }; \
 	done
 	@tclsh scripts/compare_ports.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" | tee $(REPORT_DIR)/handoff_compare.txt
+
+# the integration notes' pin tables, from the top's routed DEF
+PIN_TABLE := doc/integration_pins.rst
+# the run is named by the last commit that changed the layout's inputs
+PIN_TABLE_RUN ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl tools/hooks ':!flow/common/handoff.mk' ':!flow/tegmine_awg/9_views.tcl')
+
+.PHONY: pin-table
+pin-table: $(TOP_BUILD)/final.def
+	tclsh scripts/pin_table.tcl $(TOP_BUILD)/final.def "$(PIN_TABLE_RUN)" $(PIN_TABLE)
+
+# the integration notes' clock table, from the top's Liberty and the port comparison's flat sessions
+CLOCK_TABLE := doc/integration_clocks.rst
+
+.PHONY: clock-table
+clock-table: handoff-compare
+	tclsh scripts/clock_table.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(CLOCK_TABLE)

@@ -1,0 +1,102 @@
+if {[llength $argv] != 5} {
+  puts stderr "usage: tclsh scripts/clock_table.tcl VIEW_DIR COMPARE_DIR CORNERS RUN OUTPUT"
+  exit 1
+}
+lassign $argv view_dir dir corners run output
+source [file join [file dirname [info script]] liberty_tables.tcl]
+
+proc read_result {file} {
+  if {![file exists $file]} {
+    error "no result $file"
+  }
+  set in [open $file]
+  set lines [split [string trim [read $in]] "\n"]
+  close $in
+  if {[lindex $lines end] ne "complete"} {
+    error "$file stopped early"
+  }
+  lrange $lines 1 end-1
+}
+
+# the Liberty's clock tree paths of one clock pin, rising edge at the pin, at zero slew
+proc tree_paths {arcs pin sense} {
+  set found [dict create]
+  foreach arc [dict get $arcs $pin] {
+    if {![dict exists $arc timing_sense] || [dict get $arc timing_sense] ne $sense} {
+      continue
+    }
+    set type [dict get $arc timing_type]
+    if {$type in {min_clock_tree_path max_clock_tree_path}} {
+      dict set found [string range $type 0 2] [format %.1f [lookup [dict get [dict get $arc tables] cell_rise] 0.0]]
+    }
+  }
+  foreach key {min max} {
+    if {![dict exists $found $key]} {
+      error "no $key clock tree path of $pin ($sense)"
+    }
+  }
+  return $found
+}
+
+set rows {}
+set forwarded {}
+foreach corner $corners {
+  set lower [string tolower $corner]
+  set arcs [read_liberty [file join $view_dir tegmine_awg_$lower.lib]]
+  set flat [dict create]
+  foreach line [read_result [file join $dir ports_$lower.flat.txt]] {
+    if {[lindex $line 0] eq "clock"} {
+      lassign $line - clock registers insertion skew
+      dict set flat $clock [list $registers [format %.1f $insertion] [format %.1f $skew]]
+    }
+  }
+  foreach {clock pin sense} {core_clk core_clk positive_unate cfg_clk core_clk negative_unate load_clk load_clk positive_unate} {
+    if {![dict exists $flat $clock]} {
+      error "no flat latency of $clock at $corner"
+    }
+    set paths [tree_paths $arcs $pin $sense]
+    lappend rows [list $clock $corner [dict get $paths min] [dict get $paths max] {*}[dict get $flat $clock]]
+  }
+  foreach line [read_result [file join $dir ports_$lower.txt]] {
+    if {[lrange $line 0 1] eq {output cfg_clk_out}} {
+      lassign $line - - - - early - - late
+      lappend forwarded [list $corner [format %.1f $early] [format %.1f $late]]
+    }
+  }
+}
+if {[llength $forwarded] != [llength $corners]} {
+  error "no cfg_clk_out timing at every corner"
+}
+
+set out [open $output w]
+puts $out ".. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run $run"
+puts $out "   (make clock-table). Do not edit."
+puts $out ""
+puts $out ".. list-table::"
+puts $out "   :header-rows: 1"
+puts $out ""
+foreach title {Clock Corner "Pin to register, min (ps)" "Pin to register, max (ps)" "Registers" "Flat insertion (ps)" "Flat skew (ps)"} {
+  puts $out "   [expr {$title eq "Clock" ? "* -" : "  -"}] $title"
+}
+foreach row $rows {
+  set first 1
+  foreach value $row {
+    puts $out "   [expr {$first ? "* -" : "  -"}] $value"
+    set first 0
+  }
+}
+puts $out ""
+puts $out ".. list-table::"
+puts $out "   :header-rows: 1"
+puts $out ""
+foreach title {Corner "Earliest edge at cfg_clk_out (ps)" "Latest edge at cfg_clk_out (ps)"} {
+  puts $out "   [expr {$title eq "Corner" ? "* -" : "  -"}] $title"
+}
+foreach row $forwarded {
+  lassign $row corner early late
+  puts $out "   * - $corner"
+  puts $out "     - $early"
+  puts $out "     - $late"
+}
+close $out
+puts "clock table written to $output"
