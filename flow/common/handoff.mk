@@ -2,7 +2,7 @@
 HOLD_TT_DIR ?= $(REPORT_DIR)/hold_tt
 
 .PHONY: hold-tt
-hold-tt:
+hold-tt: $(TOP_ODB) $(CHANNEL_ODB)
 	@mkdir -p $(HOLD_TT_DIR)
 	@rm -f $(HOLD_TT_DIR)/*
 	@for mode in $(TIMING_MODES); do \
