@@ -1,4 +1,4 @@
-# A copy of the top's routed layout with one hold buffer taken out of its shortest functional path at TT,
+# A copy of the top's routed layout without the hold buffers that keep one functional path above 0 at TT,
 # written as the netlist and SPEF that the flat timing reads.
 source flow/common/flow.tcl
 set out $::env(SHORT_PATH_DIR)

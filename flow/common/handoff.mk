@@ -17,8 +17,8 @@ hold-tt: $(TOP_ODB) $(CHANNEL_ODB)
 	done
 	@tclsh scripts/hold_tt_summary.tcl $(HOLD_TT_DIR) "$(TIMING_MODES)" | tee $(REPORT_DIR)/hold_tt.txt
 
-# The check must refuse a layout with a known short path: a copy of the top with one hold buffer taken
-# out of its shortest functional path. This target passes when hold-tt fails on that copy at its endpoint.
+# The check must refuse a layout with a known short path: a copy of the top with the hold buffers of one
+# path taken out. This target passes when hold-tt fails on that copy at that endpoint.
 SHORT_PATH_DIR := $(BUILD)/hold_tt_short_path
 
 .PHONY: hold-tt-short-path
