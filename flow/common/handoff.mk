@@ -111,3 +111,11 @@ CLOCK_TABLE := doc/integration_clocks.rst
 .PHONY: clock-table
 clock-table: handoff-compare
 	tclsh scripts/clock_table.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(CLOCK_TABLE)
+
+# the integration notes' scan table, from both levels' stitching reports
+SCAN_TABLE := doc/integration_scan.rst
+
+.PHONY: scan-table
+scan-table: $(TOP_BUILD)/final.odb $(CHANNEL_BUILD)/final.odb
+	tclsh scripts/scan_table.tcl $(TOP_BUILD)/reports/scan_chains.txt $(CHANNEL_BUILD)/reports/scan_chains.txt \
+	  $$(grep -c '^ *$(CHANNEL_LEVEL) ' $(TOP_NETLIST)) "$(PIN_TABLE_RUN)" $(SCAN_TABLE)
