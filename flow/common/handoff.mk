@@ -119,3 +119,10 @@ SCAN_TABLE := doc/integration_scan.rst
 scan-table: $(TOP_BUILD)/final.odb $(CHANNEL_BUILD)/final.odb
 	tclsh scripts/scan_table.tcl $(TOP_BUILD)/reports/scan_chains.txt $(CHANNEL_BUILD)/reports/scan_chains.txt \
 	  $$(grep -c '^ *$(CHANNEL_LEVEL) ' $(TOP_NETLIST)) "$(PIN_TABLE_RUN)" $(SCAN_TABLE)
+
+# the integration notes' port windows, from the port comparison's flat timing
+PORT_TABLE := doc/integration_ports.rst
+
+.PHONY: port-table
+port-table: handoff-compare
+	tclsh scripts/port_table.tcl $(COMPARE_DIR) "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(PORT_TABLE)
