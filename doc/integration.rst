@@ -3,13 +3,47 @@ Tegmine-AWG integration notes
 ==============================
 
 Tegmine-AWG is a hard block of the qubit control ASIC, which carries four of
-them for 32 qubit drive lines. Each block drives ``CHANNELS`` RF DACs (8 in the
+them for 32 qubit drive lines. Each block drives ``CHANNELS`` RF DACs (6 in the
 delivered views), takes the measurement bus of the readout discriminator in
 its north-east notch, and is controlled by the host over AXI4-Lite and loaded
 over AXI4-Stream. These notes give what the chip must supply and respect. The
 ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
+
+The block is not signed off. The open items that concern the chip are listed
+under *Open items* below. Figures come from the routed layouts of commit
+33f8daa, and each table names the run and make target that wrote it. SRAM
+timing rests on the typical-only view of the macros, so every timing figure is
+an estimate.
+
+Outline and notch
+=================
+
+The block is an L in a bounding box of 503.28 x 151.47 um (76,232 um2). The
+south part runs the full width up to y = 124.47 um, and the west column is
+84.672 um wide and reaches the top of the box. The notch, 418.608 x 27.0 um
+from (84.672, 124.47) to (503.28, 151.47), belongs to the readout
+discriminator. Coordinates are in um from the lower-left corner of the box.
+
+The block has no cell, wire or via in the notch, on any layer, and its
+abstract obstructs M1 to M9 over the L only. Its shapes reach the outline, so
+the discriminator must keep every layer clear of the block's outline by its
+own spacing rules. The 33 measurement pins sit on the notch's two inner edges,
+on M4 on the west side of the notch and on M5 on its south side, starting 1 um
+from the corner. The discriminator's wires to them must arrive on those layers,
+and it must leave the pin spans of the table below open on M4 and M5. Pins are
+0.084 um deep and lie on the outline.
+
+Pins
+====
+
+Signal pins lie on the edges of the L, in the order given (west and east edges
+from south to north, the others from west to east). Positions are pin centres
+along the edge. The DAC buses leave on the south edge in channel order,
+channel 0 at the west, each bus with its 33 pins below its own channel.
+
+.. include:: integration_pins.rst
 
 Clocks
 ======
@@ -24,145 +58,226 @@ Clock              Frequency  Source and relation
 =================  =========  ===================================================
 
 ``core_clk`` and ``load_clk`` must run while their resets are asserted,
-because every functional register has a synchronous reset. The insertion delay
-inside the block is at most 380 ps for ``core_clk`` and ``load_clk`` and
-450 ps for the divided clock, with at most 60 ps of skew per domain. The
-Liberty views carry these latencies, and the chip's tree is balanced against
-them at the block's pins.
+because every functional register has a synchronous reset. The DAC receives
+``core_clk`` from the same PLL, and the chip's clock path to the DAC must match
+the path to the block's ``core_clk`` pin, because the DAC buses are timed
+against that pin.
 
-The DAC receives ``core_clk`` from the same PLL. The DAC buses are timed
-against ``core_clk`` at the block's pin, and the chip's clock path to the DAC
-must match the path to the block's ``core_clk`` pin.
+Insertion at the pins
+---------------------
 
-AXI4-Lite and cfg_clk_out
-=========================
+The chip's tree is balanced against the insertion from each clock pin to the
+block's registers. The table gives it at SS, TT and FF: the Liberty's clock
+tree paths at zero slew (without the on-chip variation derate) and, from flat
+timing of both levels with the 5% derate, the latest arrival at any register
+and the skew between registers. cfg_clk is reached through the ``core_clk``
+pin. The specification's limits are 380 ps for ``core_clk`` and ``load_clk``
+and 450 ps for cfg_clk, with 60 ps of skew in each domain, and are missed
+today (see *Open items*).
+
+.. include:: integration_clocks.rst
+
+A new clock tree changes these figures, and ``make clock-table`` writes them
+again.
+
+The forwarded cfg_clk_out
+-------------------------
+
+``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
+rising edge of ``core_clk`` at the block's pin by the delay given in the second
+table above, so its rising edges fall on every other edge of ``core_clk``. It
+is taken from a leaf of the cfg_clk tree, so it reaches its pin at about the
+time cfg_clk reaches the register file's registers (the cfg_clk rows of the
+first table).
 
 The AXI4-Lite master must be clocked by ``cfg_clk_out``, or by a copy of it
-with the same phase at the block's boundary. The block takes
-``cfg_clk_out`` from a leaf of its cfg tree that arrives with the AXI4-Lite
-port registers, so that no input needs hold padding. The port budgets count
-from the rising edge of ``cfg_clk_out`` at its pin.
+with the same phase at the block's boundary. Its budgets count from the rising
+edge of ``cfg_clk_out`` at its pin. ``cfg_clk_out`` stops low while
+``core_rst_n`` is asserted. A master on this clock freezes with it and resumes
+when it restarts. A transfer in progress is not lost, because the register file
+is not reset by ``core_rst_n``. The master should be reset together with
+``cfg_rst_n``, which abandons any transfer in progress.
 
-* The master's outputs must reach the block's pins no later than 690 ps after
-  the edge and must not change before it.
-* The block's outputs settle no later than 689.2 ps after the edge (1379.2 ps
-  less the 690 ps budget) and do not change before it.
-
-``cfg_clk_out`` stops low while ``core_rst_n`` is asserted. A master on this
-clock freezes with it and resumes when it restarts. A transfer in progress is
-not lost, because the register file is not reset by ``core_rst_n``. The
-master should be reset together with ``cfg_rst_n``, which abandons any
-transfer in progress.
+The block's Liberty has no arc for ``cfg_clk_out`` and relates the AXI4-Lite
+arcs to the falling edge of ``core_clk`` (see *Open items*), so the AXI4-Lite
+ports must be timed with the block's SDC.
 
 Resets
 ======
 
-The three resets are active low and may be asserted asynchronously. Each
-domain can be reset alone, with the effects given in *Resets* of the
-interface specification. At power-up all three are asserted with the clocks
-running and released after their minimum lengths:
+The three resets are active low and may be asserted asynchronously. Each is
+released through a two-flop synchronizer in every domain it reaches, and each
+domain can be reset alone, with the effects given in *Resets* of the interface
+specification. At power-up all three are asserted with the clocks running and
+released after their minimum lengths.
 
-* ``core_rst_n`` at least 12 core_clk cycles,
-* ``load_rst_n`` at least 8 load_clk cycles,
-* ``cfg_rst_n`` at least 8 core_clk cycles after ``core_rst_n`` rises.
+================  =====================================================  ====================
+Reset             Minimum length                                         Synchronized into
+================  =====================================================  ====================
+``core_rst_n``    12 core_clk cycles (8.3 ns, which covers 8 load_clk    core_clk
+                  cycles)
+``cfg_rst_n``     4 cfg_clk cycles (8 core_clk cycles) with              cfg_clk, core_clk
+                  ``core_rst_n`` high
+``load_rst_n``    8 load_clk cycles (8 ns, which covers 11 core_clk      load_clk, core_clk
+                  cycles)
+================  =====================================================  ====================
 
-The last rule applies whenever ``cfg_rst_n`` is asserted together with
-``core_rst_n``, because ``cfg_clk`` and ``cfg_clk_out`` do not run while the
-core domain is in reset.
+When ``cfg_rst_n`` is asserted together with ``core_rst_n``, it must stay low
+for at least 8 core_clk cycles after ``core_rst_n`` rises, because ``cfg_clk``
+and ``cfg_clk_out`` do not run while the core domain is in reset. The resets
+are bounded inside the block to one core_clk period from the port to the
+first synchronizer stages and have no hold check, so the chip needs no timing
+for them beyond that bound. The block's Liberty gives them setup and hold arcs
+that its SDC does not have, which the chip may ignore.
 
-Measurement bus
-===============
+Port budgets
+============
 
-The 33 measurement pins (``meas_valid`` and ``meas_result[31:0]``) are on the
-two inner edges of the notch, and the condition unit sits at its corner. The
-bus is timed against ``core_clk`` with an input delay of at most 275 ps and at
-least 0 ps at the pins.
+The budgets below are those of *Port timing* in the interface specification,
+as the block's SDCs state them. Minimum input and output delays are 0 ps.
+Inputs are driven by BUFx2_ASAP7_75t_R, outputs drive 5 fF, and the DAC
+outputs 10 fF. Except for AXI4-Lite, each budget counts from the mean clock
+arrival at the block's port registers, which the SDC finds when it is read.
+
+===============  ===================  ===========  ============
+Ports            Reference            Input delay  Output delay
+===============  ===================  ===========  ============
+``meas_*``       ``core_clk``         275 ps
+``dac_*``        ``core_clk``                      310 ps
+``s_axil_*``     ``cfg_clk_out`` pin  690 ps       690 ps
+``s_axis_*``     ``load_clk``         500 ps       500 ps
+===============  ===================  ===========  ============
+
+The same ports are given below as windows at the block's clock pins, from flat
+timing of both levels with the 5% derate and without clock uncertainty, at
+zero input slew and the loads above. For an input, the first figure is the
+latest arrival after the capturing edge and the second how long after the
+launching edge the data must stay. For an output, they are the latest and the
+earliest time from the launching edge to the pin. The scan ports are timed in
+shift mode only.
+
+.. include:: integration_ports.rst
 
 Every cycle in which ``meas_valid`` is high must carry a result for all 32
 bits. Each channel treats every such cycle as a new result for the bit it
-selects. A waiting channel cuts over on the next ``meas_valid`` whatever
+selects, and a waiting channel cuts over on the next ``meas_valid`` whatever
 qubit was measured. A sequence must therefore enter a wait segment only when
 the next ``meas_valid`` will carry the result of its qubit, or the
-discriminator must repeat the last result of the qubits it did not measure.
+discriminator must repeat the last result of the qubits it did not measure. A
+result at the port reaches the chosen segment's first sample at the DAC port 8
+cycles later, against the limit of 10.
 
-A result at the port reaches the chosen segment's first sample at the DAC
-port 8 cycles later, against the limit of 10. A wait segment entered by a
-cut-over less than 16 cycles after its predecessor became current cuts over
-no earlier than 16 cycles after that predecessor. Sequences that need the
-deadline on consecutive waits must keep them 16 cycles apart.
+A table is loaded with one AXI4-Stream packet per contiguous range of words or
+descriptors, and the host must have seen the handshake of the packet's
+``tlast`` before it writes a start to CTRL. Bus k of the DAC outputs consists
+of ``dac_valid[k]`` and ``dac_data[32k+31:32k]``, with Q in the upper 16 bits
+and I in the lower 16 bits, and ``dac_data`` is 0 whenever ``dac_valid`` is
+low.
 
-Table loads and starts
-======================
+Power
+=====
 
-A table is loaded with one AXI4-Stream packet per contiguous range of words
-or descriptors. Before writing a start to CTRL, the host must have seen the
-handshake of the packet's ``tlast``. The block then holds the start until the
-whole write path is empty, so the new table always plays. The host can follow
-this in PENDING and LOAD_STATUS. Channels that must start in the same cycle
-are started by one CTRL write, or by writes that are all pending together.
+The block has one supply pair, VDD and VSS, fed from bump pads on a 50 um
+grid, with one VDD and one VSS pad of 16 um in each 50 x 50 um cell over the
+L. VDD pads are centred at (12.5 + 50i, 12.5 + 50j) um and VSS pads at
+(37.5 + 50i, 37.5 + 50j) um, where the pad lies inside the L, which gives 30
+VDD and 21 VSS pads. Two M9 straps of each net run under every pad column, so
+each pad lands on both. The chip's bump grid must keep this alignment. The M9
+straps, which are the block's supply pins, are:
 
-A packet that never sends ``tlast`` keeps the decoder inside the packet and so
-holds every start. A stop still acts at once. Tables of a running channel
-can be rewritten, but the order of the writes against playback is free. A
-defined change needs stop, load, start.
+.. include:: integration_m9.rst
 
-DAC buses
-=========
-
-The DAC buses leave on the south edge in channel order, channel 0 at the west.
-Bus k consists of ``dac_valid[k]`` and ``dac_data[32k+31:32k]``, with Q in the
-upper 16 bits and I in the lower 16 bits, both signed two's complement, and
-its 33 pins lie below channel k. Each bus comes straight from the channel's
-output register. The outputs settle no later than 379.6 ps after the
-``core_clk`` edge at the pin (689.6 ps less the 310 ps budget) and do not
-change before it, into a load of 10 fF per pin. ``dac_data`` is 0 whenever
-``dac_valid`` is low.
+The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
+limit of 3% per rail is measured from the pads, with the points of the M9
+straps under each pad as the sources, and is shared as 2% in the top level and
+1% in the channels. The project's IR script measured 0.93% in the channel,
+1.77% in the top and 2.69% over both (``make ir``, routed layouts of commit
+33f8daa), at 1.5 mW for each 256x64 SRAM, 0.8 mW for each 128x64 SRAM and the
+logic at the activity of a sustained play workload. The drop in the package,
+bumps and the chip's own grid above the pads is not part of these figures and
+must be budgeted by the chip.
 
 Scan and test
 =============
 
 ``test_mode`` is static. It is 0 in functional use, and 1 selects ``scan_clk``
-at every clock root of the block and bypasses the divider. With ``test_mode``
-at 1 and ``scan_en`` at 1, the 16 chains shift from ``scan_in[k]`` on the west
-edge to ``scan_out[k]`` on the east edge at up to 100 MHz. ``scan_en`` is
-timed against ``scan_clk`` like the scan inputs. The chains are balanced
-within 10% and contain lockup latches at every change of clock domain and at
-each channel's exit. Shift is the only timed test mode. Every clock gate is
-open while ``scan_en`` is 1.
+at every clock root of the block and bypasses the divider. It must be set
+before ``scan_clk`` starts, with ``core_clk`` and ``load_clk`` held low. With
+``test_mode`` at 1 and ``scan_en`` at 1, the 16 chains shift from ``scan_in[k]``
+on the west edge to ``scan_out[k]`` on the east edge at up to 100 MHz. Each
+chain runs through the top's segment k and then through segment k of every
+channel in order. Every clock gate is open while ``scan_en`` is 1, and shift is
+the only timed test mode.
 
-Power
-=====
+``scan_en`` and ``scan_in`` are timed against ``scan_clk`` with input delays of
+0 to 2,000 ps, and ``scan_out`` with output delays of 0 to 2,000 ps, counted
+from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
+buffer tree.
 
-The block has one supply pair, VDD and VSS. It is fed from bump pads on a
-50 um grid, with one VDD and one VSS pad of 16 um in each 50 x 50 um cell over
-the block. The block's M9 straps run under the pads, and the points under
-each pad are the sources of its IR analysis. The chip's bump grid must keep
-that alignment. The block uses M1 to M7 for signals and M1 to M9 for its
-grid, and the notch is free of both.
+The chains contain lockup latches where they pass from the load_clk slice of
+the top's segment to its cfg_clk slice and on to core_clk, and at each
+channel's exit. A latch adds no shift cycle. The scan flops have only an
+inverted output, so the data inverts at every flop and not at the latches.
 
-The static IR limit of 3% per rail is measured from the pads. The block shares
-it as 2% in the top level and 1% in the channels. The package and bump
-drop are not part of it. The analysis takes 1.5 mW for each 256x64 SRAM,
-0.8 mW for each 128x64 SRAM and the logic at the activity of a sustained
-play workload.
+.. include:: integration_scan.rst
 
 Hand-off views
 ==============
 
-Make builds every view from a clean checkout (target ``handoff``, into
-``build/tegmine_awg/handoff/``).
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``, and then compares the top's Liberty arcs at its ports with
+flat timing (*Hand-off views and the top's port arcs* in the run records).
 
-=========  ===========================================================
-View       Content
-=========  ===========================================================
-GDS        full layout, SRAM and standard-cell layouts merged
-LEF        abstract with pins, obstructions and supply pins
-Liberty    one per corner, SS (0.63 V, 100 C), TT and FF
-Netlist    gate-level Verilog, scan chains stitched
-SPEF       parasitics of the routed block, one per corner
-SDC        one per mode, ``func`` and ``shift``
-=========  ===========================================================
+===================================  ===============================================  ==========================
+View                                 Content                                          Target
+===================================  ===============================================  ==========================
+``tegmine_awg.odb``, ``.def``        routed database of the top                       ``tegmine_awg-route``
+``awg_channel.odb``, ``.def``        routed database of the channel                   ``awg_channel-route``
+``tegmine_awg.gds``                  full layout, the channel's, standard-cell and     ``tegmine_awg-gds``
+                                     SRAM layouts merged, filler and decap cells
+``awg_channel.gds``                  the channel's layout, merged likewise            ``awg_channel-gds``
+``tegmine_awg.lef``                  abstract of the L, pins, M9 supply pins,          ``tegmine_awg-views``
+                                     obstructions over the L
+``awg_channel.lef``                  abstract of the channel                          ``awg_channel-views``
+``tegmine_awg_{ss,tt,ff}.lib``       timing views, one corner a session, functional   ``tegmine_awg-views``
+``awg_channel_{ss,tt,ff}.lib``       timing views of the channel                      ``awg_channel-views``
+``LEVEL.v``                          gate-level netlist, scan chains stitched         ``handoff``
+``LEVEL.physical.v``                 the same with tap, filler and decap cells        ``handoff``
+``LEVEL.spef``                       parasitics of the routed level                   ``handoff``
+``LEVEL.func.sdc``, ``.shift.sdc``   the SDC of each mode, as read at sign-off        ``handoff``
+``SHA256SUMS``                       checksums of the views                           ``handoff``
+===================================  ===============================================  ==========================
 
-The SRAM views of the kit are typical-only. Any figure that depends on SRAM
-timing at SS or FF, in the Liberty views as elsewhere, is an estimate.
-Whether the delivered views are signed off is stated in the project README.
+SS is 0.63 V and 100 C. The kit has one set of extraction rules, so each level
+has one SPEF for every corner. The SDCs source the sign-off command's helper
+for the port budgets (``at_mean_arrival``), which gives each budget a
+``-reference_pin`` at the register nearest the mean clock arrival. The layout
+has no metal fill, because the flow inserts none.
+
+``make hold-tt`` checks hold at TT flat across both levels in both modes.
+``make pin-table``, ``make clock-table``, ``make port-table`` and
+``make scan-table`` write the tables of these notes again from the reports.
+
+Open items
+==========
+
+These stand in ``signoff/pending`` with their figures, or come from the
+comparison of the views with flat timing.
+
+* ``core_clk`` insertion and skew miss their limits at every corner, as do
+  cfg_clk and ``load_clk`` insertion (table above). The planned trunk is not
+  built yet.
+* Hold in shift mode misses at the AXI4-Lite inputs and at ``cfg_clk_out``,
+  at every corner and flat. Flat timing at TT also shows a clock gating check
+  at the cfg_clk root multiplexer.
+* The DAC, ``dac_valid`` and ``scan_out`` ports are driven by the channels' own
+  buffers, with no port buffer of the top.
+* The bounding box is 76,232 um2 against the specification's 69,400 um2.
+* The router reports 68 markers where the measurement pins meet the notch, and
+  4 where M7 straps over channel 4 start 11 nm below the die edge. The
+  sign-off DRC deck passes.
+* The top's Liberty gives clock-to-output and clock tree paths without the 5%
+  derate (34.9 ps short on the DAC buses at SS), so the chip must derate the
+  block's delay arcs as it does its own cells.
+* The top's Liberty relates the AXI4-Lite arcs to the falling edge of
+  ``core_clk`` and has no arc for ``cfg_clk_out``.

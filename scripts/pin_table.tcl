@@ -1,8 +1,8 @@
-if {[llength $argv] != 3} {
-  puts stderr "usage: tclsh scripts/pin_table.tcl ROUTED_DEF RUN OUTPUT"
+if {[llength $argv] != 4} {
+  puts stderr "usage: tclsh scripts/pin_table.tcl ROUTED_DEF RUN PIN_OUTPUT SUPPLY_OUTPUT"
   exit 1
 }
-lassign $argv def run output
+lassign $argv def run output supply_output
 
 set in [open $def]
 set text [read $in]
@@ -163,8 +163,12 @@ foreach row $rows {
   puts $out "     - $pitch"
 }
 
+close $out
+
 # Supply pins on the top layer, where the bumps connect: every strap by its centre.
 set top_layer M9
+set out [open $supply_output w]
+puts $out ".. Written by scripts/pin_table.tcl from the routed DEF of run $run (make pin-table). Do not edit."
 puts $out ""
 puts $out ".. list-table::"
 puts $out "   :header-rows: 1"
@@ -189,4 +193,4 @@ foreach net {VDD VSS} {
   puts $out "     - [join $bottoms {, }] to [join $tops {, }]"
 }
 close $out
-puts "pin table: [llength $pins] pins in [llength $rows] rows, written to $output"
+puts "pin table: [llength $pins] pins in [llength $rows] rows, written to $output and $supply_output"

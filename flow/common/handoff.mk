@@ -96,14 +96,15 @@ handoff-compare: $(TOP_VIEWS)
 	done
 	@tclsh scripts/compare_ports.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" | tee $(REPORT_DIR)/handoff_compare.txt
 
-# the integration notes' pin tables, from the top's routed DEF
+# the integration notes' pin and supply tables, from the top's routed DEF
 PIN_TABLE := doc/integration_pins.rst
+SUPPLY_TABLE := doc/integration_m9.rst
 # the run is named by the last commit that changed the layout's inputs
 PIN_TABLE_RUN ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl tools/hooks ':!flow/common/handoff.mk' ':!flow/tegmine_awg/9_views.tcl')
 
 .PHONY: pin-table
 pin-table: $(TOP_BUILD)/final.def
-	tclsh scripts/pin_table.tcl $(TOP_BUILD)/final.def "$(PIN_TABLE_RUN)" $(PIN_TABLE)
+	tclsh scripts/pin_table.tcl $(TOP_BUILD)/final.def "$(PIN_TABLE_RUN)" $(PIN_TABLE) $(SUPPLY_TABLE)
 
 # the integration notes' clock table, from the top's Liberty and the port comparison's flat sessions
 CLOCK_TABLE := doc/integration_clocks.rst
