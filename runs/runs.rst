@@ -19,8 +19,14 @@ channel-route          12_final    +19.8 (so)   0         +5.4 (so)   none      
 top-first-route        11_drt      -            -         -           none      8,219      -
 top-route-on-track     12_final    +2.4         0         +10.3       none      72         1,708
 top-scan-leg           12_final    +12.0 (so)   0         see text    none      72         1,722
+hold-tt                12_final    n/a          n/a       +10.4 (tt)  n/a       n/a        n/a
+hold-tt-short-path     12_final    n/a          n/a       -43.8 (tt)  n/a       n/a        n/a
+handoff-views          12_final    n/a          n/a       n/a         n/a       n/a        n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
-Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
+Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Rows
+marked (tt) are functional hold at TT, flat across both levels, on the routed layouts of commit 33f8daa
+(shift mode is in the record).
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/hold_tt.rst``,
+``runs/handoff.rst``.
