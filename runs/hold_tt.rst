@@ -51,10 +51,14 @@ Shift mode misses on 39 endpoints. 37 are the AXI4-Lite inputs into the register
 ``s_axil_wstrb[2]``, then the ``s_axil_wdata`` bits) and ``cfg_clk_out`` as data (-27.9 ps), the same
 cause as the top's shift-mode hold at SS and FF in ``signoff/pending``: the flow repairs hold in
 functional mode only. The worst, -5080.2 ps, is a clock gating check that the timer infers at the
-cfg_clk root multiplexer (``_05366_``, an OA222 cell), where the divider's output meets the scan leg
-in shift mode. It is not a data path and is not in the sign-off's shift figures, which suggests the
-flat session reads the shift SDC differently at that cell. It is listed in ``signoff/pending`` under
-``tegmine_awg-hold-tt`` until the shift constraints or the flat session settle it.
+cfg_clk root multiplexer (``_05366_``). Synthesis mapped the ``clock_mux`` there to an OA222 cell,
+(A1 + A2)(B1 + B2)(C1 + C2), whose third term is the consensus of the inverted scan leg (C1) and the
+divider's output (C2). In shift mode the divider still toggles on scan_clk, so the timer takes its
+output as data gating the scan leg. With ``test_mode`` at 1 the cell reduces to the scan leg alone,
+since the first term is the scan leg and the consensus term then adds nothing, so the check is false.
+The sign-off's shift figures do not show it. It stays listed in ``signoff/pending`` under
+``tegmine_awg-hold-tt`` until the shift constraints disable the gating check on that pin, with this
+reason, or the multiplexer is mapped without the consensus term.
 
 Unchecked
 ---------
