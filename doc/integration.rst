@@ -71,9 +71,11 @@ block's registers. The table gives it at SS, TT and FF: the Liberty's clock
 tree paths at zero slew (without the on-chip variation derate) and, from flat
 timing of both levels with the 5% derate, the latest arrival at any register
 and the skew between registers. cfg_clk is reached through the ``core_clk``
-pin. The specification's limits are 380 ps for ``core_clk`` and ``load_clk``
-and 450 ps for cfg_clk, with 60 ps of skew in each domain, and are missed
-today (see *Open items*).
+pin. ``scan_clk`` has no arc in the functional views, and its rows come from
+flat timing of the shift SDC, which counts the driving cell at the pin. The
+specification's limits are 380 ps for ``core_clk`` and ``load_clk`` and
+450 ps for cfg_clk, with 60 ps of skew in each domain and for ``scan_clk``
+over all registers, and are missed today (see *Open items*).
 
 .. include:: integration_clocks.rst
 
@@ -265,8 +267,8 @@ These stand in ``signoff/pending`` with their figures, or come from the
 comparison of the views with flat timing.
 
 * ``core_clk`` insertion and skew miss their limits at every corner, as do
-  cfg_clk and ``load_clk`` insertion (table above). The planned trunk is not
-  built yet.
+  cfg_clk and ``load_clk`` insertion and ``scan_clk`` skew (table above). The
+  planned trunk is not built yet.
 * Hold in shift mode misses at the AXI4-Lite inputs and at ``cfg_clk_out``,
   at every corner and flat. Flat timing at TT also shows a clock gating check
   at the cfg_clk root multiplexer.

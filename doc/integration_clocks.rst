@@ -32,6 +32,13 @@
      - 1134
      - 546.7
      - 6.9
+   * - scan_clk (shift)
+     - SS
+     - none
+     - none
+     - 30348
+     - 540.8
+     - 393.3
    * - core_clk
      - TT
      - 92.0
@@ -53,6 +60,13 @@
      - 1134
      - 422.6
      - 7.3
+   * - scan_clk (shift)
+     - TT
+     - none
+     - none
+     - 30348
+     - 435.7
+     - 325.3
    * - core_clk
      - FF
      - 79.3
@@ -74,6 +88,13 @@
      - 1134
      - 355.1
      - 7.9
+   * - scan_clk (shift)
+     - FF
+     - none
+     - none
+     - 30348
+     - 384.0
+     - 290.7
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
-if {[llength $argv] != 5} {
-  puts stderr "usage: tclsh scripts/clock_table.tcl VIEW_DIR COMPARE_DIR CORNERS RUN OUTPUT"
+if {[llength $argv] != 6} {
+  puts stderr "usage: tclsh scripts/clock_table.tcl VIEW_DIR COMPARE_DIR FLAT_DIR CORNERS RUN OUTPUT"
   exit 1
 }
-lassign $argv view_dir dir corners run output
+lassign $argv view_dir dir flat_dir corners run output
 source [file join [file dirname [info script]] liberty_tables.tcl]
 
 proc read_result {file} {
@@ -56,6 +56,13 @@ foreach corner $corners {
     }
     set paths [tree_paths $arcs $pin $sense]
     lappend rows [list $clock $corner [dict get $paths min] [dict get $paths max] {*}[dict get $flat $clock]]
+  }
+  # scan_clk has no arc in the functional views, and its latency comes from the flat shift session
+  foreach line [read_result [file join $flat_dir shift_$lower.txt]] {
+    if {[lrange $line 0 1] eq {clock scan_clk}} {
+      lassign $line - clock registers insertion skew
+      lappend rows [list "scan_clk (shift)" $corner none none $registers [format %.1f $insertion] [format %.1f $skew]]
+    }
   }
   foreach line [read_result [file join $dir ports_$lower.txt]] {
     if {[lrange $line 0 1] eq {output cfg_clk_out}} {

@@ -106,12 +106,13 @@ PIN_TABLE_RUN ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/sy
 pin-table: $(TOP_BUILD)/final.def
 	tclsh scripts/pin_table.tcl $(TOP_BUILD)/final.def "$(PIN_TABLE_RUN)" $(PIN_TABLE) $(SUPPLY_TABLE)
 
-# the integration notes' clock table, from the top's Liberty and the port comparison's flat sessions
+# the integration notes' clock table, from the top's Liberty, the port comparison's flat sessions and
+# the flat shift sessions
 CLOCK_TABLE := doc/integration_clocks.rst
 
 .PHONY: clock-table
-clock-table: handoff-compare
-	tclsh scripts/clock_table.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(CLOCK_TABLE)
+clock-table: handoff-compare flat-timing-runs
+	tclsh scripts/clock_table.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) $(REPORT_DIR)/flat "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(CLOCK_TABLE)
 
 # the integration notes' scan table, from both levels' stitching reports
 SCAN_TABLE := doc/integration_scan.rst
