@@ -9,7 +9,8 @@ negative hold slack, counting hold, removal and clock gating checks in every pat
 a session stops, when a loaded net has no parasitics, when the SDC names something that is not there,
 or when a result line cannot be read.
 
-The routed databases were those of commit 33f8daa, taken as they were. SRAM timing rests on the
+The figures come from ``make THREADS=4 hold-tt`` and ``make THREADS=4 hold-tt-short-path`` at commit
+464c4eb, on the routed databases of commit 33f8daa, taken as they were. SRAM timing rests on the
 typical-only view of the macros, so every slack is an estimate.
 
 Refusal of a short path
