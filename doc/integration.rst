@@ -27,7 +27,9 @@ from (84.672, 124.47) to (503.28, 151.47), belongs to the readout
 discriminator. Coordinates are in um from the lower-left corner of the box.
 
 The block has no cell, wire or via in the notch, on any layer, and its
-abstract obstructs M1 to M9 over the L only. Its shapes reach the outline, so
+abstract obstructs M1 to M9 over the L only. The outline layer of its GDS
+(DIEAREA, 235/0) is the bounding box, so it covers the notch (see *Open
+items*). Its shapes reach the outline, so
 the discriminator must keep every layer clear of the block's outline by its
 own spacing rules. The 33 measurement pins sit on the notch's two inner edges,
 on M4 on the west side of the notch and on M5 on its south side, starting 1 um
@@ -283,3 +285,6 @@ comparison of the views with flat timing.
   block's delay arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of
   ``core_clk`` and has no arc for ``cfg_clk_out``.
+* The GDS outline layer is the bounding box, not the L, so a chip-level check
+  of the outline finds the block overlapping the discriminator. Only this
+  layer enters the notch.
