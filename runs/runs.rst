@@ -27,9 +27,15 @@ top-shift-hold-2       11_shift    -10.4        not read  +1.7 (sh)   none      
 top-shift-hold         12_final    +10.7 (so)   0         +8.2 (so)   none      72         1,729
 channel-stitch-leaf    12_final    +9.8         0         +9.0        none      0          2,930
 top-stitch-leaf        12_final    +16.4 (so)   0         +6.5        none      72         1,556
+hold-tt                12_final    n/a          n/a       +10.4 (tt)  n/a       n/a        n/a
+hold-tt-short-path     12_final    n/a          n/a       -43.8 (tt)  n/a       n/a        n/a
+handoff-views          12_final    n/a          n/a       n/a         n/a       n/a        n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
-(sh) is shift-mode hold at FF, and the first two ``11_shift_hold`` runs were refused by the stage.
+(sh) is shift-mode hold at FF, and the first two ``11_shift_hold`` runs were refused by the stage. Rows
+marked (tt) are functional hold at TT, flat across both levels, on the routed layouts of commit 33f8daa
+(shift mode is in the record).
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``, ``runs/shift_hold.rst``, ``runs/hold_share.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
+``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``.
