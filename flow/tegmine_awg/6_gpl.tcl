@@ -15,16 +15,20 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
     set spine_top $y
   }
 }
+set channel_top 0
+foreach channel [channels] {
+  set channel_top [expr {max($channel_top, [[$channel getBBox] yMax])}]
+}
 foreach row [$block getRows] {
-  set spine_bottom [expr {min($spine_bottom, [[$row getBBox] yMin])}]
+  if {[[$row getBBox] yMin] > $channel_top} {
+    set spine_bottom [expr {min($spine_bottom, [[$row getBBox] yMin])}]
+  }
 }
 
 # Each channel's spine stage and condition select are fenced in the band above the middle of that channel,
 # so its control and write-bus registers sit next to its north pins. The rest of the band stays open.
-set names {}
-foreach inst [$block getInsts] {
-  dict set names [string map {\\ {}} [$inst getName]] $inst
-}
+# Left free, the select's multiplexer would go half way between the measurement register at the notch and
+# the select register in the fence, and the select path would cross the row twice.
 set index 0
 foreach channel [channels] {
   set box [$channel getBBox]
@@ -35,33 +39,38 @@ foreach channel [channels] {
   odb::dbBox_create $region [expr {$centre - $half}] $spine_bottom [expr {$centre + $half}] $spine_top
   set group [odb::dbGroup_create $region "spine_$index"]
   set members 0
-  foreach pattern $spine_patterns {
-    set pattern [format $pattern $index]
-    dict for {name inst} $names {
-      if {[string match $pattern $name]} {
-        $group addInst $inst
-        incr members
-      }
+  foreach cell [spine_cells $index $channel] {
+    if {[$cell getGroup] eq "NULL"} {
+      $group addInst $cell
+      incr members
     }
   }
   if {$members == 0} {
     error "no spine cells of channel $index match $spine_patterns"
   }
-
-  # The condition select's multiplexer has no register names, so it is found from the channel's condition
-  # pins backwards to the registers. Left free, the placer puts it half way between the measurement register
-  # at the notch and the select register in the fence, and the select path crosses the row twice.
-  foreach pin $spine_cone_pins {
-    foreach cell [fan_in_logic [$channel findITerm $pin]] {
-      if {[$cell getGroup] eq "NULL"} {
-        $group addInst $cell
-        incr members
-      }
-    }
-  }
   puts "spine: channel $index fence holds $members cells"
   incr index
 }
+
+# The port band under the channel row is kept for the DAC buffers, which the placement adds.
+set channel_bottom [[$block getDieArea] yMax]
+foreach channel [channels] {
+  set channel_bottom [expr {min($channel_bottom, [[$channel getBBox] yMin])}]
+}
+set port_rows 0
+set region [odb::dbRegion_create $block port_band]
+$region setRegionType EXCLUSIVE
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $channel_bottom} {
+    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr port_rows
+  }
+}
+if {$port_rows == 0} {
+  error "no rows under the channel row for the port buffers"
+}
+odb::dbGroup_create $region port_band
 
 global_placement -timing_driven -density $place_density
 report_stage 6_gpl

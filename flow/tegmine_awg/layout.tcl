@@ -104,6 +104,29 @@ proc keep_channel_outputs {} {
   set_dont_touch [get_nets -of_objects [get_ports {dac_* scan_out*}]]
 }
 
+# cells of one channel's spine fence: its spine stage and condition select by name, and the select's
+# multiplexer, which has no register names, from the channel's condition pins back to the registers
+proc spine_cells {index channel} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::spine_patterns {
+      if {[string match [format $pattern $index] $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  foreach pin $::spine_cone_pins {
+    foreach cell [fan_in_logic [$channel findITerm $pin]] {
+      if {[lsearch -exact $found $cell] < 0} {
+        lappend found $cell
+      }
+    }
+  }
+  return $found
+}
+
 # The net that feeds a clock's tree: from one of its registers back through the tree's buffers to the
 # first gate that is not one of them (the clock mux).
 proc clock_root_net {clock buffers} {

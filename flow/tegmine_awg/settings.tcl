@@ -11,31 +11,37 @@ set row_height 0.27
 set layout_grid 0.432
 set channel_gap 2.028
 set channel_pitch_grid 0.048
+set channel_height_grid 0.576
 set channel_orient R0
 set west_margin 2.016
 set east_margin 2.016
-set south_margin 1.152
 set channel_keepout_x 1.0
 set channel_keepout_y 0.54
-set spine_rows 20
-set column_rows 100
+set edge_row_margin 0.27
+set notch_clearance 0.108
+# The spine band carries the write and measurement buses along the row, so its fences are sized at 30%
+# (at 63% the band was 9 rows tall and global routing overflowed at the notch corner). The column is sized
+# at 55%, which leaves room for the tree and hold buffers that the flow adds after placement.
+set spine_density 0.30
+set column_density 0.55
 set row_min_width 14.0
-set row_min_height 2.0
+set row_min_height 0.27
 
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_length 0.084
-set pin_step_tracks 3
+set pin_step_tracks 2
 set meas_step_tracks 4
 set meas_corner_clearance 1.0
 set west_pins {
   s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_wready
   s_axil_bresp* s_axil_bvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_arready
   s_axil_rdata* s_axil_rresp* s_axil_rvalid s_axil_rready cfg_clk_out cfg_rst_n
-  s_axis_tdata* s_axis_tvalid s_axis_tready s_axis_tlast load_clk load_rst_n
-  test_mode scan_en scan_in* scan_clk core_rst_n core_clk
+  s_axis_tdata* s_axis_tvalid s_axis_tready s_axis_tlast load_rst_n
+  test_mode scan_en scan_in* core_rst_n
 }
+set west_clock_pins {load_clk core_clk scan_clk}
 set notch_west_pins {meas_valid meas_result[31] meas_result[30] meas_result[29] meas_result[28]
   meas_result[27] meas_result[26] meas_result[25] meas_result[24] meas_result[23] meas_result[22]
   meas_result[21] meas_result[20] meas_result[19] meas_result[18] meas_result[17] meas_result[16]}
