@@ -5,13 +5,38 @@ source flow/tegmine_awg/layout.tcl
 load_top_stage 7_scan_stitch
 set_dont_use $dont_use_cells
 
-# Port buffers stand next to the west and notch pins. The DAC buses and scan outputs are driven by the
-# channels' own output buffers, a micron from the die edge, where the top has no rows.
+# port buffers, next to their pins
 estimate_parasitics -placement
-set channel_driven [get_nets -of_objects [get_ports {dac_* scan_out*}]]
-set_dont_touch $channel_driven
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-unset_dont_touch $channel_driven
+
+# Each DAC buffer goes into the port band straight below its pin. The scan_out buffers stay by their pins
+# at the east end of the spine band, where the legalizer finds rows.
+set block [ord::get_db_block]
+set band [$block findGroup port_band]
+set band_y [[$block getDieArea] yMax]
+foreach box [[$block findRegion port_band] getBoundaries] {
+  set band_y [expr {min($band_y, [$box yMin])}]
+}
+foreach bterm [$block getBTerms] {
+  if {![string match {dac_*} [$bterm getName]]} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] isBlock]} {
+    error "[$bterm getName] has no port buffer"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}]
+  $buffer setLocation $x $band_y
+  $buffer setPlacementStatus PLACED
+  $band addInst $buffer
+}
+keep_channel_outputs
 
 # Repair leaves nets under case analysis alone, so scan_en is freed while its buffer tree is built.
 unset_case_analysis [get_ports scan_en]

@@ -98,10 +98,22 @@ proc report_insertion {file} {
   report_clock_skew >> $file
 }
 
-# The DAC buses and scan outputs run straight from the channels' south pins to the die edge below them,
-# where the top has no rows, so no repair may put a cell on them.
+# Every DAC and scan output is driven by a port buffer of the top, in the port band under its channel's pin
+# or at the east end of the spine band. No repair may move, resize or add to them: a cell added on a DAC
+# net could only be legalized outside the port band, about a channel's height from its pins.
 proc keep_channel_outputs {} {
-  set_dont_touch [get_nets -of_objects [get_ports {dac_* scan_out*}]]
+  set port_nets [get_nets -of_objects [get_ports {dac_* scan_out*}]]
+  set buffers {}
+  foreach net $port_nets {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} {
+      error "[get_full_name $net] is not driven by a port buffer"
+    }
+    lappend buffers $driver
+  }
+  set_dont_touch $buffers
+  set_dont_touch $port_nets
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == input"]]
 }
 
 # cells of one channel's spine fence: its spine stage and condition select by name, and the select's
