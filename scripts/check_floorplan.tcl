@@ -380,6 +380,55 @@ dict for {name pin} [dict get $design pins] {
 verdict pins [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] off side: [lrange $misplaced 0 4]" : "$pin_count pins on their sides"}]
 
+# output buffers: each port named is driven by a standard cell of the level, and one on the south edge
+# by a cell under the macro row, within reach of its pin
+if {[info exists buffered_outputs]} {
+  set row_bottom [tcl::mathfunc::min {*}[lmap macro $macros { lindex $macro 1 1 }]]
+  set unbuffered {}
+  set checked 0
+  dict for {name pin} [dict get $design pins] {
+    set matched 0
+    foreach pattern $buffered_outputs {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    incr checked
+    set drivers {}
+    if {[dict exists $design terms [list PIN $name]]} {
+      set net [dict get $design terms [list PIN $name]]
+      foreach term [lindex [dict get $design nets $net] 0] {
+        if {[lindex $term 0] ne "PIN"} {
+          lappend drivers [lindex $term 0]
+        }
+      }
+    }
+    if {[llength $drivers] != 1} {
+      lappend unbuffered "$name has [llength $drivers] cells on its net"
+      continue
+    }
+    set driver [lindex $drivers 0]
+    lassign [dict get $design components $driver] master placed
+    if {[dict get $masters $master class] eq "BLOCK"} {
+      lappend unbuffered "$name is driven by $driver"
+      continue
+    }
+    if {[lsearch -exact [pin_side [lindex $pin 1]] S] >= 0} {
+      lassign $placed x y
+      lassign [dict get $masters $master size] width height
+      set offset [expr {abs($x + $width / 2.0 - ([lindex $pin 1 0] + [lindex $pin 1 2]) / 2.0)}]
+      if {$y + $height > $row_bottom + 1e-4 || $offset > [setting port_buffer_reach]} {
+        lappend unbuffered [format "%s buffer %s at (%.3f, %.3f)" $name $driver $x $y]
+      }
+    }
+  }
+  verdict buffers [expr {$checked > 0 && [llength $unbuffered] == 0}] \
+    [expr {[llength $unbuffered] ? "[llength $unbuffered] of $checked: [lrange $unbuffered 0 2]" : "$checked outputs, each by a buffer in place"}]
+}
+
 # routing layers: the flow's settings, pins and any signal wires
 set layer_faults $high_pins
 foreach variable {signal_layers clock_layers} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the floorplan checks of both levels: every failing item must stand in signoff/pending, and a flipped macro
-# and a cut scan chain must fail at the top
+# the floorplan checks of both levels: every failing item must stand in signoff/pending, and a flipped macro,
+# a cut scan chain and a DAC buffer out of its band must fail at the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,22 @@ if grep -q "^scan         FAIL  chain to scan_out\[7\] stops" build/ci/floorplan
     echo "floorplan: a cut scan chain is refused"
 else
     echo "floorplan: a cut scan chain was not refused"
+    status=1
+fi
+
+# bad input: the buffer of dac_data[0] moved up out of the port band, which the buffer check must refuse
+bad=build/ci/moved_buffer.def
+buffer=$(sed -n -E '/^ *- dac_data\[0\] /{s/.*\( ([^ ]+) Y \).*/\1/p}' build/tegmine_awg/placed.def)
+sed -E "/^ *- $buffer /s/PLACED \( ([0-9]+) [0-9]+ \)/PLACED ( \1 130000 )/" build/tegmine_awg/placed.def >"$bad"
+if [ -z "$buffer" ] || cmp -s "$bad" build/tegmine_awg/placed.def; then
+    echo "floorplan: no buffer on dac_data[0] to move"
+    status=1
+fi
+make --no-print-directory tegmine_awg-floorplan-check FLOORPLAN_DEF="$bad" >build/ci/floorplan_moved_buffer.txt 2>&1
+if grep -q "^buffers      FAIL" build/ci/floorplan_moved_buffer.txt; then
+    echo "floorplan: a DAC buffer out of the port band is refused"
+else
+    echo "floorplan: a DAC buffer out of the port band was not refused"
     status=1
 fi
 exit $status

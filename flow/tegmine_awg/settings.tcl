@@ -104,6 +104,8 @@ set pin_sides {
   {scan_out*} E
   {*} W
 }
+set buffered_outputs {dac_* scan_out*}
+set port_buffer_reach 2.0
 set scan_balance_pct 10.0
 set route_layer_min M1
 set route_layer_max M7
