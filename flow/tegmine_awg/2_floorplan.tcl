@@ -168,6 +168,16 @@ for {set row 0} {$row < $port_rows} {incr row} {
   odb::dbRow_create $block "ROW_port_$row" $site_master 0 $y $orient HORIZONTAL $sites [$site_master getWidth]
 }
 
+# Short rows in the west margin carry the row grid on from the port band to the spine band, because the
+# sign-off legality check indexes the rows as one grid from the lowest and stops at a gap. The placement
+# keeps them empty.
+set margin_sites [expr {([dbu $west_margin] - [dbu $channel_keepout_x]) / [$site_master getWidth]}]
+set margin_top [dbu $spine_bottom]
+for {set y [dbu $port_band_top]} {$y < $margin_top} {incr y [dbu $row_height]} {
+  set orient [expr {($y / [dbu $row_height]) % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block "ROW_margin_$y" $site_master 0 $y $orient HORIZONTAL $margin_sites [$site_master getWidth]
+}
+
 # pins
 proc track_position {layer position} {
   set grid [[ord::get_db_block] findTrackGrid $layer]

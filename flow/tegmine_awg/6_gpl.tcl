@@ -52,25 +52,31 @@ foreach channel [channels] {
   incr index
 }
 
-# The port band under the channel row is kept for the DAC buffers, which the placement adds.
+# The port band under the channel row is kept for the DAC buffers, which the placement adds, and the short
+# rows in the west margin beside the channel row for no cell at all.
 set channel_bottom [[$block getDieArea] yMax]
 foreach channel [channels] {
   set channel_bottom [expr {min($channel_bottom, [[$channel getBBox] yMin])}]
 }
+set port_band [odb::dbRegion_create $block port_band]
+$port_band setRegionType EXCLUSIVE
+set margin [odb::dbRegion_create $block west_margin]
+$margin setRegionType EXCLUSIVE
 set port_rows 0
-set region [odb::dbRegion_create $block port_band]
-$region setRegionType EXCLUSIVE
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $channel_bottom} {
-    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbBox_create $port_band [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     incr port_rows
+  } elseif {[$box yMin] < $channel_top} {
+    odb::dbBox_create $margin [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 if {$port_rows == 0} {
   error "no rows under the channel row for the port buffers"
 }
-odb::dbGroup_create $region port_band
+odb::dbGroup_create $port_band port_band
+odb::dbGroup_create $margin west_margin
 
 global_placement -timing_driven -density $place_density
 report_stage 6_gpl
