@@ -545,21 +545,79 @@ Floorplan
 Outline
 -------
 
-The outline is an L of about 512 x 150 um. The readout discriminator occupies
-the notch in the north-east, about 450 x 28 um, which holds no rows, cells or
-pins of this block.
+The outline is an L. The readout discriminator occupies the notch in the
+north-east, which holds no rows or cells of this block, and the measurement
+pins stand on its two inner edges.
 
-* The channel row stands along the south edge in channel order, channel 0 at
-  the west. Each channel abuts the south edge so that its DAC pins face the
-  die edge, and neighbouring channels are 2 um apart.
-* A spine band about 5.4 um tall runs along the north side of the row. It
-  holds each channel's condition select, control and write-bus pipeline
-  stages and repeaters, placed next to that channel.
-* A west column of about 62 x 27 um above channel 0 holds the register file,
-  the FIFO and loader, the start control and the clock and reset unit, next to
-  the west-edge pins.
-* The condition unit sits at the inner corner of the L, where the measurement
-  pins enter on the notch's two inner edges.
+* The channel row stands above the south edge in channel order, channel 0 at
+  the west. Neighbouring channels are a whole number of M5 tracks apart, with
+  a gap of at least 2.028 um, and the row stands a whole number of 576 nm (the
+  common pitch of the M2, M4 and M6 tracks) above the edge, so that every
+  channel pin lies on the top's tracks. Each channel keeps 1.0 um free at its
+  sides and 0.54 um above and below.
+* A port band of one row under the channel row holds a buffer for each DAC
+  output, straight below its pin. It is an exclusive region, kept for these
+  buffers.
+* The spine band runs along the north side of the row. It holds each
+  channel's condition select, control and write-bus pipeline stages in a
+  fence 32 um wide above the middle of that channel, and the ``scan_out``
+  buffers at its east end. Its top row stops at the notch.
+* The west column above channel 0 holds the register file, the FIFO and
+  loader, the start control, the clock and reset unit and the buffers of the
+  west and notch pins.
+* The condition unit sits at the inner corner of the L.
+
+No row touches the outline. The lowest row stands one row height above the
+south edge and the highest one row height below the north edge, and the
+column's rows end 108 nm short of the notch, because a rail on the die's edge
+would lie half outside it and the router treats the notch as an obstruction.
+Short rows in the west margin beside the channel row continue the row grid
+from the port band to the spine band, because the sign-off legality check
+needs one unbroken grid. The placement keeps them empty.
+
+Outline sizes
+-------------
+
+The floorplan script derives the outline from the channel's view and the
+synthesized netlist, so it follows any channel size. Every flop counts at the
+size of its scan twin and every port at one port buffer. Each band gets the
+rows that its contents need at its density.
+
+=============  ======================================  =======  ========  ========
+Band           Contents                                Density  Rows      Height
+=============  ======================================  =======  ========  ========
+Port band      33 BUFx4 under a channel, 12.5 um       55%      1         0.27 um
+Spine band     largest fence, 41.8 um² in 32 um        30%      17 + 1    4.86 um
+West column    871.3 um² in 84.56 um                   55%      70        18.90 um
+=============  ======================================  =======  ========  ========
+
+The spine band carries the write bus, the control and the measurement bus
+along the row, 1,107 nets from the column to the channels east of channel 0,
+so its height is set by its wires more than by its cells. At 63% its fences
+would need 9 rows, and global routing then overflowed at the notch corner.
+The column is sized at 55%, which leaves room for the clock tree and hold
+buffers that the flow adds after placement. The column must also hold the
+195 west pins above the clock pins, which needs 64 rows.
+
+With the present channel of 81.486 x 117.18 um (run top-outline-ports):
+
+====================================  ======================
+Figure                                Value
+====================================  ======================
+die                                   503.28 x 143.10 um
+inner corner of the notch             (84.672, 123.93) um
+bounding box                          72,019 um²
+core area of the L                    63,995 um²
+contents at placement                 about 37,300 um²
+utilization at placement              58.3%
+====================================  ======================
+
+The channel row up to the spine band takes 59,926 um² by itself, more than
+the whole L may have at 63%, so the limit of 69,400 um² on the bounding box
+and the starting utilization of 63% are met only with a narrower channel.
+For a channel of about 76.3 um the same script gives a die of about
+472.2 x 144.2 um, a bounding box of about 68,080 um² and about 62% (an
+estimate, on the contents measured in that run).
 
 Pins
 ----
@@ -567,17 +625,20 @@ Pins
 ==================  ==========================================  =====
 Edge                Ports                                       Pins
 ==================  ==========================================  =====
-West                clocks, ``cfg_clk_out``, resets,            198
+West                the three clocks side by side at the        198
+                    spine band's height, and from the top
+                    corner down ``cfg_clk_out``, resets,
                     AXI4-Lite (106), AXI4-Stream (67),
                     ``test_mode``, ``scan_en``, ``scan_in``
 Notch inner edges   ``meas_valid``, ``meas_result``             33
-South               ``dac_valid``, ``dac_data``, channel k's    264
-                    33 pins below channel k
-East                ``scan_out``                                16
+South               ``dac_valid``, ``dac_data``, channel k's    198
+                    33 pins straight below channel k's own
+East                ``scan_out``, centred on the spine band     16
 ==================  ==========================================  =====
 
-The west edge offers about 0.75 um per pin and the south edge about 1.9 um,
-both far above the routing pitch.
+The west pins stand two M4 tracks (96 nm) apart and the measurement pins four.
+The clock pins (``load_clk``, ``core_clk``, ``scan_clk``) stand at the spine
+band, where the ``core_clk`` trunk starts along the band. Every output port is driven by a buffer of the top.
 
 Channel
 -------

@@ -19,8 +19,15 @@ channel-route          12_final    +19.8 (so)   0         +5.4 (so)   none      
 top-first-route        11_drt      -            -         -           none      8,219      -
 top-route-on-track     12_final    +2.4         0         +10.3       none      72         1,708
 top-scan-leg           12_final    +12.0 (so)   0         see text    none      72         1,722
+top-outline-63         10_grt      -94.1 (cts)  n/a       +2.5 (cts)  stopped   not run    n/a
+top-outline-30-45      12_final    +10.4        0         +13.8       none      126        see record
+top-outline-40-55      12_final    -6.3         see text  +3.4        none      66         see record
+top-outline-35-50      10_grt      -556.8       n/a       +18.6 (ss)  n/a       not run    n/a
+top-outline-30-55      12_final    +18.9 (so)   0         +7.1        none      66         1,627
+top-outline-ports      12_final    +5.6 (so)    0         +12.1       none      66         1,642
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``.
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/outline_ports.rst``,
+``runs/route_drc.rst``.
