@@ -30,6 +30,12 @@ top-stitch-leaf        12_final    +16.4 (so)   0         +6.5        none      
 hold-tt                12_final    n/a          n/a       +10.4 (tt)  n/a       n/a        n/a
 hold-tt-short-path     12_final    n/a          n/a       -43.8 (tt)  n/a       n/a        n/a
 handoff-views          12_final    n/a          n/a       n/a         n/a       n/a        n/a
+top-outline-63         10_grt      -94.1 (cts)  n/a       +2.5 (cts)  stopped   not run    n/a
+top-outline-30-45      12_final    +10.4        0         +13.8       none      126        see record
+top-outline-40-55      12_final    -6.3         see text  +3.4        none      66         see record
+top-outline-35-50      10_grt      -556.8       n/a       +18.6 (ss)  n/a       not run    n/a
+top-outline-30-55      12_final    +18.9 (so)   0         +7.1        none      66         1,627
+top-outline-ports      12_final    +5.6 (so)    0         +12.1       none      66         1,642
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -38,4 +44,5 @@ marked (tt) are functional hold at TT, flat across both levels, on the routed la
 (shift mode is in the record).
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
-``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``.
+``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
+``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``.
