@@ -151,6 +151,28 @@ module tegmine_awg_tb;
       fail("cfg_clk_out not held low while core_rst_n acts");
   end
 
+  // cfg_clk_out is core_clk divided by two, so each of its edges falls on a rising core_clk
+  // edge, and it toggles on every one while the core domain runs
+  realtime core_rise_at = -1.0;
+  realtime cfg_rise_at = -1.0;
+  int core_high_cycles = 0;
+  logic cfg_level = 1'b0;
+
+  always @(posedge core_clk) core_rise_at = $realtime;
+
+  always @(cfg_clk_out) begin
+    if ($realtime > 0.0 && $realtime != core_rise_at)
+      fail("cfg_clk_out changed away from a rising core_clk edge");
+    if (cfg_clk_out === 1'b1) cfg_rise_at = $realtime;
+  end
+
+  always @(negedge core_clk) begin
+    core_high_cycles <= core_rst_n ? core_high_cycles + 1 : 0;
+    if (core_high_cycles > 8 && cfg_clk_out === cfg_level)
+      fail("cfg_clk_out missed a rising core_clk edge while the core domain runs");
+    cfg_level <= cfg_clk_out;
+  end
+
   // the run ends 200 cycles after its first failure
   int failures = 0;
   string test_name = "workload";
@@ -874,6 +896,107 @@ module tegmine_awg_tb;
         fail("s_axil_bvalid high with no write outstanding");
       if (s_axil_rvalid === 1'b1 && axil_reads_open <= 0)
         fail("s_axil_rvalid high with no read outstanding");
+    end
+  end
+
+  // AXI4-Lite outputs are registered on cfg_clk, so they change only at rising edges of
+  // cfg_clk_out, and never while core_rst_n holds it
+  always @(s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+           s_axil_rresp, s_axil_rdata) begin
+    if ($realtime > 0.0 && $realtime != cfg_rise_at)
+      fail("AXI4-Lite output changed away from a rising edge of cfg_clk_out");
+  end
+
+  // AXI4-Lite handshakes judged at the rising edges of cfg_clk_out, which sample the values
+  // of the cycle that they end. The next-cycle rules apply from 16 edges after the resets.
+  int axil_edges = 0;
+  bit axil_write_open = 1'b0;
+  bit axil_read_open = 1'b0;
+  bit axil_write_asked = 1'b0;
+  bit axil_read_asked = 1'b0;
+  int axil_b_wait = -1;
+  int axil_r_wait = -1;
+  logic [1:0] axil_bresp_held;
+  logic [1:0] axil_rresp_held;
+  logic [31:0] axil_rdata_held;
+
+  always @(negedge core_clk) begin
+    if (!cfg_rst_n || !core_rst_n || axil_abort) axil_edges = 0;
+  end
+
+  always @(posedge cfg_clk_out) begin : axil_edge_check
+    bit settled;
+    bit write_was_open;
+    bit read_was_open;
+    settled = axil_edges >= 16;
+    if (axil_edges < 16) axil_edges++;
+    if (!cfg_rst_n || axil_abort) begin
+      axil_write_open = 1'b0;
+      axil_read_open = 1'b0;
+      axil_write_asked = 1'b0;
+      axil_read_asked = 1'b0;
+      axil_b_wait = -1;
+      axil_r_wait = -1;
+    end else begin
+      // address and data together, in the cycle after the request, for one cycle
+      if (s_axil_awready !== s_axil_wready)
+        fail("s_axil_awready and s_axil_wready differ");
+      if (s_axil_awready === 1'b1 && !(axil_write_asked || !settled))
+        fail("s_axil_awready high without a write request at the edge before");
+      if (axil_write_asked && settled && s_axil_awready !== 1'b1)
+        fail("write request not accepted in the next cycle");
+      if (s_axil_arready === 1'b1 && !(axil_read_asked || !settled))
+        fail("s_axil_arready high without a read request at the edge before");
+      if (axil_read_asked && settled && s_axil_arready !== 1'b1)
+        fail("read request not accepted in the next cycle");
+
+      // responses follow their handshakes and hold until taken
+      if (axil_b_wait >= 0) begin
+        if (s_axil_bvalid === 1'b1) begin
+          axil_b_wait = -1;
+          axil_bresp_held = s_axil_bresp;
+        end else if (++axil_b_wait > 2) begin
+          fail("s_axil_bvalid not raised after the write handshake");
+          axil_b_wait = -1;
+        end
+      end else if (s_axil_bvalid === 1'b1 && s_axil_bresp !== axil_bresp_held) begin
+        fail("s_axil_bresp changed while s_axil_bvalid waits for s_axil_bready");
+      end
+      if (axil_r_wait >= 0) begin
+        if (s_axil_rvalid === 1'b1) begin
+          axil_r_wait = -1;
+          axil_rresp_held = s_axil_rresp;
+          axil_rdata_held = s_axil_rdata;
+        end else if (++axil_r_wait > 2) begin
+          fail("s_axil_rvalid not raised after the read handshake");
+          axil_r_wait = -1;
+        end
+      end else if (s_axil_rvalid === 1'b1 && (s_axil_rresp !== axil_rresp_held || s_axil_rdata !== axil_rdata_held)) begin
+        fail("s_axil_rdata or s_axil_rresp changed while s_axil_rvalid waits for s_axil_rready");
+      end
+      if (axil_write_open && axil_b_wait < 0 && s_axil_bvalid !== 1'b1)
+        fail("s_axil_bvalid dropped before s_axil_bready");
+      if (axil_read_open && axil_r_wait < 0 && s_axil_rvalid !== 1'b1)
+        fail("s_axil_rvalid dropped before s_axil_rready");
+
+      // state after this edge; a request seen at the edge of a response handshake is
+      // still behind an outstanding transfer
+      write_was_open = axil_write_open;
+      read_was_open = axil_read_open;
+      if (axil_write_open && axil_b_wait < 0 && s_axil_bready === 1'b1)
+        axil_write_open = 1'b0;
+      if (axil_read_open && axil_r_wait < 0 && s_axil_rready === 1'b1)
+        axil_read_open = 1'b0;
+      if (s_axil_awready === 1'b1 && s_axil_awvalid && s_axil_wvalid) begin
+        axil_write_open = 1'b1;
+        axil_b_wait = 0;
+      end
+      if (s_axil_arready === 1'b1 && s_axil_arvalid) begin
+        axil_read_open = 1'b1;
+        axil_r_wait = 0;
+      end
+      axil_write_asked = !write_was_open && s_axil_awready !== 1'b1 && s_axil_awvalid && s_axil_wvalid;
+      axil_read_asked = !read_was_open && s_axil_arready !== 1'b1 && s_axil_arvalid;
     end
   end
 
