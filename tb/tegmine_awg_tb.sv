@@ -228,6 +228,16 @@ module tegmine_awg_tb;
     return int'(xorshift(stream_rng_state) % longint'(n));
   endfunction
 
+  // bready and rready may wait up to axil_ready_hold cycles, drawn from a stream of their own
+  // so that other runs keep their sequences
+  longint unsigned ready_rng_state = 64'h94D0_49BB_1331_11EB;
+  int axil_ready_hold = 0;
+
+  function automatic int ready_delay();
+    if (axil_ready_hold <= 0) return 0;
+    return int'(xorshift(ready_rng_state) % longint'(axil_ready_hold + 1));
+  endfunction
+
   // reference model and table shadow
   awg_model model;
   int channels = 0;
@@ -425,6 +435,7 @@ module tegmine_awg_tb;
     logic [31:0] rdata;
     longint at;
     bit aw_done, w_done;
+    int hold;
     while (axil_write_busy) @(negedge core_clk);
     axil_write_busy = 1'b1;
     resp = 2'b11;
@@ -449,12 +460,18 @@ module tegmine_awg_tb;
         axil_writes_open++;
         s_axil_wvalid = 1'b0;
         s_axil_wdata = rnd32();
-        s_axil_bready = 1'b1;
       end
     end
+    hold = ready_delay();
+    s_axil_bready = hold == 0;
     b = 1'b0;
-    while (!b && !axil_abort)
+    while (!b && !axil_abort) begin
       cfg_edge(aw, w, b, ar, r, bresp, rresp, rdata, at);
+      if (hold > 0) begin
+        hold--;
+        if (hold == 0) s_axil_bready = 1'b1;
+      end
+    end
     if (b) begin
       resp = bresp;
       axil_writes_open--;
@@ -472,6 +489,7 @@ module tegmine_awg_tb;
     logic [1:0] bresp, rresp;
     logic [31:0] rdata;
     longint at;
+    int hold;
     while (axil_read_busy) @(negedge core_clk);
     axil_read_busy = 1'b1;
     resp = 2'b11;
@@ -490,10 +508,16 @@ module tegmine_awg_tb;
     end
     s_axil_arvalid = 1'b0;
     s_axil_araddr = 12'(rnd(4096));
-    s_axil_rready = 1'b1;
+    hold = ready_delay();
+    s_axil_rready = hold == 0;
     r = 1'b0;
-    while (!r && !axil_abort)
+    while (!r && !axil_abort) begin
       cfg_edge(aw, w, b, ar, r, bresp, rresp, rdata, at);
+      if (hold > 0) begin
+        hold--;
+        if (hold == 0) s_axil_rready = 1'b1;
+      end
+    end
     if (r) begin
       resp = rresp;
       data = rdata;
@@ -1196,10 +1220,12 @@ module tegmine_awg_tb;
     rng_state = rng_state ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     meas_rng_state = meas_rng_state ^ (longint'(seed) * 64'h0000_0001_0000_0193);
     stream_rng_state = stream_rng_state ^ (longint'(seed) * 64'h0000_0010_0000_0C2B);
+    ready_rng_state = ready_rng_state ^ (longint'(seed) * 64'h0000_0100_0000_0D4F);
     for (int i = 0; i < 8; i++) begin
       void'(xorshift(rng_state));
       void'(xorshift(meas_rng_state));
       void'(xorshift(stream_rng_state));
+      void'(xorshift(ready_rng_state));
     end
     for (int ch = 0; ch < MAX_CHANNELS; ch++) begin
       chan_state[ch] = CH_IDLE;

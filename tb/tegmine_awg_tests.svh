@@ -875,6 +875,9 @@ task automatic test_axil();
   int bad_mask;
   longint first;
 
+  // the master holds off its responses here, so the slave must keep them
+  axil_ready_hold = 5;
+
   // gain arithmetic of the model against the specification
   for (int i = 0; i < 3000; i++) begin
     sample = {random_value(), random_value()};
