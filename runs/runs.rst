@@ -19,8 +19,14 @@ channel-route          12_final    +19.8 (so)   0         +5.4 (so)   none      
 top-first-route        11_drt      -            -         -           none      8,219      -
 top-route-on-track     12_final    +2.4         0         +10.3       none      72         1,708
 top-scan-leg           12_final    +12.0 (so)   0         see text    none      72         1,722
+top-mutants            mutants     n/a          n/a       n/a         n/a       n/a        n/a
+top-mutants-edges      mutants     n/a          n/a       n/a         n/a       n/a        n/a
+top-mutants-ready      mutants     n/a          n/a       n/a         n/a       n/a        n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction.
 
-Records: ``runs/first_placement.rst``, ``runs/first_route.rst``.
+The mutants rows are sign-off runs of the bench, its coverage and its mutants on the RTL (25 of 30
+caught at the top in each), and stand apart from the flow.
+
+Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/mutants.rst``.
