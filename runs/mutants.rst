@@ -112,6 +112,14 @@ functional input inverted) is caught in every run: while core_rst_n acts, cfg_cl
 new checks do not see it, because the mux feeds the register file and the port alike, so the two
 stay in step.
 
+Channel
+-------
+
+The channel's sign-off runs the same bench through the top. At d9ddd50, ``signoff run
+signoff/awg_channel.toml --only bench,mutants,coverage -j 4`` passed bench, coverage and mutants:
+28 of 30 caught over all modules (one more drain counter bit and a bank arbiter term survive) and 19
+of 20 in control logic.
+
 What stays open
 ---------------
 
