@@ -36,6 +36,9 @@ top-outline-40-55      12_final    -6.3         see text  +3.4        none      
 top-outline-35-50      10_grt      -556.8       n/a       +18.6 (ss)  n/a       not run    n/a
 top-outline-30-55      12_final    +18.9 (so)   0         +7.1        none      66         1,627
 top-outline-ports      12_final    +5.6 (so)    0         +12.1       none      66         1,642
+top-mutants            mutants     n/a          n/a       n/a         n/a       n/a        n/a
+top-mutants-edges      mutants     n/a          n/a       n/a         n/a       n/a        n/a
+top-mutants-ready      mutants     n/a          n/a       n/a         n/a       n/a        n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -46,3 +49,6 @@ marked (tt) are functional hold at TT, flat across both levels, on the routed la
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``.
+
+The mutants rows are sign-off runs of the bench, its coverage and its mutants on the RTL (25 of 30
+caught at the top in each), and stand apart from the flow.

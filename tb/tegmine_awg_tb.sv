@@ -151,6 +151,28 @@ module tegmine_awg_tb;
       fail("cfg_clk_out not held low while core_rst_n acts");
   end
 
+  // cfg_clk_out is core_clk divided by two, so each of its edges falls on a rising core_clk
+  // edge, and it toggles on every one while the core domain runs
+  realtime core_rise_at = -1.0;
+  realtime cfg_rise_at = -1.0;
+  int core_high_cycles = 0;
+  logic cfg_level = 1'b0;
+
+  always @(posedge core_clk) core_rise_at = $realtime;
+
+  always @(cfg_clk_out) begin
+    if ($realtime > 0.0 && $realtime != core_rise_at)
+      fail("cfg_clk_out changed away from a rising core_clk edge");
+    if (cfg_clk_out === 1'b1) cfg_rise_at = $realtime;
+  end
+
+  always @(negedge core_clk) begin
+    core_high_cycles <= core_rst_n ? core_high_cycles + 1 : 0;
+    if (core_high_cycles > 8 && cfg_clk_out === cfg_level)
+      fail("cfg_clk_out missed a rising core_clk edge while the core domain runs");
+    cfg_level <= cfg_clk_out;
+  end
+
   // the run ends 200 cycles after its first failure
   int failures = 0;
   string test_name = "workload";
@@ -204,6 +226,16 @@ module tegmine_awg_tb;
 
   function automatic int stream_rnd(int n);
     return int'(xorshift(stream_rng_state) % longint'(n));
+  endfunction
+
+  // bready and rready may wait up to axil_ready_hold cycles, drawn from a stream of their own
+  // so that other runs keep their sequences
+  longint unsigned ready_rng_state = 64'h94D0_49BB_1331_11EB;
+  int axil_ready_hold = 0;
+
+  function automatic int ready_delay();
+    if (axil_ready_hold <= 0) return 0;
+    return int'(xorshift(ready_rng_state) % longint'(axil_ready_hold + 1));
   endfunction
 
   // reference model and table shadow
@@ -403,6 +435,7 @@ module tegmine_awg_tb;
     logic [31:0] rdata;
     longint at;
     bit aw_done, w_done;
+    int hold;
     while (axil_write_busy) @(negedge core_clk);
     axil_write_busy = 1'b1;
     resp = 2'b11;
@@ -427,12 +460,18 @@ module tegmine_awg_tb;
         axil_writes_open++;
         s_axil_wvalid = 1'b0;
         s_axil_wdata = rnd32();
-        s_axil_bready = 1'b1;
       end
     end
+    hold = ready_delay();
+    s_axil_bready = hold == 0;
     b = 1'b0;
-    while (!b && !axil_abort)
+    while (!b && !axil_abort) begin
       cfg_edge(aw, w, b, ar, r, bresp, rresp, rdata, at);
+      if (hold > 0) begin
+        hold--;
+        if (hold == 0) s_axil_bready = 1'b1;
+      end
+    end
     if (b) begin
       resp = bresp;
       axil_writes_open--;
@@ -450,6 +489,7 @@ module tegmine_awg_tb;
     logic [1:0] bresp, rresp;
     logic [31:0] rdata;
     longint at;
+    int hold;
     while (axil_read_busy) @(negedge core_clk);
     axil_read_busy = 1'b1;
     resp = 2'b11;
@@ -468,10 +508,16 @@ module tegmine_awg_tb;
     end
     s_axil_arvalid = 1'b0;
     s_axil_araddr = 12'(rnd(4096));
-    s_axil_rready = 1'b1;
+    hold = ready_delay();
+    s_axil_rready = hold == 0;
     r = 1'b0;
-    while (!r && !axil_abort)
+    while (!r && !axil_abort) begin
       cfg_edge(aw, w, b, ar, r, bresp, rresp, rdata, at);
+      if (hold > 0) begin
+        hold--;
+        if (hold == 0) s_axil_rready = 1'b1;
+      end
+    end
     if (r) begin
       resp = rresp;
       data = rdata;
@@ -877,6 +923,107 @@ module tegmine_awg_tb;
     end
   end
 
+  // AXI4-Lite outputs are registered on cfg_clk, so they change only at rising edges of
+  // cfg_clk_out, and never while core_rst_n holds it
+  always @(s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+           s_axil_rresp, s_axil_rdata) begin
+    if ($realtime > 0.0 && $realtime != cfg_rise_at)
+      fail("AXI4-Lite output changed away from a rising edge of cfg_clk_out");
+  end
+
+  // AXI4-Lite handshakes judged at the rising edges of cfg_clk_out, which sample the values
+  // of the cycle that they end. The next-cycle rules apply from 16 edges after the resets.
+  int axil_edges = 0;
+  bit axil_write_open = 1'b0;
+  bit axil_read_open = 1'b0;
+  bit axil_write_asked = 1'b0;
+  bit axil_read_asked = 1'b0;
+  int axil_b_wait = -1;
+  int axil_r_wait = -1;
+  logic [1:0] axil_bresp_held;
+  logic [1:0] axil_rresp_held;
+  logic [31:0] axil_rdata_held;
+
+  always @(negedge core_clk) begin
+    if (!cfg_rst_n || !core_rst_n || axil_abort) axil_edges = 0;
+  end
+
+  always @(posedge cfg_clk_out) begin : axil_edge_check
+    bit settled;
+    bit write_was_open;
+    bit read_was_open;
+    settled = axil_edges >= 16;
+    if (axil_edges < 16) axil_edges++;
+    if (!cfg_rst_n || axil_abort) begin
+      axil_write_open = 1'b0;
+      axil_read_open = 1'b0;
+      axil_write_asked = 1'b0;
+      axil_read_asked = 1'b0;
+      axil_b_wait = -1;
+      axil_r_wait = -1;
+    end else begin
+      // address and data together, in the cycle after the request, for one cycle
+      if (s_axil_awready !== s_axil_wready)
+        fail("s_axil_awready and s_axil_wready differ");
+      if (s_axil_awready === 1'b1 && !(axil_write_asked || !settled))
+        fail("s_axil_awready high without a write request at the edge before");
+      if (axil_write_asked && settled && s_axil_awready !== 1'b1)
+        fail("write request not accepted in the next cycle");
+      if (s_axil_arready === 1'b1 && !(axil_read_asked || !settled))
+        fail("s_axil_arready high without a read request at the edge before");
+      if (axil_read_asked && settled && s_axil_arready !== 1'b1)
+        fail("read request not accepted in the next cycle");
+
+      // responses follow their handshakes and hold until taken
+      if (axil_b_wait >= 0) begin
+        if (s_axil_bvalid === 1'b1) begin
+          axil_b_wait = -1;
+          axil_bresp_held = s_axil_bresp;
+        end else if (++axil_b_wait > 2) begin
+          fail("s_axil_bvalid not raised after the write handshake");
+          axil_b_wait = -1;
+        end
+      end else if (s_axil_bvalid === 1'b1 && s_axil_bresp !== axil_bresp_held) begin
+        fail("s_axil_bresp changed while s_axil_bvalid waits for s_axil_bready");
+      end
+      if (axil_r_wait >= 0) begin
+        if (s_axil_rvalid === 1'b1) begin
+          axil_r_wait = -1;
+          axil_rresp_held = s_axil_rresp;
+          axil_rdata_held = s_axil_rdata;
+        end else if (++axil_r_wait > 2) begin
+          fail("s_axil_rvalid not raised after the read handshake");
+          axil_r_wait = -1;
+        end
+      end else if (s_axil_rvalid === 1'b1 && (s_axil_rresp !== axil_rresp_held || s_axil_rdata !== axil_rdata_held)) begin
+        fail("s_axil_rdata or s_axil_rresp changed while s_axil_rvalid waits for s_axil_rready");
+      end
+      if (axil_write_open && axil_b_wait < 0 && s_axil_bvalid !== 1'b1)
+        fail("s_axil_bvalid dropped before s_axil_bready");
+      if (axil_read_open && axil_r_wait < 0 && s_axil_rvalid !== 1'b1)
+        fail("s_axil_rvalid dropped before s_axil_rready");
+
+      // state after this edge; a request seen at the edge of a response handshake is
+      // still behind an outstanding transfer
+      write_was_open = axil_write_open;
+      read_was_open = axil_read_open;
+      if (axil_write_open && axil_b_wait < 0 && s_axil_bready === 1'b1)
+        axil_write_open = 1'b0;
+      if (axil_read_open && axil_r_wait < 0 && s_axil_rready === 1'b1)
+        axil_read_open = 1'b0;
+      if (s_axil_awready === 1'b1 && s_axil_awvalid && s_axil_wvalid) begin
+        axil_write_open = 1'b1;
+        axil_b_wait = 0;
+      end
+      if (s_axil_arready === 1'b1 && s_axil_arvalid) begin
+        axil_read_open = 1'b1;
+        axil_r_wait = 0;
+      end
+      axil_write_asked = !write_was_open && s_axil_awready !== 1'b1 && s_axil_awvalid && s_axil_wvalid;
+      axil_read_asked = !read_was_open && s_axil_arready !== 1'b1 && s_axil_arvalid;
+    end
+  end
+
   task automatic enter_core_reset();
     core_rst_n = 1'b0;
     meas_hold_core = 1'b1;
@@ -1073,10 +1220,12 @@ module tegmine_awg_tb;
     rng_state = rng_state ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     meas_rng_state = meas_rng_state ^ (longint'(seed) * 64'h0000_0001_0000_0193);
     stream_rng_state = stream_rng_state ^ (longint'(seed) * 64'h0000_0010_0000_0C2B);
+    ready_rng_state = ready_rng_state ^ (longint'(seed) * 64'h0000_0100_0000_0D4F);
     for (int i = 0; i < 8; i++) begin
       void'(xorshift(rng_state));
       void'(xorshift(meas_rng_state));
       void'(xorshift(stream_rng_state));
+      void'(xorshift(ready_rng_state));
     end
     for (int ch = 0; ch < MAX_CHANNELS; ch++) begin
       chan_state[ch] = CH_IDLE;
