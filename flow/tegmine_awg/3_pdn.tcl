@@ -46,6 +46,39 @@ add_pdn_connect -grid channels -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# The grid generator takes the pin straps 9 nm past the die's south and north edges, so every supply
+# shape and pin is trimmed to the die.
+set die [$block getDieArea]
+proc trimmed_to_die {box die} {
+  list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+    [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set trimmed [trimmed_to_die $box $die]
+      if {![$box isVia] && $trimmed ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set layer [$box getTechLayer]
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer {*}$trimmed $shape
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set trimmed [trimmed_to_die $box $die]
+        if {$trimmed ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set layer [$box getTechLayer]
+          odb::dbBox_destroy $box
+          odb::dbBox_create $bpin $layer {*}$trimmed
+        }
+      }
+    }
+  }
+}
+
 # bump sources: one VDD and one VSS pad in each cell of the bump grid, points on the M9 straps under the pad
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
