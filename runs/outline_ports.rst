@@ -103,9 +103,9 @@ router markers                         72                66
 =====================================  ================  ==================
 
 Sign-off figures are from ``signoff run signoff/tegmine_awg.toml --only electrical,slack`` and
-``--only placement,goals`` on the routed layout of commit 017fe07. The electrical check passes all 13
-items, port_buffers included, and placement passes 4 of 4. The goal on die_area_um2 fails at 72,019 um2,
-and bench_samples_per_cycle was not measured in these runs.
+``--only placement,goals`` on the routed layout of commit e157ade (017fe07 gave the same figures). The
+electrical check passes all 13 items, port_buffers included, and placement passes 4 of 4. The goal on
+die_area_um2 fails at 72,019 um2, and bench_samples_per_cycle was not measured in these runs.
 
 With the present channel (81.5 um wide) the channel row alone takes 59,926 um2, so neither the
 69,400 um2 limit on the bounding box nor 63% can be met. For a channel of about 76.3 um the same script

@@ -84,9 +84,10 @@ inset       M4, ending 1 nm short of the notch's west edge      2        Metal s
 Pin b, on the die's west edge, is clean in every case. A pin is clean on the die's outer edges and
 breaks a rule on the notch's edges whatever its shape, and a pin that keeps clear of the notch by the
 spacing is no longer on the outline, which the pin check and the chip's abstract need. The markers are
-the router's model of a non-rectangular die, so they stay listed in ``signoff/pending`` with this case.
-The sign-off DRC deck stands in for the router at the notch, and it passed the top's GDS of run
-top-scan-leg, with the same pins. The new layout's GDS was not run through the deck in this round.
+the router's model of a non-rectangular die, so they stay listed in ``signoff/pending`` with this case,
+and the sign-off DRC deck stands in for the router at the notch. On the layout of commit 017fe07,
+``signoff run signoff/tegmine_awg.toml --only drc`` passed all three items. The deck ran on 153 of the
+die's 765 windows, drawn by the command, and whether one of them holds the notch's pins was not checked.
 
 =======================================  ================  ==================
 Router markers                           top-scan-leg      top-outline-ports
@@ -97,5 +98,11 @@ M7 straps outside the die                4                 0
 total                                    72                66
 =======================================  ================  ==================
 
-The M9 pin straps still come out 9 nm past the die's south and north edges. The grid generator makes
-them so on any outline, the router does not route M8 or M9, and the sign-off deck passed them.
+Supply shapes past the outline
+------------------------------
+
+The grid generator also took the M9 pin straps, and the M6 and M8 shapes of the supply pins, 9 nm past
+the die's south and north edges, in the first layout as in the new one. The router neither routes nor
+checks M8 and M9, so it gave no marker. The power grid stage now trims every supply shape and pin to the
+die, and no supply shape of the routed DEF lies outside the die or in the notch (commit e157ade, with the
+same timing and router markers).
