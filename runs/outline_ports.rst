@@ -108,9 +108,10 @@ electrical check passes all 13 items, port_buffers included, and placement passe
 die_area_um2 fails at 72,019 um2, and bench_samples_per_cycle was not measured in these runs.
 
 With the present channel (81.5 um wide) the channel row alone takes 59,926 um2, so neither the
-69,400 um2 limit on the bounding box nor 63% can be met. For a channel of about 76.3 um the same script
-gives an estimated die of 472.18 x 144.18 um, a bounding box of about 68,080 um2 and an L at about 62%,
-on the contents measured here.
+69,400 um2 limit on the bounding box nor 63% can be met. The floorplan stage, run outside the build on a
+copy of the channel's view narrowed to 76.302 um (its east-edge pins moved with the edge), gives a die of
+472.176 x 144.180 um with 74 column rows, a bounding box of 68,078 um2, and an L at about 62% on the
+contents measured here (an estimate, since that outline was not placed).
 
 Shift-mode hold at the AXI4-Lite inputs and the load_clk-to-core synchronizers is worse at SS and TT
 (9 and 21 of 7,505 endpoints against 8 and 16) and about the same at FF (98 against 106). The clock pins
