@@ -127,3 +127,9 @@ if {[llength $lockups] > 0} {
 # The proof is the channel's equivalence with its RTL at scan_en = 0 (make equiv, and sign-off's equiv and
 # rtl checks), in which no register of the channel reads scan_in.
 set_false_path -setup -through [get_pins {g_channel[*].u_channel/scan_in*}]
+
+# The top's own scan data pins are deselected the same way in this mode, but the timer keeps their setup
+# checks, because the flops' Liberty does not make them depend on SE. The chains are stitched by clock leaf,
+# so some hops run across the die, and their setup is checked on scan_clk in shift mode. The proof is the
+# same equivalence at scan_en = 0, in which no SI pin is read.
+set_false_path -setup -to [get_pins */SI]

@@ -125,6 +125,9 @@ proc free_scan_enable {} {
     set_input_delay {*}[at_mean_arrival core_clk] -min 0 $port
     set_input_delay {*}[at_mean_arrival core_clk] -max 0 $port
     set_false_path -setup -from $port
+    # Scan data pins are timed for setup on scan_clk in shift mode, where the chains' hops between clock
+    # leaves can run far. Here they are timed for hold alone.
+    set_false_path -setup -to [get_pins -quiet */SI]
 }
 
 proc extract {} {

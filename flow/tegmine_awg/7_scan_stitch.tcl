@@ -33,7 +33,7 @@ foreach domain [dict keys $domains] {
 
 # trial tree for the leaves' clock order, built as the tree stage builds it and then taken out
 set snapshot [netlist_snapshot]
-keep_channel_outputs
+set_dont_touch [get_nets -of_objects [get_ports {dac_* scan_out*}]]
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 set ::clock_tree_built 1

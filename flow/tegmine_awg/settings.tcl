@@ -132,10 +132,10 @@ set scan_leg_window 20.0
 # legs early against the routed and extracted layout, by about 20 ps for cfg and 40 ps for load (measured flat
 # on the routed top), so each leg aims that much earlier.
 set scan_leg_offset {cfg_clk -18.0 load_clk -40.0}
-set cts_setup_margin 5
+set cts_setup_margin 20
 set hold_margin 0
 set route_adjustment 0.25
-set grt_setup_margin 5
+set grt_setup_margin 20
 set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
