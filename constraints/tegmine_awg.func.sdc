@@ -128,8 +128,10 @@ if {[llength $lockups] > 0} {
 # rtl checks), in which no register of the channel reads scan_in.
 set_false_path -setup -through [get_pins {g_channel[*].u_channel/scan_in*}]
 
-# The top's own scan data pins are deselected the same way in this mode, but the timer keeps their setup
-# checks, because the flops' Liberty does not make them depend on SE. The chains are stitched by clock leaf,
-# so some hops run across the die, and their setup is checked on scan_clk in shift mode. The proof is the
-# same equivalence at scan_en = 0, in which no SI pin is read.
-set_false_path -setup -to [get_pins */SI]
+# The top's own core_clk scan data pins are deselected the same way in this mode, but the timer keeps their
+# setup checks, because the flops' Liberty does not make them depend on SE. The chains are stitched by clock
+# leaf, so some hops within core_clk run across the die, and their setup is checked on scan_clk in shift
+# mode. The proof is the same equivalence at scan_en = 0, in which no SI pin is read. Hops that cross
+# clocks keep their bounds.
+set core_scan_pins [get_pins -of_objects [all_registers -clock [get_clocks core_clk] -edge_triggered] -filter "name == SI"]
+set_false_path -setup -from [get_clocks core_clk] -to $core_scan_pins

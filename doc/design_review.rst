@@ -118,6 +118,68 @@ sign-off.
      - A matched delay in the scan leg of the cfg mux, the load root padded to
        the core latency, and ``scan_clk`` measured as one domain.
      - clock report in ``shift``
+   * - 12
+     - Padding the ``load_clk`` root to the core latency, which balances
+       ``scan_clk`` in shift, also delays ``load_clk`` in ``func``: 565 ps at
+       SS against 380 ps.
+     - high
+     - The matching delay sits in the scan legs of the load and cfg clock
+       muxes, and no functional root is padded.
+     - flat clock report at SS, TT and FF in both modes (``make
+       flat-timing``); ``runs/clock_tree.rst``
+   * - 13
+     - With the SRAM clock pins on the register leaves, a channel needed 3,225
+       hold buffers for the SRAM inputs' 50 ps of hold at FF.
+     - medium
+     - Each SRAM is clocked a scheduled amount early by a buffer of its own,
+       and the offset is reported apart from the register skew.
+     - hold report by endpoint class (``make hold-report``); the SRAM lines
+       of the flat clock report
+   * - 14
+     - The outline was never derived again from the first synthesis: a channel
+       of 13,700 cells at 63% on its own leaves the L at 57.3%.
+     - medium
+     - The L is sized from the measured contents, with a bounding box of at
+       most 69,400 um² (locked), and the channel is placed at 67%.
+     - floorplan check at placement; sign-off goal ``die_area_um2``;
+       ``runs/outline_ports.rst``
+   * - 15
+     - The channels abut the south edge, so 214 outputs are driven straight
+       from the channels and fail the port-buffer check.
+     - medium
+     - A band of rows under the channel row holds the DAC buffers, and the
+       scan_out buffers stand at the east end of the spine band.
+     - sign-off electrical check; DAC output budget at SS and hold at FF
+   * - 16
+     - The stitching rule had the hold direction backwards: at FF with two
+       leaves 35 ps apart an early-to-late hop keeps -19 ps.
+     - high
+     - Chains are stitched within a clock leaf first, and the leaves are
+       ordered so that each remaining hop runs from a later leaf to an
+       earlier one.
+     - hold report by endpoint class; scan shift simulation; shift hold at FF;
+       ``runs/hold_share.rst``
+   * - 17
+     - Fixed delay chains in the scan legs, matched at SS, put the load and
+       cfg registers 45 to 50 ps ahead of the core registers at FF.
+     - medium
+     - In shift the load and cfg muxes take ``scan_clk`` from a node of the
+       core tree, with SLVT stages in the legs.
+     - flat ``scan_clk`` figures at SS, TT and FF; shift hold at FF
+   * - 18
+     - An east-west trunk on M7 cannot be routed, and on M6 the 380 ps target
+       has no margin (379 to 394 ps at SS).
+     - medium
+     - Trunk on the horizontal layers with a wide rule, about 20 ps out of
+       the channel tree, and the folded row as the fallback.
+     - flat insertion at SS, TT and FF; ``runs/clock_tree.rst`` (SS still
+       misses, see there)
+   * - 19
+     - A channel at 70% and an L at 63% do not go together: the L would be
+       at about 65.4%.
+     - medium
+     - Channel at about 67%, the L at about 63%.
+     - floorplan check at placement; sign-off goal ``die_area_um2``
    * - S1
      - A wait segment can cut over in its first cycle, but with one level of
        prefetch its successors are fetched only once it is current, so a

@@ -663,32 +663,35 @@ M7. The top routes on M1 to M7.
 Clock tree
 ==========
 
-The ``core_clk`` tree runs from the west-edge pin as an unbranched trunk to
-the middle of the channel row and continues as a balanced binary tree along
-the spine band to the channels' clock pins. All channels see the same wire
-length, and the balance holds at all corners without delay cells,
-which drift against wire delay between corners. The trunk and tree use SLVT
-clock buffers on M6 and M7, counted in the SLVT limit. At SS the insertion
-delay is split as at most 220 ps from the pin to a channel's clock pin and at
-most 150 ps inside the channel. The top's own core registers hang from the
-nearest leaf and are balanced to the channels' registers.
+The ``core_clk`` mux (named AO22x2 and inverter cells) stands beside the west-edge pin. A trunk of
+two BUFx24 SLVT buffers, one beside the mux and one about 135 um east, carries the clock along the spine
+band towards the middle of the channel row. At SS a buffer stage costs more than the wire between
+stages, so the trunk has few, long stages, and its nets down to the branches over the channels are
+routed with a rule five tracks wide. Below the trunk the tree builder makes the branches to the six
+channel clock pins and the leaf trees of the top's own core registers, balanced to the channels'
+registers by the channels' timing views.
 
-SRAM clock pins are balanced with the registers and have no early schedule.
-Skew counts all sinks of a domain, SRAM clock pins and partition registers
-included, and is judged at SS, TT and FF.
+The insertion at SS splits as about 205 to 255 ps from the pin to a channel's clock pin and about
+165 to 185 ps inside the channel (routed, register mean to latest). The sum meets 380 ps at TT and FF
+but not at SS, where the layout of the release reads 419 ps (see ``runs/clock_tree.rst``). The fallback
+of a row folded into two rows of three was not built.
 
-The ``cfg_clk`` tree is balanced to the core registers it exchanges data with,
-because a later arrival would make the core-to-cfg paths hold-critical at FF.
-``cfg_clk_out`` is taken from a leaf of the cfg tree whose arrival equals the
-mean arrival at the AXI4-Lite port registers at every corner, and no AXI4-Lite
-input needs hold padding against the forwarded clock. The ``load_clk`` root is
-padded to the core latency, and the scan leg of the cfg mux carries the
-matched delay, so that ``scan_clk`` meets the skew limit as one domain in
-shift mode.
+Each SRAM is clocked by a buffer of its own, fed a few levels above the leaf nearest its clock pin, so
+that it is clocked 20 to 40 ps ahead of the registers. The SRAM inputs need 50 ps of hold at every
+corner and have about 450 ps of setup slack, while the read path gains setup and its clock-to-output
+covers its own hold. Skew counts the registers of a domain, and the SRAM offsets are reported apart,
+at SS, TT and FF.
 
-A trial tree is built and measured at the first placement. If it misses
-380 ps, the row is folded into two rows of four channels, and the DAC buses
-of the north row cross the south row on M6 and M7.
+The divider is clocked from the first trunk stage, and the builder balances the cfg tree below the cfg
+mux to the core registers, because a later arrival would make the core-to-cfg paths hold-critical at
+FF. ``cfg_clk_out`` is taken from the cfg leaf whose registers' mean arrival is nearest that of all cfg
+registers. ``load_clk`` has its own tree from its pin, built first, with no padding, so its gated FIFO
+branches are balanced with the rest.
+
+In shift mode the cfg and load muxes take ``scan_clk`` from a node of the core tree (the trunk or the
+top's own branches), with SLVT stages in the legs, so that the cfg and load registers share the
+trunk's wire and cells and track it across corners. The divider's register stays on the first trunk
+stage in this mode and is the one register clocked far ahead of its neighbours.
 
 Power grid and IR drop
 ======================
@@ -780,6 +783,26 @@ channel (4 x 74 and 73), and each gets the one hold buffer that FF needs, at
 0.073 um² each, which is about 27 um² or 23% of the budget. The remaining
 90 um² serve the short paths between registers and the scan chains. The top's
 budget is about 0.07 x 1,390 = 97 um².
+
+Sizes from the first full pass
+------------------------------
+
+The first synthesis gave 13,699 cells in a channel and about 5,250 at the top, so
+(85,000 − 5,250) / 13,699 = 5.8 and ``CHANNELS`` is 6 (87,450 cells, 30 SRAMs). A channel at 67%
+starting utilization is 75.6 x 116.1 um of core, and the top's outline follows from it as the
+floorplan section derives.
+
+The measured clock tree splits the ``core_clk`` insertion at SS as about 205 to 255 ps from the pin to
+a channel's clock pin and 165 to 185 ps inside the channel, 380 to 440 ps in all, so the first split
+of 220 and 150 ps holds for neither part at SS (``runs/clock_tree.rst``).
+
+The hold-fix budget is 7% of each level's standard-cell area: about 0.07 x 2,950 = 207 um² in a
+channel and 0.07 x 1,480 = 104 um² at the top. With the chains stitched by clock leaf and each SRAM
+clocked early by its own buffer, the channel uses about 61 um² (2.1%, of which the SRAM inputs take
+about half) and the top about 60 um² (4.1%).
+
+The IR split stays at 1% for the channel and 2% for the top. The grid over the 30 SRAMs, whose total
+draw is 6 x 6.8 = 40.8 mW, leaves both levels inside their shares (``make ir``).
 
 IR drop
 -------

@@ -120,7 +120,7 @@ foreach {clock mux_name} [list cfg_clk $cfg_clock_mux load_clk $load_clock_mux] 
     }
     set upstream [$leg getNet]
     set stage [odb::dbInst_create $block [[ord::get_db] findMaster $scan_leg_buffer] scan_leg_${clock}_stage_$added]
-    set stage_net [odb::dbNet_create $block scan_leg_${clock}_stage_$added]
+    set stage_net [odb::dbNet_create $block scan_leg_${clock}_stage_${added}_net]
     $stage_net setSigType CLOCK
     $stage setLocation $mux_x $mux_y
     $stage setPlacementStatus PLACED

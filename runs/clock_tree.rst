@@ -1,0 +1,107 @@
+Top clock structure
+===================
+
+The top's tree was the stock builder from the ``core_clk`` port, with a root buffer ahead of the clock
+mux, and ``load_clk`` was padded at its root with 15 buffers to meet ``core_clk`` in shift mode. Flat at
+SS (``make flat-timing`` on the routed layouts of bb059a2) that gave:
+
+.. code-block:: text
+
+   func   SS     core_clk          29042      571.2    120.7
+   func   SS     cfg_clk             171      554.5     10.6
+   func   SS     load_clk           1134      565.1      6.9
+   shift  SS     scan_clk          30348      540.8    393.3
+
+Causes
+------
+
+The clock path to channel 0's pin showed where the time went (routed, SS):
+
+.. code-block:: text
+
+   clkbuf_0__02414_/Y        BUFx24   120.0 at   0.1 122.3
+   _05368_/Y                 OA222x2   94.1 at   0.1 122.0
+   clkbuf_leaf_0__02414_/Y   BUFx24   150.4 at  60.0 127.4
+   clkbuf_2_0_0__02414_/Y    BUFx24   176.2 at  77.1 121.5
+   clkbuf_3_0_0__02414_/Y    BUFx24   216.4 at 145.9 119.1
+   clkbuf_4_0_0__02414_/Y    BUFx24   264.5 at  59.5 124.2
+   ...
+   g_channel[0] core_clk pin          343.4
+
+* The mux was an OA222 from synthesis (a consensus form), behind a root buffer that the weak port
+  driver had to charge, so the mux output was at 94 ps.
+* The builder clustered the channel pins with the top's own registers and wandered east and back
+  west along the row, seven levels to a pin.
+* ``load_clk``'s root padding put its functional insertion at the core's.
+
+Fix
+---
+
+* ``clock_mux`` maps to named SLVT cells (AO22x2 and an inverter), a wrapper change with the flat
+  report as its reason. The mux now sits beside the pin, output at 27 ps.
+* ``9_cts`` builds a trunk by script: a BUFx24 beside the mux and one about every 135 um towards the
+  row's middle. At SS a buffer costs more than the wire between (a five-stage trunk at 60 um took
+  33 ps a stage, 215 ps to the middle; two long stages take about 110 ps). The trunk nets, down to
+  the branches over the channels, carry a rule five tracks wide.
+* The builder then makes the tree below the trunk's last net and the cfg tree, with no copies of the
+  clock muxes. ``load_clk`` is built first from its source by the builder alone, with the core and
+  cfg roots taken off, so its gated FIFO branches stay balanced and its root is not padded.
+* The divider is clocked from the first trunk stage, and ``cfg_clk_out`` is taken from the cfg leaf
+  whose registers' mean is nearest that of all cfg registers.
+* ``9_scan_leg`` joins the cfg and load muxes' scan inputs to a node of the core tree (the trunk or the
+  top's own branches, never a branch to the channels), chosen by measuring each candidate, with SLVT
+  stages beside the mux while each brings the leg's registers nearer the aim. The aim sits 18 ps (cfg)
+  and 40 ps (load) before the core registers' mean, because the estimate before routing read the legs
+  that much early against the routed and extracted layout.
+* The flat report counts registers alone in each domain's skew, and lists the SRAMs' early clock apart.
+
+Attempts on ``core_clk`` insertion
+----------------------------------
+
+All figures are flat at SS from ``make flat-timing``; the channel's own part comes from the channel
+in the same build.
+
+=========================================================  ===============  ============  =========
+Attempt                                                    To the pins      Insertion     Skew
+=========================================================  ===============  ============  =========
+stock builder (bb059a2)                                    343 to 362       571           121 (all sinks)
+trunk of five 60 um stages, branch buffers, builder below  324 to 326       not routed    n/a
+trunk of two long stages, builder root at the trunk's end  217 to 228       420 to 430    102 (all sinks)
+the same with the 67% channel and wide trunk wires         205 to 222       399           37
+divider on the second trunk stage                          not read         387           27
+integrated with the new outline, port band and stitch      not read         419           31
+=========================================================  ===============  ============  =========
+
+The last row is the layout of the release. TT and FF meet 380 ps (336 and 293 ps). What limits SS is
+the builder's own tree below the trunk: its root lands where the top's own registers pull it (at
+x = 167 to 226 um, not the row's middle at 237 to 265 um), which leaves the east channels 15 to 17 ps
+later than the west ones, and it spends three to seven stages on the top's registers. The plan's
+fallback, a row folded into two rows of three, was not tried.
+
+``cfg_clk``
+-----------
+
+With the divider on the first trunk stage the builder delays the cfg tree to meet the core registers,
+and lands it 450 to 500 ps from the ``core_clk`` port at SS depending on the placement (452 ps on the
+layout of the wide-trunk row, 496 ps on the integrated one). On the second trunk stage the divider
+became a sink of the builder's net and was balanced with the registers, and ``cfg_clk`` came out at
+754 ps. A divider clocked at the channel pins' level, with the cfg tree built by a third call of the
+builder, gave 604 ps and a slower core tree. TT and FF meet 450 ps.
+
+Scan legs and the divider
+-------------------------
+
+In shift mode the legs land the cfg and load registers within 10 to 30 ps of the core registers at SS.
+The divider's register stays on the first trunk stage in shift mode too, about 300 ps before its
+neighbours, so ``scan_clk`` skew over all registers is 326 ps at SS with it (the scan hop after it
+carries hold cells). Without it the spread is that of the functional domains, about 30 ps.
+
+A builder call that lists nets makes copies of the clock muxes unless told not to: on one layout it
+made eleven copies of the load mux, so the load leg reached none of the load registers. The tree stage
+now passes ``-no_gate_clones``.
+
+Unchecked
+---------
+
+Each figure rests on the typical-only SRAM view. The trunk's wide rule is seen only by extraction, not
+by the estimates the builder and the legs balance with.
