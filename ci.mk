@@ -55,3 +55,5 @@ pictures: $(BUILD)/awg_channel/final.def $(BUILD)/tegmine_awg/final.def
 	@DEF=$(BUILD)/tegmine_awg/final.def IMAGE=doc/images/tegmine_awg_routed.png RESOLUTION=0.45 \
 	    MACRO_LEFS="$(MACRO_LEFS) $(CHANNEL_LEF)" \
 	    $(call run_picture,flow/common/picture.tcl,$(BUILD)/tegmine_awg/logs/picture_small.log) >/dev/null
+	@$${PYTHON_EXE:-python3} flow/common/clock_picture.py $(BUILD)/tegmine_awg/final.def $(CHANNEL_LEF) \
+	    doc/images/tegmine_awg_clock_tree.png

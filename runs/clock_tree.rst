@@ -100,6 +100,9 @@ A builder call that lists nets makes copies of the clock muxes unless told not t
 made eleven copies of the load mux, so the load leg reached none of the load registers. The tree stage
 now passes ``-no_gate_clones``.
 
+The picture ``doc/images/tegmine_awg_clock_tree.png`` (``make pictures``) shows the routed clock nets of
+the top over its outline and the six channels.
+
 Unchecked
 ---------
 
