@@ -79,7 +79,10 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 
-# bump sources: one VDD and one VSS pad in each cell of the bump grid, points on the M9 straps under the pad
+# Bump sources, one VDD and one VSS pad in each cell of the bump grid. A pad that the die's north edge or
+# the notch would cut moves south until it fits, as long as it stays in its own cell, because the north row
+# of cells is too short for the VSS pads at their grid places. The points lie on the centre lines of the M9
+# straps of the pad's net under the pad, as the database holds them.
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -91,17 +94,41 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
   }
 }
 set half [expr {$bump_size / 2}]
+
+foreach net {VDD VSS} {
+  set m9_straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps($net) [list [microns [$box xMin]] [microns [$box xMax]]]
+      }
+    }
+  }
+}
+
 set sources [open $build_dir/reports/power_sources.txt w]
 foreach {net x_centre y_centre} [list VDD [expr {$bump_pitch / 4}] [expr {$bump_pitch / 4}] \
                                        VSS [expr {3 * $bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
   for {set x $x_centre} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $y_centre} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {$x + $half > $notch_x && $y + $half > $notch_y} {
+    set north [expr {$x + $half > $notch_x ? $notch_y : $die_height}]
+    for {set cell_y 0.0} {$cell_y < $north} {set cell_y [expr {$cell_y + $bump_pitch}]} {
+      set y [expr {min($cell_y + $y_centre, $north - $half)}]
+      if {$y - $half < $cell_y} {
         continue
       }
-      foreach shift $bump_strap_offsets {
+      set under {}
+      foreach strap $m9_straps($net) {
+        lassign $strap x1 x2
+        if {$x1 >= $x - $half && $x2 <= $x + $half} {
+          lappend under [expr {($x1 + $x2) / 2}]
+        }
+      }
+      if {[llength $under] != [llength $bump_strap_offsets]} {
+        error "$net pad at $x $y lies on [llength $under] M9 straps of its net"
+      }
+      foreach strap_x $under {
         foreach along $bump_point_offsets {
-          puts $sources [format "%s M9 %.3f %.3f" $net [expr {$x + $shift}] [expr {$y + $along}]]
+          puts $sources [format "%s M9 %.3f %.3f" $net $strap_x [expr {$y + $along}]]
         }
       }
     }
