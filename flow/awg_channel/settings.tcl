@@ -28,6 +28,9 @@ set place_setup_margin 10
 
 # power grid straps, of which those on M6 are the supply pins that the top joins
 set strap_pitch 5.4
+# The M5 straps run at two thirds of the M6 pitch. At 5.4 um the rails between them dropped 4 of the 7.9 mV
+# under the clock root buffers in the middle of the narrowed channel, above its 7 mV share.
+set m5_strap_pitch 3.6
 set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
 set sram_strap_pitch 4.0
