@@ -39,6 +39,8 @@ top-outline-ports      12_final    +5.6 (so)    0         +12.1       none      
 top-mutants            mutants     n/a          n/a       n/a         n/a       n/a        n/a
 top-mutants-edges      mutants     n/a          n/a       n/a         n/a       n/a        n/a
 top-mutants-ready      mutants     n/a          n/a       n/a         n/a       n/a        n/a
+channel-ir-grid        12_final    +9.1         0         +10.0       none      0          2,951
+top-ir-pads            12_final    +4.4         0         +20.0       none      66         1,506
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -48,7 +50,11 @@ marked (tt) are functional hold at TT, flat across both levels, on the routed la
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
-``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``.
+``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
+``runs/ir_drop.rst``.
+
+The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
+(both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
 
 The mutants rows are sign-off runs of the bench, its coverage and its mutants on the RTL (25 of 30
 caught at the top in each), and stand apart from the flow.
