@@ -15,6 +15,11 @@ export HOOK_DIR
 HOLD_REPAIR_ARGS := -hold_missed_only
 export HOLD_REPAIR_ARGS
 
+# The router's tree builder may copy the gates of a clock network, the clock muxes among them; the top's
+# scan legs join each mux by name, so it is told not to.
+CTS_ARGS := -no_gate_clones
+export CTS_ARGS
+
 # synthesis: $(call run_synth,LOG) with the SYNTH_* variables in the environment
 run_synth = $(SYNTH) tools/synth.tcl 2>&1 | tee $1
 
