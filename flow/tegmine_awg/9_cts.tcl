@@ -59,7 +59,7 @@ foreach sink [concat $sinks $cfg_sinks] {
 set_wire_rc -clock -layer $cts_wire_layer
 # No copies of the clock muxes: the scan legs below join each mux by name.
 set_cts_config -skip_nets [list [[[$block findBTerm core_clk] getNet] getName]]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -no_gate_clones
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$::env(CTS_ARGS)
 
 # channel clock pins and the row's middle
 set channel_pins {}
@@ -109,7 +109,7 @@ puts [format "clock trunk: %d buffers from (%.1f, %.1f) towards the middle at %.
 # the builder makes the tree below the trunk and the cfg tree
 global_connect
 detailed_placement
-clock_tree_synthesis -clk_nets [list [$net getName] [$cfg_root getName]] -buf_list $cts_buffers -root_buf $cts_root_buffer -no_gate_clones \
+clock_tree_synthesis -clk_nets [list [$net getName] [$cfg_root getName]] -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$::env(CTS_ARGS) \
   -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance
 
 # The trunk's long nets, down to the branches over the channels, are routed five tracks wide, because at SS
