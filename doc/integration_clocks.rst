@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 33f8daa
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run ff5fd85
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 116.0
-     - 526.9
-     - 29042
-     - 553.2
-     - 120.7
+     - 57.2
+     - 393.1
+     - 29012
+     - 412.7
+     - 23.4
    * - cfg_clk
      - SS
-     - 461.2
-     - 511.0
+     - 405.7
+     - 446.7
      - 171
-     - 536.5
-     - 10.6
+     - 469.1
+     - 15.9
    * - load_clk
      - SS
-     - 491.3
-     - 520.7
+     - 135.7
+     - 161.9
      - 1134
-     - 546.7
-     - 6.9
+     - 170.0
+     - 12.9
    * - scan_clk (shift)
      - SS
      - none
      - none
-     - 30348
-     - 540.8
-     - 393.3
+     - 30318
+     - 421.5
+     - 335.3
    * - core_clk
      - TT
-     - 92.0
-     - 430.8
-     - 29042
-     - 452.3
-     - 105.2
+     - 45.8
+     - 314.4
+     - 29012
+     - 330.1
+     - 21.7
    * - cfg_clk
      - TT
-     - 359.4
-     - 399.2
+     - 311.0
+     - 345.9
      - 171
-     - 419.1
-     - 10.4
+     - 362.8
+     - 14.1
    * - load_clk
      - TT
-     - 379.0
-     - 402.5
+     - 106.7
+     - 128.2
      - 1134
-     - 422.6
-     - 7.3
+     - 131.0
+     - 7.9
    * - scan_clk (shift)
      - TT
      - none
      - none
-     - 30348
-     - 435.7
-     - 325.3
+     - 30318
+     - 340.4
+     - 272.3
    * - core_clk
      - FF
-     - 79.3
-     - 381.9
-     - 29042
-     - 401.1
-     - 97.9
+     - 39.9
+     - 273.2
+     - 29012
+     - 286.8
+     - 21.4
    * - cfg_clk
      - FF
-     - 305.4
-     - 340.7
+     - 260.5
+     - 293.5
      - 171
-     - 357.7
-     - 10.8
+     - 306.0
+     - 13.7
    * - load_clk
      - FF
-     - 317.3
-     - 338.2
+     - 91.1
+     - 111.2
      - 1134
-     - 355.1
+     - 112.1
      - 7.9
    * - scan_clk (shift)
      - FF
      - none
      - none
-     - 30348
-     - 384.0
-     - 290.7
+     - 30318
+     - 297.6
+     - 239.1
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 490.8
-     - 580.2
+     - 467.7
+     - 525.5
    * - TT
-     - 383.7
-     - 447.7
+     - 361.9
+     - 404.4
    * - FF
-     - 326.5
-     - 377.2
+     - 304.2
+     - 338.6

@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run 33f8daa (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run ff5fd85 (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 164.7
-     - 373.3
+     - 109.8
+     - 240.0
    * - AXI4-Lite inputs
      - SS
      - core_clk
-     - 219.9
-     - 459.1
+     - 96.2
+     - 269.7
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - 185.3
-     - 369.2
+     - -130.9
+     - 35.4
    * - DAC buses
      - SS
      - core_clk
-     - 738.5
-     - 603.7
+     - 644.9
+     - 523.3
    * - AXI4-Lite outputs
      - SS
      - core_clk
-     - 814.4
-     - 565.9
+     - 730.9
+     - 554.2
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 710.2
-     - 611.3
+     - 385.3
+     - 322.0
    * - Measurement bus
      - TT
      - core_clk
-     - 183.9
-     - 326.1
+     - 123.2
+     - 206.3
    * - AXI4-Lite inputs
      - TT
      - core_clk
-     - 198.9
-     - 363.3
+     - 107.1
+     - 228.5
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - 179.2
-     - 303.7
+     - -67.4
+     - 43.0
    * - DAC buses
      - TT
      - core_clk
-     - 563.7
-     - 462.7
+     - 481.5
+     - 396.0
    * - AXI4-Lite outputs
      - TT
      - core_clk
-     - 595.7
-     - 431.0
+     - 533.0
+     - 412.6
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 531.9
-     - 462.7
+     - 273.8
+     - 233.9
    * - Measurement bus
      - FF
      - core_clk
-     - 193.9
-     - 305.0
+     - 129.2
+     - 195.3
    * - AXI4-Lite inputs
      - FF
      - core_clk
-     - 188.1
-     - 314.5
+     - 114.3
+     - 207.9
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - 174.2
-     - 271.0
+     - -32.9
+     - 50.1
    * - DAC buses
      - FF
      - core_clk
-     - 470.7
-     - 386.4
+     - 393.1
+     - 326.2
    * - AXI4-Lite outputs
      - FF
      - core_clk
-     - 477.1
-     - 357.8
+     - 423.3
+     - 335.3
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 434.0
-     - 380.3
+     - 212.3
+     - 184.4
