@@ -41,12 +41,20 @@ top-mutants-edges      mutants     n/a          n/a       n/a         n/a       
 top-mutants-ready      mutants     n/a          n/a       n/a         n/a       n/a        n/a
 channel-ir-grid        12_final    +9.1         0         +10.0       none      0          2,951
 top-ir-pads            12_final    +4.4         0         +20.0       none      66         1,506
+top-trunk-5-stages     9_cts       see record   n/a       n/a         n/a       not run    n/a
+top-trunk-2-stages     12_final    +12.2        0         +10.2       none      72         see record
+top-trunk-wide         12_final    +8.7         0         +2.2        none      68         see record
+top-divider-trunk-1    12_final    +8.7         0         +1.2        none      68         see record
+top-integrated         12_final    +47.4 (so)   0         +6.1 (so)   none      66         1,525
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
 (sh) is shift-mode hold at FF, and the first two ``11_shift_hold`` runs were refused by the stage. Rows
 marked (tt) are functional hold at TT, flat across both levels, on the routed layouts of commit 33f8daa
 (shift mode is in the record).
+
+The top-trunk and top-divider rows give flat setup at SS and flat hold at FF (``make flat-timing``), and
+top-integrated is the layout of commit ff5fd85 read by sign-off; their record is ``runs/clock_tree.rst``.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
