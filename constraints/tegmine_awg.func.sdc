@@ -133,5 +133,7 @@ set_false_path -setup -through [get_pins {g_channel[*].u_channel/scan_in*}]
 # leaf, so some hops within core_clk run across the die, and their setup is checked on scan_clk in shift
 # mode. The proof is the same equivalence at scan_en = 0, in which no SI pin is read. Hops that cross
 # clocks keep their bounds.
-set core_scan_pins [get_pins -of_objects [all_registers -clock [get_clocks core_clk] -edge_triggered] -filter "name == SI"]
-set_false_path -setup -from [get_clocks core_clk] -to $core_scan_pins
+set scan_data_pins [get_pins -quiet */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -setup -from [get_clocks core_clk] -to [get_clocks core_clk] -through $scan_data_pins
+}
