@@ -13,29 +13,41 @@ specification.
 
 The block is not signed off. The open items that concern the chip are listed
 under *Open items* below. Figures come from the routed layouts of commit
-33f8daa, and each table names the run and make target that wrote it. SRAM
-timing rests on the typical-only view of the macros, so every timing figure is
-an estimate.
+ff5fd85, read by the make target named with each figure, and each table names
+the run and make target that wrote it. SRAM timing rests on the typical-only
+view of the macros, so every timing figure is an estimate.
 
 Outline and notch
 =================
 
-The block is an L in a bounding box of 503.28 x 151.47 um (76,232 um2). The
-south part runs the full width up to y = 124.47 um, and the west column is
-84.672 um wide and reaches the top of the box. The notch, 418.608 x 27.0 um
-from (84.672, 124.47) to (503.28, 151.47), belongs to the readout
-discriminator. Coordinates are in um from the lower-left corner of the box.
+The block is an L in a bounding box of 474.336 x 144.180 um (68,390 um2,
+within the specification's 69,400 um2). The south part runs the full width up
+to y = 123.930 um, and the west column is 79.920 um wide and reaches the top of
+the box. The notch, 394.416 x 20.250 um from (79.920, 123.930) to
+(474.336, 144.180), belongs to the readout discriminator. The L itself covers
+60,403 um2. Coordinates are in um from the lower-left corner of the box.
+
+The six channels, 76.680 x 117.180 um each, stand in one row 1.152 um above
+the south edge, 2.040 um apart, with channel 0 at the west. Between the row and
+the south edge, a port band of one row holds the buffers of the DAC outputs. A
+spine band along the north side of the row holds the top's pipeline stages for
+each channel, the ``core_clk`` trunk and, at its east end, the ``scan_out``
+buffers. The west column holds the register file, the FIFO and loader, the
+clock and reset unit and the buffers of the west and notch pins. No row
+touches the outline. The lowest row stands one row height (0.27 um) above the
+south edge and the highest one row height below the north edge, and the
+column's rows end at x = 79.812 um, 108 nm short of the notch.
 
 The block has no cell, wire or via in the notch, on any layer, and its
 abstract obstructs M1 to M9 over the L only. The outline layer of its GDS
 (DIEAREA, 235/0) is the bounding box, so it covers the notch (see *Open
-items*). Its shapes reach the outline, so
-the discriminator must keep every layer clear of the block's outline by its
-own spacing rules. The 33 measurement pins sit on the notch's two inner edges,
-on M4 on the west side of the notch and on M5 on its south side, starting 1 um
-from the corner. The discriminator's wires to them must arrive on those layers,
-and it must leave the pin spans of the table below open on M4 and M5. Pins are
-0.084 um deep and lie on the outline.
+items*). Its shapes reach the outline, so the discriminator must keep every
+layer clear of the block's outline by its own spacing rules. The 33
+measurement pins sit on the notch's two inner edges, 17 on M4 on the west side
+of the notch and 16 on M5 on its south side, each run starting about 1 um from
+the corner at a pitch of 0.192 um. The discriminator's wires to them must
+arrive on those layers, and it must leave the pin spans of the table below
+open on M4 and M5. Pins are 0.084 um deep and lie on the outline.
 
 Pins
 ====
@@ -44,6 +56,11 @@ Signal pins lie on the edges of the L, in the order given (west and east edges
 from south to north, the others from west to east). Positions are pin centres
 along the edge. The DAC buses leave on the south edge in channel order,
 channel 0 at the west, each bus with its 33 pins below its own channel.
+
+Every output port is driven by a buffer of the top. Each DAC output has a
+BUFx4 in the port band straight below its pin, each ``scan_out`` pin a BUFx4
+at the east end of the spine band, and the west-edge outputs have their
+buffers in the column beside their pins.
 
 .. include:: integration_pins.rst
 
@@ -65,34 +82,69 @@ because every functional register has a synchronous reset. The DAC receives
 the path to the block's ``core_clk`` pin, because the DAC buses are timed
 against that pin.
 
+Clock trees
+-----------
+
+``core_clk`` passes the clock mux beside its pin on the west edge and then a
+scripted trunk of two BUFx24 SLVT buffers along the spine band, one beside the
+mux and one about 132 um east, to the middle of the channel row. Below the
+trunk the tree builder makes the branches to the six channel clock pins and
+the leaf trees of the top's own registers, balanced to the channels' registers.
+In the routed layout the top takes 235 to 241 ps at SS from the pin to a
+channel's clock pin (insertion report of the final stage), and the rest of the
+insertion lies inside the channel.
+
+The divider is clocked from the first trunk stage, and cfg_clk has a tree of
+its own below the cfg mux, balanced to the core registers. ``load_clk`` has its
+own tree from its pin, with no padding. In shift mode the cfg and load muxes
+take ``scan_clk`` from the end of the trunk, so that the cfg and load
+registers share its cells and wire with the core registers. The divider's
+register stays on the first trunk stage in this mode too.
+
 Insertion at the pins
 ---------------------
 
 The chip's tree is balanced against the insertion from each clock pin to the
-block's registers. The table gives it at SS, TT and FF: the Liberty's clock
-tree paths at zero slew (without the on-chip variation derate) and, from flat
-timing of both levels with the 5% derate, the latest arrival at any register
-and the skew between registers. cfg_clk is reached through the ``core_clk``
-pin. ``scan_clk`` has no arc in the functional views, and its rows come from
-flat timing of the shift SDC, which counts the driving cell at the pin. The
-specification's limits are 380 ps for ``core_clk`` and ``load_clk`` and
-450 ps for cfg_clk, with 60 ps of skew in each domain and for ``scan_clk``
-over all registers, and are missed today (see *Open items*).
+block's registers. The table gives it at SS, TT and FF. The first two figures
+are the Liberty's clock tree paths at zero slew, without the on-chip variation
+derate. The flat figures come from timing both levels together with the 5%
+derate and zero slew at the pin (``make handoff-compare``), and give the
+latest arrival at any register and the skew between the registers of the
+domain. cfg_clk is reached through the ``core_clk`` pin. ``scan_clk`` has no
+arc in the functional views, and its rows come from flat timing of the shift
+SDC, which counts the driving cell at the pin.
 
 .. include:: integration_clocks.rst
 
-A new clock tree changes these figures, and ``make clock-table`` writes them
-again.
+With the functional SDC's driving cell at the pin, flat timing
+(``make flat-timing``) reads 3 to 17 ps more at SS than the table:
+
+============  ===================  ==========  =====================
+Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
+============  ===================  ==========  =====================
+``core_clk``  416.1                23.4        380
+cfg_clk       472.5                15.9        450
+``load_clk``  187.2                12.9        380
+============  ===================  ==========  =====================
+
+The specification's limits are those of the last column, with 60 ps of skew in
+each domain and for ``scan_clk`` over all registers in shift mode. ``load_clk``
+and every functional skew meet them at every corner, and ``core_clk`` and
+cfg_clk meet them at TT and FF (332 and 365 ps at TT). ``core_clk`` and cfg_clk
+insertion at SS and ``scan_clk`` skew in shift mode are missed (see *Open
+items*). A new clock tree changes these figures, and ``make clock-table``
+writes the tables again.
 
 The forwarded cfg_clk_out
 -------------------------
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above, so its rising edges fall on every other edge of ``core_clk``. It
-is taken from a leaf of the cfg_clk tree, so it reaches its pin at about the
-time cfg_clk reaches the register file's registers (the cfg_clk rows of the
-first table).
+table above (467.7 to 525.5 ps at SS), so its rising edges fall on every other
+edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
+arrival is nearest the mean of all cfg registers, so it reaches its pin at
+about the time cfg_clk reaches the register file's registers (the cfg_clk
+rows of the first table).
 
 The AXI4-Lite master must be clocked by ``cfg_clk_out``, or by a copy of it
 with the same phase at the block's boundary. Its budgets count from the rising
@@ -184,22 +236,39 @@ Power
 The block has one supply pair, VDD and VSS, fed from bump pads on a 50 um
 grid, with one VDD and one VSS pad of 16 um in each 50 x 50 um cell over the
 L. VDD pads are centred at (12.5 + 50i, 12.5 + 50j) um and VSS pads at
-(37.5 + 50i, 37.5 + 50j) um, where the pad lies inside the L, which gives 30
-VDD and 21 VSS pads. Two M9 straps of each net run under every pad column, so
-each pad lands on both. The chip's bump grid must keep this alignment. The M9
-straps, which are the block's supply pins, are:
+(37.5 + 50i, 37.5 + 50j) um, where the pad lies inside the L. The VSS pads of
+the north row of cells would cross the outline at those places, so each moves
+south within its own cell until it fits. The one in the west column is centred
+at y = 136.18 um and the eight under the notch at y = 115.93 um, so that
+their north edges lie on the die's north edge and on the notch's edge. This
+gives 30 VDD and 27 VSS pads. The chip's bump grid must keep these positions,
+the nine moved VSS pads included.
+
+Two M9 straps of each net, 12.5 um apart, run under every pad column, so each
+pad lands on both. The straps over the west column reach the north edge, and
+the others stop at y = 122.93 um, 1 um below the notch. The M9 straps, which
+are the block's supply pins, are:
 
 .. include:: integration_m9.rst
 
 The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
-limit of 3% per rail is measured from the pads, with the points of the M9
-straps under each pad as the sources, and is shared as 2% in the top level and
-1% in the channels. The project's IR script measured 0.93% in the channel,
-1.77% in the top and 2.69% over both (``make ir``, routed layouts of commit
-33f8daa), at 1.5 mW for each 256x64 SRAM, 0.8 mW for each 128x64 SRAM and the
-logic at the activity of a sustained play workload. The drop in the package,
-bumps and the chip's own grid above the pads is not part of these figures and
-must be budgeted by the chip.
+limit of 3% per rail is measured from the pads, with three points on each M9
+strap under a pad (at the pad's centre and 6 um either side) as the sources,
+and is shared as 2% in the top level and 1% in the channels. The project's IR
+script (``make ir`` on the routed layouts of commit ff5fd85) measured:
+
+=====  ==========  ===========  ============  ======
+Rail   Channel     Top level    Both levels   Limit
+=====  ==========  ===========  ============  ======
+VDD    0.66%       1.39%        2.05%         3%
+VSS    0.66%       1.74%        2.40%         3%
+=====  ==========  ===========  ============  ======
+
+These figures take 1.5 mW for each 256x64 SRAM and 0.8 mW for each 128x64
+SRAM, and every signal pin of the logic switching 0.2 times a ``core_clk``
+cycle, which gives 29.8 mW a channel and 190 mW for the block at TT and
+0.70 V. The drop in the package, bumps and the chip's own grid above the pads
+is not part of these figures and must be budgeted by the chip.
 
 Scan and test
 =============
@@ -217,6 +286,11 @@ the only timed test mode.
 0 to 2,000 ps, and ``scan_out`` with output delays of 0 to 2,000 ps, counted
 from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
+
+Shift mode meets setup and hold at every corner. Sign-off of the top gives a
+worst hold slack of 6.1 ps at FF, and flat timing of both levels gives 24.2,
+17.9 and 10.0 ps at SS, TT and FF (``make flat-timing``). ``make hold-tt``
+gives 17.9 ps at TT in both modes.
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -265,24 +339,35 @@ has no metal fill, because the flow inserts none.
 Open items
 ==========
 
-These stand in ``signoff/pending`` with their figures, or come from the
-comparison of the views with flat timing.
+The first four items stand in ``signoff/pending`` with their figures, and
+the rest come from the comparison of the hand-off views with flat timing
+(``make handoff-compare``).
 
-* ``core_clk`` insertion and skew miss their limits at every corner, as do
-  cfg_clk and ``load_clk`` insertion and ``scan_clk`` skew (table above). The
-  planned trunk is not built yet.
-* Hold in shift mode misses at the AXI4-Lite inputs and at ``cfg_clk_out``,
-  at every corner and flat. Flat timing at TT also shows a clock gating check
-  at the cfg_clk root multiplexer.
-* The DAC, ``dac_valid`` and ``scan_out`` ports are driven by the channels' own
-  buffers, with no port buffer of the top.
-* The bounding box is 76,232 um2 against the specification's 69,400 um2.
-* The router reports 68 markers where the measurement pins meet the notch, and
-  4 where M7 straps over channel 4 start 11 nm below the die edge. The
-  sign-off DRC deck passes.
+* ``core_clk`` and cfg_clk insertion miss their limits at SS, with 416 ps
+  against 380 ps and 473 ps against 450 ps flat. ``scan_clk`` reaches 422 ps in
+  shift mode at SS, against the same 380 ps. Three trunk structures and three divider taps were tried,
+  and the fallback of a row folded into two rows of three is not built. Setup
+  and hold are met flat across both levels in both modes at SS, TT and FF, and
+  the flat timing script fails on these clock figures alone.
+* ``scan_clk`` skew in shift mode is 335 ps at SS (272 ps at TT, 239 ps at FF)
+  over all registers, against 60 ps, because the divider's register stays on
+  the first trunk stage, about 300 ps ahead of its neighbours. Without it the
+  spread is that of the functional domains.
+* The router reports 66 markers, a short and an end-of-line fault at each of
+  the 33 measurement pins, because it models the notch as an obstruction on
+  every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
+  stands in for the router there. It passed the layout of commit 017fe07 on
+  the windows it samples and was not run on the layout of commit ff5fd85. The
+  earlier fault of M7 straps below the die is fixed.
+* The top's testbench catches 25 of 30 mutants. The survivors keep the
+  datapath clock gate open while a channel is stopped, bring
+  ``s_axis_tready`` forward within the bound of the interface specification,
+  change LOAD_STATUS only during ``load_rst_n``, where the specification states
+  no value, or cannot be reached.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate (34.9 ps short on the DAC buses at SS), so the chip must derate the
-  block's delay arcs as it does its own cells.
+  derate. At SS the DAC buses' latest output is 30.1 ps short, the AXI4-Lite
+  outputs' up to 42.5 ps and the ``core_clk`` tree path 19.6 ps, so the chip
+  must derate the block's delay arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of
   ``core_clk`` and has no arc for ``cfg_clk_out``.
 * The GDS outline layer is the bounding box, not the L, so a chip-level check
