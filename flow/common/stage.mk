@@ -40,7 +40,7 @@ RTL_FILES = $(wildcard $(RTL_DIR)/*.v)
 # writes build/LEVEL/1_synth.v, a copy of the SDC that the layout reads, and the cell count
 define synth_stage
 $(BUILD)/$1/1_synth.sha: FORCE
-	$$(call content_hash,$$@,tools/synth.tcl flow/common/count_cells.tcl $$(RTL_FILES) $2,$$(LIBS_SS) $$(MACRO_LIBS) $$(SYNTH_DONT_USE) $3)
+	$$(call content_hash,$$@,tools/synth.tcl flow/common/count_cells.tcl $$(RTL_FILES) $2 $$(MACRO_LIBS),$$(LIBS_SS) $$(MACRO_LIBS) $$(SYNTH_DONT_USE) $3)
 
 $(BUILD)/$1/1_synth.v $(BUILD)/$1/1_synth.sdc &: $(BUILD)/$1/1_synth.sha
 	@mkdir -p $(BUILD)/$1/logs $(BUILD)/$1/reports

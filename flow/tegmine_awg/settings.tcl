@@ -123,7 +123,7 @@ set route_layer_min M1
 set route_layer_max M7
 
 # clock tree and routing
-set cts_max_skew 30
+set cts_max_skew 20
 set scan_leg_tap_buffer BUFx12f_ASAP7_75t_SL
 set scan_leg_buffer BUFx2_ASAP7_75t_SL
 set scan_leg_limit 40
