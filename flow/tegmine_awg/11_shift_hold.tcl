@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 }
 
 # The margin covers the gap between this extraction and sign-off's on the shift-mode endpoints.
-set shift_hold_margin 30
+set shift_hold_margin 20
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $shift_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
