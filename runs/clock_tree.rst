@@ -69,10 +69,13 @@ trunk of five 60 um stages, branch buffers, builder below  324 to 326       not 
 trunk of two long stages, builder root at the trunk's end  217 to 228       420 to 430    102 (all sinks)
 the same with the 67% channel and wide trunk wires         205 to 222       399           37
 divider on the second trunk stage                          not read         387           27
-integrated with the new outline, port band and stitch      not read         419           31
+integrated with the new outline, port band and stitch      235 to 241       416           23
+the same with a tree skew bound of 20 ps (released)        not read         436           30
 =========================================================  ===============  ============  =========
 
-The last row is the layout of the release. TT and FF meet 380 ps (336 and 293 ps). What limits SS is
+The last row is the layout of the release, whose tree skew bound was tightened from 30 to 20 ps
+because the clean build at 30 ps missed functional setup by 27 ps on the measurement fanout to the
+far channel. TT and FF meet 380 ps (354 and 312 ps). What limits SS is
 the builder's own tree below the trunk: its root lands where the top's own registers pull it (at
 x = 167 to 226 um, not the row's middle at 237 to 265 um), which leaves the east channels 15 to 17 ps
 later than the west ones, and it spends three to seven stages on the top's registers. The plan's

@@ -127,3 +127,31 @@ is over its 7% budget before and after the stage. ``make equiv``, ``make scan-sh
 pass on the repaired netlist, and the GDS was written. Sign-off's sdc, exceptions and constrained
 checks pass with the disabled arcs, and the exceptions check notes that paths through them are not
 timed. The whole sign-off was not run, so the other checks were not repeated on this layout.
+
+On the integrated layout
+------------------------
+
+With the scripted clock tree, the scan legs from the core tree, the new outline and the chains stitched
+by clock leaf, the stage's margin was raised until sign-off's shift-mode hold closed, and the
+divided-input exception at the cfg clock mux was taken out, since the named AO22 mux has no consensus
+term. Each row is one build of the top, read by ``signoff run --only slack``; hold-fix share is the
+top's own at FF from ``make hold-report``.
+
+=====================================  ==========  ===================  ===============  ===========
+Layout                                 Margin      Cells the stage adds  Shift hold (so)  Top share
+=====================================  ==========  ===================  ===============  ===========
+clock structure, 30 ps tree skew       12 ps       295                  -2.1 ps at FF    6.70%
+same                                   20 ps       622                  +5.0 ps          6.70%
+with the new grids, tree skew 30 ps    20 ps       676                  +6.1 ps          5.97%
+SI exception rewritten, tree skew 20   20 ps       488                  -12.4 ps at FF   5.47%
+same                                   30 ps       2,089                not read         12.47%
+same, four buffers at scan_en's root   20 ps       refused              n/a              n/a
+=====================================  ==========  ===================  ===============  ===========
+
+The miss on the fourth row is from ``scan_en`` to the SE pins of the flops clocked after scan_clk's
+mean, 70 endpoints at FF. A margin of 30 ps closes it per endpoint at a cost that breaks the 7%
+budget, and a shared delay at the root of the scan_en tree (four BUFx2 in ``8_place``) moved the
+placement so that functional setup failed at detailed routing (-247 ps, on the measurement fanout to
+channel 5), so the stage refused it. The released layout is the fourth row, with the miss listed.
+The layouts of this flow differ by tens of ps in their worst paths from one small change to the next,
+so a margin found on one layout does not carry to the next one.
