@@ -161,6 +161,11 @@ Bits   Field
 31:16  completed good packets, wraps at 65536
 =====  =======================================================================
 
+The FIFO and the decoder report empty and idle only while they are out of
+reset. Bits 0 to 2 therefore read 0 while ``load_rst_n`` holds them in reset,
+from 6 core_clk cycles after ``load_rst_n`` falls until it rises, and follow
+the write path again a few core cycles after it rises.
+
 AXI4-Lite behaviour
 ===================
 
