@@ -404,6 +404,7 @@ task automatic test_resets();
   logic [31:0] status;
   int saved_cond [MAX_CHANNELS];
   longint release_cycle;
+  realtime reset_at;
 
   for (int ch = 0; ch < channels; ch++) begin
     start_ptr = random_program(ch, 0, 16, 0, 8, 24, 20, 0, 0, 1'b0, word_end);
@@ -529,7 +530,13 @@ task automatic test_resets();
   wait (stream_accepted >= accepted0 + 30);
   #(load_period * rnd(100) / 100.0);
   enter_load_reset(1'b1);
-  #(10 * load_period);
+  reset_at = $realtime;
+
+  // write path status while the fifo and decoder are held
+  wait_cycles(8);
+  reg_expect(REG_LOAD_STATUS, 0, 32'h7, "during load_rst_n");
+  if ($realtime < reset_at + 10 * load_period)
+    #(reset_at + 10 * load_period - $realtime);
   leave_load_reset();
   start_ptr = random_program(3, 100, 8, 600, 8, 16, 20, 0, 0, 1'b0, word_end);
   load_range(3, 1'b1, 100, 8);
