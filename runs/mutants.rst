@@ -4,23 +4,25 @@ Top-level mutants
 The sign-off command draws 30 mutants over all modules of ``tegmine_awg`` and 20 more in control
 logic, and runs the twelve bench runs on each. The top's bar is 26 of 30 in the first draw and 14 of
 20 in the second. Every run below is ``signoff run signoff/tegmine_awg.toml --only
-bench,mutants,coverage -j 4``. The draw depends only on the RTL, which did not change, so every run
-judges the same mutants.
+bench,mutants,coverage``, with ``-j 4`` for the first three and ``-j 2`` for the last. The draw
+depends only on the RTL. The first three runs judge the same mutants. Before the last run the clock
+mux wrapper was mapped to library cells (commit 379bb86), which moved the first draw by one mutant
+(see *Draw after the clock mux change*).
 
-=====================================  ===========  ===========  ===========
-Run at commit                          bb059a2      4d0380c      d9ddd50
-=====================================  ===========  ===========  ===========
-bench, coverage                        pass         pass         pass
-all modules, caught                    25 of 30     25 of 30     25 of 30
-all modules, equivalent / set aside    1 / 1        1 / 1        1 / 1
-control logic, caught                  17 of 20     17 of 20     18 of 20
-``samples_per_cycle``                  1.0          1.0          1.0
-=====================================  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========
+Run at commit                          bb059a2      4d0380c      d9ddd50      e681c66
+=====================================  ===========  ===========  ===========  ===========
+bench, coverage                        pass         pass         pass         pass
+all modules, caught                    25 of 30     25 of 30     25 of 30     25 of 30
+all modules, equivalent / set aside    1 / 1        1 / 1        1 / 1        1 / 1
+control logic, caught                  17 of 20     17 of 20     18 of 20     18 of 20
+``samples_per_cycle``                  1.0          1.0          1.0          1.0
+=====================================  ===========  ===========  ===========  ===========
 
 Survivors
 ---------
 
-The five survivors of the first draw, as the report names them::
+The five survivors of the first draw at d9ddd50, as the report names them::
 
    3   rtl/awg_seq_engine.v:316: g_channel[0].u_channel.u_engine.drain[0] stuck at 1
    7   rtl/awg_clock_reset.v:140: the value after 'load_reset_seen <= 1'b0;' inverted
@@ -112,6 +114,49 @@ functional input inverted) is caught in every run: while core_rst_n acts, cfg_cl
 new checks do not see it, because the mux feeds the register file and the port alike, so the two
 stay in step.
 
+LOAD_STATUS during load_rst_n
+-----------------------------
+
+*Register map* of the interface specification now states that LOAD_STATUS bits 0 to 2 read 0 while
+``load_rst_n`` holds the FIFO and the decoder in reset, from 6 core_clk cycles after it falls until
+it rises. The RTL was read to confirm this and is unchanged. The core side of the FIFO enters reset
+3 core cycles after ``load_rst_n`` falls (the core-side synchronizer and ``fifo_core_active``), and
+``read_idle`` and the decoder's idle term include that reset. The status registers take the new
+value at the next core edge on which ``cfg_clk`` is high, so the bits read 0 at most 5 core cycles
+after the fall.
+
+The resets test now waits 8 core cycles into its ``load_rst_n``, reads LOAD_STATUS, and checks bits
+2:0 against 000. The reset is held until the read has finished and for at least the 10 load_clk
+cycles it lasted before. All twelve runs pass (``--only design,bench``). The read draws one address
+from the main random stream, so the rest of the resets run has a different sequence.
+
+The check was seen to fail on the FIFO status mutant (12 above, 11 in the last run's draw). Its
+resets run stops with::
+
+   BENCH FAIL resets cycle 4763: read 0x020 during load_rst_n: 0x00020002, expected 0x00000000 (mask 0x00000007)
+
+The mutant is now caught, by the resets run alone.
+
+Draw after the clock mux change
+-------------------------------
+
+Mapping the clock mux to an inverter and an AO22 cell changed the text of its expressions, so the
+draw of the last run lost mutant 8 (the cfg mux's functional input inverted, caught before) and
+gained a new one, numbered 24::
+
+   24  rtl/clock_mux.v:12: g_channel[0].u_channel.test_mode stuck at 0 at pin A of
+       u_clock_reset.u_load_mux.u_select_inverter
+
+The other 29 mutants are the same, and those numbered 9 to 24 before are now 8 to 23. With the
+input stuck at 0 the load_clk root is the OR of ``load_clk`` and ``scan_clk``. The bench holds
+``test_mode`` and ``scan_clk`` at 0 in every run, so this mutant changes nothing that it drives.
+Against the same draw the bench before this change would have caught 24 of 30, with mutants 11 and
+24 surviving along with the four below. That figure follows from the earlier runs, in which the FIFO
+status mutant survived, and was not run.
+
+The survivors of the last run are 3, 7, 24, 26 and 29. Mutants 3, 7, 26 and 29 are those of the
+earlier draw and are explained above.
+
 Channel
 -------
 
@@ -119,16 +164,18 @@ The channel's sign-off runs the same bench through the top. At d9ddd50, ``signof
 signoff/awg_channel.toml --only bench,mutants,coverage -j 4`` passed bench, coverage and mutants:
 28 of 30 caught over all modules (one more drain counter bit and a bank arbiter term survive) and 19
 of 20 in control logic.
+At e681c66, ``signoff run signoff/awg_channel.toml --only bench,coverage -j 2`` passed both with
+the new resets test. The channel's mutants were not run again.
 
 What stays open
 ---------------
 
-The top holds at 25 of 30 against a bar of 26. Every survivor is invisible at the ports for the
-inputs that the specification allows, or is unreachable, so no further test catches them. The draw
-and the RTL stay as they are. ``tegmine_awg:mutants`` stays in ``signoff/pending``.
+The top holds at 25 of 30 against a bar of 26. The FIFO status mutant is caught now, and the clock
+mux change brought in mutant 24 in place of a caught one. ``tegmine_awg:mutants`` stays in
+``signoff/pending`` at the new figure.
 
-One survivor would fall to a rule that the interface specification does not yet have. The RTL reads
-LOAD_STATUS bits 0 to 2 as 0 while the FIFO and the decoder are in reset. If *Register map* stated
-that, a read of LOAD_STATUS during ``load_rst_n`` would catch mutant 12 and bring the top to 26 of 30.
-Such a read, tried in a copy of the resets run that was not kept, failed on mutant 12 (bits 2:0 read
-010) and passed on the RTL (000).
+Mutant 24 acts only while ``test_mode`` is 1. The interface specification gives shift mode as all
+registers on ``scan_clk`` and does not state what the load domain does when ``load_clk`` runs in that
+mode. If it stated that the functional clocks have no effect there, a run with ``test_mode`` at 1,
+``scan_clk`` stopped and ``load_clk`` running could check that ``s_axis_tready`` does not follow a
+``load_rst_n`` pulse. That would catch mutant 24, but no such test was written or tried.
