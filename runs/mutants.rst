@@ -150,9 +150,9 @@ gained a new one, numbered 24::
 The other 29 mutants are the same, and those numbered 9 to 24 before are now 8 to 23. With the
 input stuck at 0 the load_clk root is the OR of ``load_clk`` and ``scan_clk``. The bench holds
 ``test_mode`` and ``scan_clk`` at 0 in every run, so this mutant changes nothing that it drives.
-Against the same draw the bench before this change would have caught 24 of 30, with mutants 11 and
-24 surviving along with the four below. That figure follows from the earlier runs, in which the FIFO
-status mutant survived, and was not run.
+Against the same draw the bench of ff5fd85, before the LOAD_STATUS check, catches 24 of 30, with
+mutants 11 and 24 surviving along with the four below (``signoff run signoff/tegmine_awg.toml --only
+mutants -j 2``, run with that commit's resets test and all else at e681c66).
 
 The survivors of the last run are 3, 7, 24, 26 and 29. Mutants 3, 7, 26 and 29 are those of the
 earlier draw and are explained above.
@@ -164,15 +164,16 @@ The channel's sign-off runs the same bench through the top. At d9ddd50, ``signof
 signoff/awg_channel.toml --only bench,mutants,coverage -j 4`` passed bench, coverage and mutants:
 28 of 30 caught over all modules (one more drain counter bit and a bank arbiter term survive) and 19
 of 20 in control logic.
+
 At e681c66, ``signoff run signoff/awg_channel.toml --only bench,coverage -j 2`` passed both with
 the new resets test. The channel's mutants were not run again.
 
 What stays open
 ---------------
 
-The top holds at 25 of 30 against a bar of 26. The FIFO status mutant is caught now, and the clock
-mux change brought in mutant 24 in place of a caught one. ``tegmine_awg:mutants`` stays in
-``signoff/pending`` at the new figure.
+The top holds at 25 of 30 against a bar of 26. On the moved draw the LOAD_STATUS check takes it
+from 24 to 25, and the clock mux change had brought in mutant 24 in place of a caught one.
+``tegmine_awg:mutants`` stays in ``signoff/pending`` at the new figure.
 
 Mutant 24 acts only while ``test_mode`` is 1. The interface specification gives shift mode as all
 registers on ``scan_clk`` and does not state what the load domain does when ``load_clk`` runs in that
