@@ -798,8 +798,8 @@ of 220 and 150 ps holds for neither part at SS (``runs/clock_tree.rst``).
 
 The hold-fix budget is 7% of each level's standard-cell area: about 0.07 x 2,950 = 207 um² in a
 channel and 0.07 x 1,480 = 104 um² at the top. With the chains stitched by clock leaf and each SRAM
-clocked early by its own buffer, the channel uses about 61 um² (2.1%, of which the SRAM inputs take
-about half) and the top about 60 um² (4.1%).
+clocked early by its own buffer, the channel uses about 64 um² (2.2%, of which the SRAM inputs take
+about half) and the top about 83 um² (5.5%, with the shift-mode hold stage).
 
 The IR split stays at 1% for the channel and 2% for the top. The grid over the 30 SRAMs, whose total
 draw is 6 x 6.8 = 40.8 mW, leaves both levels inside their shares (``make ir``).
