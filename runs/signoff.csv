@@ -2,9 +2,9 @@ name,figure,value
 awg_channel,bench_samples_per_cycle,1
 awg_channel,bench_workload_end_ns,4225.9
 awg_channel,bench_workload_start_ns,2157.1
-awg_channel,cell_area_um2,2993.97
-awg_channel,core_area_um2,9335.14
-awg_channel,die_area_um2,9548.53
+awg_channel,cell_area_um2,2950.99
+awg_channel,core_area_um2,8777.16
+awg_channel,die_area_um2,8985.36
 awg_channel,excepted_endpoints,16
 awg_channel,exceptions,2
 awg_channel,hold_slack_ns,0.005421
@@ -13,20 +13,20 @@ awg_channel,power_mw,25.8883
 awg_channel,setup_slack_ns,0.019794
 awg_channel,synth_cells,13699
 awg_channel,timed_endpoints,24386
-awg_channel,wire_length_um,117308
+awg_channel,wire_length_um,125679
 tegmine_awg,bench_samples_per_cycle,1
 tegmine_awg,bench_workload_end_ns,4225.9
 tegmine_awg,bench_workload_start_ns,2157.1
-tegmine_awg,cell_area_um2,1721.46
-tegmine_awg,core_area_um2,16306.3
-tegmine_awg,die_area_um2,76231.8
+tegmine_awg,cell_area_um2,1525.32
+tegmine_awg,core_area_um2,68133.6
+tegmine_awg,die_area_um2,68389.8
 tegmine_awg,excepted_endpoints,350
 tegmine_awg,exceptions,17
-tegmine_awg,hold_slack_ns,-0.038735
+tegmine_awg,hold_slack_ns,-0.012358
 tegmine_awg,max_delays_ns,2.6896
 tegmine_awg,period_ns,0.6896
-tegmine_awg,power_mw,162.915
-tegmine_awg,setup_slack_ns,0.011981
-tegmine_awg,synth_cells,5252
+tegmine_awg,power_mw,163.351
+tegmine_awg,setup_slack_ns,0.013704
+tegmine_awg,synth_cells,5263
 tegmine_awg,timed_endpoints,13131
-tegmine_awg,wire_length_um,143251
+tegmine_awg,wire_length_um,148679
