@@ -12,8 +12,8 @@ interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
 The block is not signed off. The open items that concern the chip are listed
-under *Open items* below. Figures come from the routed layouts of commit
-ff5fd85, read by the make target named with each figure, and each table names
+under *Open items* below. Figures come from the routed layouts of release 1.0
+(commit 0cf1b4f), read by the make target named with each figure, and each table names
 the run and make target that wrote it. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
 
@@ -90,7 +90,7 @@ scripted trunk of two BUFx24 SLVT buffers along the spine band, one beside the
 mux and one about 132 um east, to the middle of the channel row. Below the
 trunk the tree builder makes the branches to the six channel clock pins and
 the leaf trees of the top's own registers, balanced to the channels' registers.
-In the routed layout the top takes 235 to 241 ps at SS from the pin to a
+In the routed layout the top takes 248 to 253 ps at SS from the pin to a
 channel's clock pin (insertion report of the final stage), and the rest of the
 insertion lies inside the channel.
 
@@ -122,9 +122,9 @@ With the functional SDC's driving cell at the pin, flat timing
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  416.1                23.4        380
-cfg_clk       472.5                15.9        450
-``load_clk``  187.2                12.9        380
+``core_clk``  436.4                29.8        380
+cfg_clk       466.8                18.7        450
+``load_clk``  181.8                 7.7        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
@@ -140,7 +140,7 @@ The forwarded cfg_clk_out
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above (467.7 to 525.5 ps at SS), so its rising edges fall on every other
+table above (435.2 to 492.4 ps at SS), so its rising edges fall on every other
 edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
 arrival is nearest the mean of all cfg registers, so it reaches its pin at
 about the time cfg_clk reaches the register file's registers (the cfg_clk
@@ -255,12 +255,12 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of commit ff5fd85) measured:
+script (``make ir`` on the routed layouts of release 1.0) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
-VDD    0.66%       1.39%        2.05%         3%
+VDD    0.66%       1.44%        2.10%         3%
 VSS    0.66%       1.74%        2.40%         3%
 =====  ==========  ===========  ============  ======
 
@@ -287,10 +287,11 @@ the only timed test mode.
 from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
 
-Shift mode meets setup and hold at every corner. Sign-off of the top gives a
-worst hold slack of 6.1 ps at FF, and flat timing of both levels gives 24.2,
-17.9 and 10.0 ps at SS, TT and FF (``make flat-timing``). ``make hold-tt``
-gives 17.9 ps at TT in both modes.
+Shift mode meets setup at every corner. Hold misses in two places: sign-off of
+the top gives -12.4 ps at FF from ``scan_en`` to the enables of 70 flops clocked
+after ``scan_clk``'s mean, and flat timing of both levels gives -13.3, -12.3 and
+-12.9 ps at SS, TT and FF at ``cfg_clk_out`` alone (``make flat-timing``,
+``make hold-tt``). The tester must allow for both while shifting.
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -339,31 +340,30 @@ has no metal fill, because the flow inserts none.
 Open items
 ==========
 
-The first four items stand in ``signoff/pending`` with their figures, and
+The first five items stand in ``signoff/pending`` with their figures, and
 the rest come from the comparison of the hand-off views with flat timing
 (``make handoff-compare``).
 
-* ``core_clk`` and cfg_clk insertion miss their limits at SS, with 416 ps
-  against 380 ps and 473 ps against 450 ps flat. ``scan_clk`` reaches 422 ps in
+* Shift-mode hold misses at FF on ``scan_en``'s enables (-12.4 ps, sign-off)
+  and, flat, at ``cfg_clk_out`` (-13.3 ps at SS), as described under scan.
+* ``core_clk`` and cfg_clk insertion miss their limits at SS, with 436 ps
+  against 380 ps and 467 ps against 450 ps flat. ``scan_clk`` reaches 435 ps in
   shift mode at SS, against the same 380 ps. Three trunk structures and three divider taps were tried,
-  and the fallback of a row folded into two rows of three is not built. Setup
-  and hold are met flat across both levels in both modes at SS, TT and FF, and
-  the flat timing script fails on these clock figures alone.
-* ``scan_clk`` skew in shift mode is 335 ps at SS (272 ps at TT, 239 ps at FF)
+  and the fallback of a row folded into two rows of three is not built.
+* ``scan_clk`` skew in shift mode is 348 ps at SS (284 ps at TT, 251 ps at FF)
   over all registers, against 60 ps, because the divider's register stays on
   the first trunk stage, about 300 ps ahead of its neighbours. Without it the
   spread is that of the functional domains.
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
-  stands in for the router there. It passed the layout of commit 017fe07 on
-  the windows it samples and was not run on the layout of commit ff5fd85. The
+  stands in for the router there, and passes on release 1.0. The
   earlier fault of M7 straps below the die is fixed.
 * The top's testbench catches 25 of 30 mutants. The survivors keep the
   datapath clock gate open while a channel is stopped, bring
   ``s_axis_tready`` forward within the bound of the interface specification,
-  change LOAD_STATUS only during ``load_rst_n``, where the specification states
-  no value, or cannot be reached.
+  act only with ``test_mode`` at 1, which the specification does not define for
+  a running ``load_clk``, or cannot be reached.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
   derate. At SS the DAC buses' latest output is 30.1 ps short, the AXI4-Lite
   outputs' up to 42.5 ps and the ``core_clk`` tree path 19.6 ps, so the chip

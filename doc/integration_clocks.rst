@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run ff5fd85
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 4d66055
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 57.2
-     - 393.1
+     - 56.5
+     - 412.4
      - 29012
-     - 412.7
-     - 23.4
+     - 433.0
+     - 29.8
    * - cfg_clk
      - SS
-     - 405.7
-     - 446.7
+     - 401.1
+     - 446.8
      - 171
-     - 469.1
-     - 15.9
+     - 463.4
+     - 18.7
    * - load_clk
      - SS
-     - 135.7
-     - 161.9
+     - 134.8
+     - 163.4
      - 1134
-     - 170.0
-     - 12.9
+     - 166.9
+     - 7.7
    * - scan_clk (shift)
      - SS
      - none
      - none
      - 30318
-     - 421.5
-     - 335.3
+     - 434.7
+     - 348.3
    * - core_clk
      - TT
-     - 45.8
-     - 314.4
+     - 45.3
+     - 335.2
      - 29012
-     - 330.1
-     - 21.7
+     - 352.0
+     - 31.5
    * - cfg_clk
      - TT
-     - 311.0
-     - 345.9
+     - 309.7
+     - 348.8
      - 171
-     - 362.8
-     - 14.1
+     - 359.6
+     - 16.5
    * - load_clk
      - TT
-     - 106.7
-     - 128.2
+     - 102.3
+     - 127.3
      - 1134
-     - 131.0
-     - 7.9
+     - 127.5
+     - 8.5
    * - scan_clk (shift)
      - TT
      - none
      - none
      - 30318
-     - 340.4
-     - 272.3
+     - 352.6
+     - 284.3
    * - core_clk
      - FF
-     - 39.9
-     - 273.2
+     - 39.5
+     - 295.4
      - 29012
-     - 286.8
-     - 21.4
+     - 310.2
+     - 33.3
    * - cfg_clk
      - FF
-     - 260.5
-     - 293.5
+     - 260.8
+     - 296.8
      - 171
-     - 306.0
-     - 13.7
+     - 304.2
+     - 15.4
    * - load_clk
      - FF
-     - 91.1
-     - 111.2
+     - 85.0
+     - 108.4
      - 1134
-     - 112.1
-     - 7.9
+     - 109.2
+     - 11.3
    * - scan_clk (shift)
      - FF
      - none
      - none
      - 30318
-     - 297.6
-     - 239.1
+     - 310.2
+     - 251.2
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 467.7
-     - 525.5
+     - 435.2
+     - 492.4
    * - TT
-     - 361.9
-     - 404.4
+     - 336.2
+     - 376.6
    * - FF
-     - 304.2
-     - 338.6
+     - 282.1
+     - 314.0

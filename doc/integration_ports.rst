@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run ff5fd85 (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run 4d66055 (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 109.8
-     - 240.0
+     - 164.9
+     - 281.1
    * - AXI4-Lite inputs
      - SS
      - core_clk
-     - 96.2
-     - 269.7
+     - 165.5
+     - 328.4
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -130.9
-     - 35.4
+     - -80.7
+     - 48.9
    * - DAC buses
      - SS
      - core_clk
-     - 644.9
-     - 523.3
+     - 655.9
+     - 535.0
    * - AXI4-Lite outputs
      - SS
      - core_clk
-     - 730.9
-     - 554.2
+     - 737.9
+     - 515.2
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 385.3
-     - 322.0
+     - 375.9
+     - 320.8
    * - Measurement bus
      - TT
      - core_clk
-     - 123.2
-     - 206.3
+     - 163.5
+     - 244.2
    * - AXI4-Lite inputs
      - TT
      - core_clk
-     - 107.1
-     - 228.5
+     - 154.5
+     - 268.7
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -67.4
-     - 43.0
+     - -37.6
+     - 52.4
    * - DAC buses
      - TT
      - core_clk
-     - 481.5
-     - 396.0
+     - 491.0
+     - 406.0
    * - AXI4-Lite outputs
      - TT
      - core_clk
-     - 533.0
-     - 412.6
+     - 536.0
+     - 385.2
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 273.8
-     - 233.9
+     - 270.0
+     - 232.7
    * - Measurement bus
      - FF
      - core_clk
-     - 129.2
-     - 195.3
+     - 161.9
+     - 228.6
    * - AXI4-Lite inputs
      - FF
      - core_clk
-     - 114.3
-     - 207.9
+     - 148.1
+     - 237.2
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - -32.9
-     - 50.1
+     - -13.0
+     - 55.4
    * - DAC buses
      - FF
      - core_clk
-     - 393.1
-     - 326.2
+     - 402.6
+     - 335.5
    * - AXI4-Lite outputs
      - FF
      - core_clk
-     - 423.3
-     - 335.3
+     - 426.3
+     - 314.2
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 212.3
-     - 184.4
+     - 213.5
+     - 183.9

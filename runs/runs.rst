@@ -48,6 +48,7 @@ top-trunk-2-stages     12_final    +12.2        0         +10.2       none      
 top-trunk-wide         12_final    +8.7         0         +2.2        none      68         see record
 top-divider-trunk-1    12_final    +8.7         0         +1.2        none      68         see record
 top-integrated         12_final    +47.4 (so)   0         +6.1 (so)   none      66         1,525
+release-1.0            12_final    +13.7 (so)   0         -12.4 (so)  none      66         1,525
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -57,6 +58,9 @@ marked (tt) are functional hold at TT, flat across both levels, on the routed la
 
 The top-trunk and top-divider rows give flat setup at SS and flat hold at FF (``make flat-timing``), and
 top-integrated is the layout of commit ff5fd85 read by sign-off; their record is ``runs/clock_tree.rst``.
+
+release-1.0 is the whole sign-off of release 1.0, recorded in ``runs/release_1.0.rst``; its hold is the
+shift-mode miss at FF.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
