@@ -26,6 +26,12 @@ run_synth = $(SYNTH) tools/synth.tcl 2>&1 | tee $1
 # a layout stage: $(call run_pnr,SCRIPT,LOG)
 run_pnr = /usr/bin/time -f '$1: %e s, peak %M kB' $(PNR) $1 2>&1 | tee $2
 
+# The top's shift-mode hold repair and its final parasitics are judged on OpenROAD's extractor, run on the
+# layout's DEF. The router's own extractor gave the top's wide clock wires more capacitance and less
+# resistance, which put a shift-mode hold path at FF 24 ps better than sign-off's timer found it.
+EXTRACT := openroad -threads $(THREADS) -no_splash -exit
+export EXTRACT
+
 # pictures come from OpenROAD's viewer without a display
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 run_picture = $(PICTURE) $1 2>&1 | tee $2
