@@ -134,6 +134,20 @@ proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
 
+# Parasitics from the open extractor, run on the layout's DEF as sign-off runs it. The router's own extractor
+# reads the wide clock wires differently. Blocks' LEFs come in lefs.
+proc read_open_parasitics {name {lefs {}}} {
+    set def $::build_dir/$name.def
+    set spef $::build_dir/$name.spef
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) $lefs
+    file delete $spef
+    exec {*}$::env(EXTRACT) flow/common/extract.tcl >@ stdout 2>@ stderr
+    read_spef $spef
+}
+
 # setup at the slow corner and hold at both, on the parasitics in hand
 proc report_corners {stage} {
     set file $::build_dir/reports/$stage.timing.txt

@@ -4,8 +4,7 @@ source flow/tegmine_awg/layout.tcl
 
 load_routing_stage 11_shift_hold
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
+read_open_parasitics final $::env(CHANNEL_LEF)
 read_constraints_again read_spef $build_dir/final.spef
 report_corners 12_final
 report_insertion $build_dir/reports/12_final.insertion.txt

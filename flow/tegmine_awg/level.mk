@@ -44,8 +44,8 @@ $(eval $(call layout_stage,tegmine_awg,9_cts,$(TOP_BUILD)/8_place.odb $(TOP_SETT
 $(eval $(call layout_stage,tegmine_awg,9_scan_leg,$(TOP_BUILD)/9_cts.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF) constraints/tegmine_awg.shift.sdc))
 $(eval $(call layout_stage,tegmine_awg,10_grt,$(TOP_BUILD)/9_scan_leg.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
 $(eval $(call layout_stage,tegmine_awg,11_drt,$(TOP_BUILD)/10_grt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
-$(eval $(call layout_stage,tegmine_awg,11_shift_hold,$(TOP_BUILD)/11_drt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_TT) $(CHANNEL_LIB_FF) constraints/tegmine_awg.shift.sdc tools/tools.mk))
-$(eval $(call layout_stage,tegmine_awg,12_final,$(TOP_BUILD)/11_shift_hold.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF)))
+$(eval $(call layout_stage,tegmine_awg,11_shift_hold,$(TOP_BUILD)/11_drt.odb $(TOP_SETTINGS) $(CHANNEL_LIB_TT) $(CHANNEL_LIB_FF) $(CHANNEL_LEF) constraints/tegmine_awg.shift.sdc tools/tools.mk flow/common/extract.tcl))
+$(eval $(call layout_stage,tegmine_awg,12_final,$(TOP_BUILD)/11_shift_hold.odb $(TOP_SETTINGS) $(CHANNEL_LIB_FF) $(CHANNEL_LEF) tools/tools.mk flow/common/extract.tcl))
 # the shift-mode hold repair routes last, so its report holds the router's final markers
 flow-checks-tegmine_awg: export FLOW_CHECK_DRC = $(TOP_BUILD)/reports/11_shift_hold.drc.rpt
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/12_final.odb
