@@ -135,5 +135,10 @@ set_false_path -setup -through [get_pins {g_channel[*].u_channel/scan_in*}]
 # clocks keep their bounds.
 set scan_data_pins [get_pins -quiet */SI]
 if {[llength $scan_data_pins] > 0} {
-  set_false_path -setup -from [get_clocks core_clk] -to [get_clocks core_clk] -through $scan_data_pins
+  set core_registers [lmap register [all_registers -clock core_clk -edge_triggered] { get_full_name $register }]
+  set core_scan_data_pins [lmap pin $scan_data_pins {
+    if {[get_full_name [$pin instance]] ni $core_registers} continue
+    set pin
+  }]
+  set_false_path -setup -from [get_clocks core_clk] -to $core_scan_data_pins
 }
