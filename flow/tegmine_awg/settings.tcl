@@ -129,10 +129,9 @@ set scan_leg_buffer BUFx2_ASAP7_75t_SL
 set scan_leg_limit 40
 set scan_leg_window 20.0
 # Aim of each leg against the core registers' mean arrival at SS, in ps. The estimate before routing reads the
-# legs early against the routed and extracted layout, by about 20 ps for cfg and 40 ps for load (measured flat
-# on the routed top), so each leg aims that much earlier. The cfg leg keeps 6 ps of that back, because
-# cfg_clk_out, which its leaf drives, is held against the mean of all registers in shift mode.
-set scan_leg_offset {cfg_clk -12.0 load_clk -40.0}
+# legs about 20 ps late against the core registers, measured on the routed top with sign-off's parasitics
+# (aims of -12 and -40 ps landed at -32 and -59 ps), so each leg aims that much later.
+set scan_leg_offset {cfg_clk 20.0 load_clk 19.0}
 set cts_setup_margin 20
 set hold_margin 0
 set route_adjustment 0.25
