@@ -128,17 +128,13 @@ if {[llength $lockups] > 0} {
 # rtl checks), in which no register of the channel reads scan_in.
 set_false_path -setup -through [get_pins {g_channel[*].u_channel/scan_in*}]
 
-# The top's own core_clk scan data pins are deselected the same way in this mode, but the timer keeps their
-# setup checks, because the flops' Liberty does not make them depend on SE. The chains are stitched by clock
-# leaf, so some hops within core_clk run across the die, and their setup is checked on scan_clk in shift
-# mode. The proof is the same equivalence at scan_en = 0, in which no SI pin is read. Hops that cross
+# The top's own scan data pins are deselected the same way in this mode, but the timer keeps their setup
+# checks, because the flops' Liberty does not make them depend on SE. The chains are stitched by clock leaf,
+# so some hops within core_clk run across the die, and their setup is checked on scan_clk in shift mode. The
+# proof is the same equivalence at scan_en = 0, in which no SI pin is read. Each chain runs from load_clk to
+# cfg_clk to core_clk, so a hop from a core_clk register ends at a core_clk register, and hops between
 # clocks keep their bounds.
 set scan_data_pins [get_pins -quiet */SI]
 if {[llength $scan_data_pins] > 0} {
-  set core_registers [lmap register [all_registers -clock core_clk -edge_triggered] { get_full_name $register }]
-  set core_scan_data_pins [lmap pin $scan_data_pins {
-    if {[get_full_name [$pin instance]] ni $core_registers} continue
-    set pin
-  }]
-  set_false_path -setup -from [get_clocks core_clk] -to $core_scan_data_pins
+  set_false_path -setup -from [get_clocks core_clk] -to $scan_data_pins
 }

@@ -60,8 +60,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The margin covers sign-off choosing its reference registers one corner a session, where this session has three.
-set shift_hold_margin 5
+# The port budgets count from the top's own registers here and in sign-off, but from the registers of both
+# levels in flat timing, where top-level inputs read up to 14 ps worse at FF. The margin covers that.
+set shift_hold_margin 16
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $shift_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
