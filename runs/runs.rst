@@ -49,6 +49,7 @@ top-trunk-wide         12_final    +8.7         0         +2.2        none      
 top-divider-trunk-1    12_final    +8.7         0         +1.2        none      68         see record
 top-integrated         12_final    +47.4 (so)   0         +6.1 (so)   none      66         1,525
 release-1.0            12_final    +13.7 (so)   0         -12.4 (so)  none      66         1,525
+top-open-extraction    12_final    +8.5 (so)    0         +1.8 (so)   none      66         see record
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -61,6 +62,10 @@ top-integrated is the layout of commit ff5fd85 read by sign-off; their record is
 
 release-1.0 is the whole sign-off of release 1.0, recorded in ``runs/release_1.0.rst``; its hold is the
 shift-mode miss at FF.
+
+top-open-extraction is the layout of commit 47c236b (shift-mode hold stage on OpenROAD's extraction, legs
+re-aimed, 16 ps margin), read by ``signoff run --only slack,clocks,electrical,exceptions``; its record is
+the last sections of ``runs/shift_hold.rst``.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,

@@ -155,3 +155,83 @@ placement so that functional setup failed at detailed routing (-247 ps, on the m
 channel 5), so the stage refused it. The released layout is the fourth row, with the miss listed.
 The layouts of this flow differ by tens of ps in their worst paths from one small change to the next,
 so a margin found on one layout does not carry to the next one.
+
+On sign-off's parasitics
+------------------------
+
+The release's stage left 70 endpoints at -12.4 ps at FF (``scan_en`` to the SE pins of flops clocked
+after the mean) although its own timing read them above its 20 ps margin. The gap was the extraction.
+Read in one session at FF, one routed top gave these slacks on the same path
+(``scan_en`` to ``u_decoder.status_packet_count[6]/SE``)::
+
+   stage's in-session extraction (router)              +11.4 ps
+   sign-off's SPEF, read into the same session          -12.2 ps   (sign-off: -12.4 ps)
+
+The two differ most on the wide trunk nets: ``clknet_0_clock_trunk_1`` has 62.2 fF in the router's
+extraction and 39.4 fF in sign-off's, and the next stage reads 32.7 ps against 51.5 ps, so the router's
+extraction puts the late flops' clock early. OpenROAD's extractor, run on the layout's DEF with the
+platform's via resistances, gives a SPEF equal to sign-off's line for line (checked with ``diff`` on the
+release layout), in 5 s. The stage now reads that extraction before and after its repair
+(``flow/common/extract.tcl``, the command in ``tools/``), and ``12_final`` writes ``final.spef`` the same
+way, so that the views, the flat timing and the hold scripts read what sign-off reads.
+
+A second difference is the timer. On the release top, with sign-off's SPEF in both, OpenSTA gives
+functional setup at SS of +13.70 ps (sign-off's figure) and the router's timer -3.50 ps on the same path
+(``u_cond_unit.result[24]`` to channel 5's ``cond_bit``), because it reads each OA222 of the condition
+select about 10% slower (``C2`` to ``Y``: 36.03 against 32.60 ps at equal slew and load). The stage
+therefore refuses a repair only when functional setup at SS falls below 0 by more than a picosecond
+from where it started, and the layout's setup is judged by sign-off.
+
+The legs, once measured on sign-off's parasitics, showed why so many shift-mode inputs missed: the
+top's own registers were spread by domain, and the port budgets count from their mean.
+
+==========================  =====================  =====================
+Shift mode, top registers   release (SS / FF)      now (SS / FF)
+==========================  =====================  =====================
+core_clk (969)              407.5 / 300.9 ps       393.2 / 286.9 ps
+load_clk (1,134)            348.7 / 231.3 ps       444.3 / 313.5 ps
+cfg_clk (171)               375.1 / 267.2 ps       412.0 / 292.2 ps
+leg aims (cfg, load)        -12 / -40 ps           +20 / +19 ps
+==========================  =====================  =====================
+
+The aims of -12 and -40 ps had landed the legs 32 and 59 ps before the core registers, so the
+reference stood about 37 ps before the core registers at FF. Aimed at +20 and +19 ps, the cfg leg
+landed 19 ps after them and the load leg 51 ps after them (its tap moved from the trunk to a node of the
+builder's tree, whose estimate before routing differs more). The legs are not balanced to the core
+registers after routing, and their landing still depends on where the tap falls; this is listed as a
+weakness of the legs' method.
+
+The stage's margin is 16 ps. The port budgets count from the top's own registers in the stage and in
+sign-off, but from the registers of both levels in flat timing, where top-level inputs read up to 14 ps
+worse at FF (``meas_result[3]`` into ``u_cond_unit.result[3]``: +13.2 ps at the top, -0.4 ps flat).
+
+=====================================  ===================  =================================
+Item                                   release (0cf1b4f)    this layout (47c236b)
+=====================================  ===================  =================================
+cells the stage adds                   488                  554
+sign-off setup, functional, SS         +13.7 ps             +8.5 ps
+sign-off hold, worst of all modes      -12.4 ps (shift FF)  +1.8 ps
+sign-off slack items                   35 of 36             36 of 36
+flat hold at FF, functional (OpenSTA)  not run              +4.4 ps
+flat hold at FF, shift (OpenSTA)       not run              +4.0 ps
+top hold-fix share (hold report, TT)   5.47 %               5.51 %
+=====================================  ===================  =================================
+
+Sign-off figures are ``signoff run signoff/tegmine_awg.toml --only slack,clocks,electrical,exceptions``
+on the layout of commit 47c236b; the flat figures are single OpenSTA sessions per mode and corner reading
+both netlists and the two SPEFs, as the flat timing script does. Everything below 11_drt is the release's
+layout except the scan legs. The flat runs read the channel's SPEF from the router's extraction. Not checked
+here: the channel (its layout and views are the release's).
+
+The scan-pin exception
+----------------------
+
+The functional SDC's setup exception on the top's own scan data pins was written ``-through`` them,
+and sign-off's exceptions check reported it as matching no path. Taken out, sign-off timed the
+cross-die scan hops and failed setup at SS by 263.6 ps (``g_channel[5].u_spine.wr_data[36]`` to
+``u_decoder.bus_data[9]/SI``, 5 endpoints), so the exception does act. Written ``-from core_clk -to`` the
+SI pins, it covers the same 1,303 endpoints (the layout through 11_drt came out unchanged), and the
+exceptions check passes. A first version that found the core_clk registers with ``all_registers`` built
+the timing graph inside ``read_sdc``, and the flow check counted the graph's library warnings against
+the SDC; the list is now every top-level SI pin, since each chain runs from load_clk to cfg_clk to
+core_clk and no hop from a core_clk register ends in another clock.
