@@ -421,8 +421,26 @@ Mode              ``test_mode``  ``scan_en``  Behaviour
 ``shift``         1              timed        all registers on ``scan_clk``, chain
                                               k from ``scan_in[k]`` to
                                               ``scan_out[k]``, shifted while
-                                              ``scan_en`` is 1
+                                              ``scan_en`` is 1 and loading
+                                              their functional values while
+                                              it is 0
 ================  =============  ===========  ======================================
 
 ``test_mode`` is static and is held at 0 in functional use. Timing is closed
 in both modes.
+
+While ``test_mode`` is 1, every clock root takes ``scan_clk``, and
+``core_clk`` and ``load_clk`` have no effect, whether they are held low, held
+high or running. The divider is bypassed, so ``cfg_clk`` and ``cfg_clk_out``
+run at the rate of ``scan_clk`` and do not stop while ``core_rst_n`` is
+asserted. With ``scan_en`` at 0 the block therefore works as in ``func`` with
+``scan_clk`` as its only clock. Resets, table loads, register accesses and
+playback follow the rules of the sections above, with every cycle count taken
+in ``scan_clk`` cycles, and each reset is held for at least 12 ``scan_clk``
+cycles.
+
+``test_mode`` changes only while ``scan_clk``, ``core_clk`` and ``load_clk``
+are low. The block returns to ``func`` with all three resets asserted from at
+least 12 ``scan_clk`` cycles before ``test_mode`` falls, and released as
+*Resets* requires once the functional clocks run. The core reset then holds
+the divider low, so the change gives the cfg domain no clock edge.
