@@ -722,6 +722,14 @@ channel's scan exit. The RTL ties ``scan_out`` low, and the flow stitches the
 chains after a first global placement. ``scan_en`` is buffered as a tree from
 its pin and drives the test enable of each clock gate.
 
+While ``test_mode`` is 1 and ``scan_en`` is 0, every register loads its
+functional value at each ``scan_clk`` edge, so the whole block runs from
+``scan_clk`` and the functional clocks are ignored (*Modes* of the interface
+specification). The loads run of the testbench ends with such a phase: every
+domain is reset, a table is loaded on the AXI4-Stream port, LOAD_STATUS, RUNNING
+and ID are read on ``cfg_clk_out`` and one segment is played, all clocked by
+``scan_clk`` at 100 MHz while ``load_clk`` is held high.
+
 Sizes and margins
 =================
 

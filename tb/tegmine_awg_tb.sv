@@ -33,13 +33,18 @@ module tegmine_awg_tb;
   logic load_clk = 1'b0;
   logic scan_clk = 1'b0;
 
+  // the functional clocks stop at a level of the bench's choice while test_mode is 1
+  bit core_clock_on = 1'b1;
+  bit load_clock_on = 1'b1;
+  logic load_clock_held = 1'b0;
+
   initial begin : core_clock
     real next_edge;
     void'($value$plusargs("period_ns=%f", core_period));
     next_edge = 0.0;
     forever begin
       next_edge = next_edge + core_period / 2.0;
-      #(next_edge - $realtime) core_clk = ~core_clk;
+      #(next_edge - $realtime) core_clk = core_clock_on ? ~core_clk : 1'b0;
     end
   end
 
@@ -56,8 +61,22 @@ module tegmine_awg_tb;
     load_phase = phase_ps / 1000.0;
     next_edge = load_phase;
     forever begin
-      #(next_edge - $realtime) load_clk = ~load_clk;
+      #(next_edge - $realtime) load_clk = load_clock_on ? ~load_clk : load_clock_held;
       next_edge = next_edge + load_period / 2.0;
+    end
+  end
+
+  // scan_clk runs only in the test mode phase of the loads test
+  real scan_period = 10.0;
+  bit scan_clock_on = 1'b0;
+  longint scan_cycle = 0;
+
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period / 2.0) scan_clk = 1'b1;
+      scan_cycle++;
+      #(scan_period / 2.0) scan_clk = 1'b0;
     end
   end
 
@@ -158,10 +177,12 @@ module tegmine_awg_tb;
   int core_high_cycles = 0;
   logic cfg_level = 1'b0;
 
+  bit scan_phase = 1'b0;
+
   always @(posedge core_clk) core_rise_at = $realtime;
 
   always @(cfg_clk_out) begin
-    if ($realtime > 0.0 && $realtime != core_rise_at)
+    if ($realtime > 0.0 && $realtime != core_rise_at && !scan_phase)
       fail("cfg_clk_out changed away from a rising core_clk edge");
     if (cfg_clk_out === 1'b1) cfg_rise_at = $realtime;
   end
@@ -955,6 +976,7 @@ module tegmine_awg_tb;
     settled = axil_edges >= 16;
     if (axil_edges < 16) axil_edges++;
     if (!cfg_rst_n || axil_abort) begin
+      axil_edges = 0;
       axil_write_open = 1'b0;
       axil_read_open = 1'b0;
       axil_write_asked = 1'b0;

@@ -841,6 +841,231 @@ task automatic test_loads();
   stream_drain();
   start_and_wait(32'h4);
   wait_stopped(32'h4);
+
+  test_mode_load();
+endtask
+
+// ports driven and sampled at falling scan_clk edges
+task automatic scan_stream(logic [64:0] words [$]);
+  int index;
+  int waited;
+  bit handshake;
+  index = 0;
+  waited = 0;
+  while (index < words.size()) begin
+    s_axis_tvalid = 1'b1;
+    {s_axis_tlast, s_axis_tdata} = words[index];
+    handshake = s_axis_tready === 1'b1;
+    @(negedge scan_clk);
+    if (handshake) begin
+      index++;
+      stream_accepted++;
+    end else if (++waited > 32) begin
+      fail($sformatf("test mode: AXI4-Stream word %0d not accepted in 32 scan_clk cycles", index));
+      break;
+    end
+  end
+  s_axis_tvalid = 1'b0;
+  s_axis_tlast = 1'b0;
+endtask
+
+typedef enum int {
+  SCAN_ARREADY,
+  SCAN_RVALID,
+  SCAN_AWREADY,
+  SCAN_BVALID
+} scan_signal_t;
+
+function automatic logic scan_level(scan_signal_t which);
+  case (which)
+    SCAN_ARREADY: return s_axil_arready;
+    SCAN_RVALID: return s_axil_rvalid;
+    SCAN_AWREADY: return s_axil_awready && s_axil_wready;
+    default: return s_axil_bvalid;
+  endcase
+endfunction
+
+task automatic scan_wait(scan_signal_t which, string what);
+  int waited;
+  waited = 0;
+  while (scan_level(which) !== 1'b1 && waited < 16) begin
+    @(negedge scan_clk);
+    waited++;
+  end
+  if (scan_level(which) !== 1'b1)
+    fail($sformatf("test mode: %s not high within 16 scan_clk cycles", what));
+endtask
+
+task automatic scan_axil_read(input logic [11:0] addr, output logic [31:0] data);
+  s_axil_araddr = addr;
+  s_axil_arvalid = 1'b1;
+  @(negedge scan_clk);
+  scan_wait(SCAN_ARREADY, "s_axil_arready");
+  @(negedge scan_clk);
+  s_axil_arvalid = 1'b0;
+  s_axil_rready = 1'b1;
+  scan_wait(SCAN_RVALID, "s_axil_rvalid");
+  data = s_axil_rdata;
+  if (s_axil_rresp !== 2'b00)
+    fail($sformatf("test mode: read 0x%03h: response %0d, expected OKAY", addr, s_axil_rresp));
+  @(negedge scan_clk);
+  s_axil_rready = 1'b0;
+endtask
+
+task automatic scan_axil_write(input logic [11:0] addr, input logic [31:0] data);
+  s_axil_awaddr = addr;
+  s_axil_wdata = data;
+  s_axil_wstrb = 4'hF;
+  s_axil_awvalid = 1'b1;
+  s_axil_wvalid = 1'b1;
+  @(negedge scan_clk);
+  scan_wait(SCAN_AWREADY, "s_axil_awready and s_axil_wready");
+  @(negedge scan_clk);
+  s_axil_awvalid = 1'b0;
+  s_axil_wvalid = 1'b0;
+  s_axil_bready = 1'b1;
+  scan_wait(SCAN_BVALID, "s_axil_bvalid");
+  if (s_axil_bresp !== 2'b00)
+    fail($sformatf("test mode: write 0x%03h: response %0d, expected OKAY", addr, s_axil_bresp));
+  @(negedge scan_clk);
+  s_axil_bready = 1'b0;
+endtask
+
+// Test mode with scan_en at 0, every clock root on scan_clk. load_clk is held high throughout,
+// because a root that still passed it would then stand high and stop the load side.
+task automatic test_mode_load();
+  logic [64:0] words [$];
+  logic [63:0] desc;
+  logic [63:0] word;
+  logic [31:0] data;
+  logic [31:0] expected;
+  int ch;
+  int samples;
+  int waited;
+
+  ch = channels - 1;
+  meas_hold = 1'b1;
+  wait_cycles(LAG + 8);
+
+  // functional clocks stopped low before test_mode rises, then load_clk raised
+  scan_phase = 1'b1;
+  core_clock_on = 1'b0;
+  load_clock_on = 1'b0;
+  #(2 * load_period);
+  test_mode = 1'b1;
+  #(1.0);
+  load_clock_held = 1'b1;
+  load_clk = 1'b1;
+  scan_clock_on = 1'b1;
+  @(negedge scan_clk);
+
+  // every domain reset on scan_clk edges
+  core_rst_n = 1'b0;
+  cfg_rst_n = 1'b0;
+  load_rst_n = 1'b0;
+  for (int i = 1; i <= 12; i++) begin
+    @(negedge scan_clk);
+    if (i > 6 && s_axis_tready !== 1'b0)
+      fail("test mode: s_axis_tready high while load_rst_n holds the port in reset");
+    if (i > 6 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail("test mode: AXI4-Lite ready or valid high while cfg_rst_n holds the register file");
+  end
+  load_rst_n = 1'b1;
+  core_rst_n = 1'b1;
+  waited = 0;
+  while (s_axis_tready !== 1'b1 && waited < 16) begin
+    @(negedge scan_clk);
+    waited++;
+  end
+  if (s_axis_tready !== 1'b1)
+    fail("test mode: s_axis_tready low 16 scan_clk cycles after load_rst_n and core_rst_n rose");
+  repeat (12 - waited) @(negedge scan_clk);
+  cfg_rst_n = 1'b1;
+  repeat (16) @(negedge scan_clk);
+  scan_axil_read(REG_ID, data);
+  if (data !== ID_VALUE)
+    fail($sformatf("test mode: ID reads 0x%08h", data));
+
+  // one waveform packet and one descriptor packet, loaded on scan_clk
+  put_wave_random(ch, 500, 8);
+  put_desc(ch, 0, 500, 8, 3, 0, 0, random_gain(), random_gain());
+  desc = shadow_desc[ch][0];
+  words.push_back({1'b0, packet_header(ch, 1'b0, 500, 8)});
+  for (int i = 0; i < 8; i++) begin
+    word = shadow_wave[ch][500 + i];
+    words.push_back({i == 7, word});
+    model.table_write(ch, 1'b0, 500 + i, word, cycle);
+  end
+  words.push_back({1'b0, packet_header(ch, 1'b1, 0, 1)});
+  words.push_back({1'b1, desc});
+  model.table_write(ch, 1'b1, 0, desc, cycle);
+  scan_stream(words);
+  waited = 0;
+  do begin
+    scan_axil_read(REG_LOAD_STATUS, data);
+    waited++;
+  end while (data[0] !== 1'b1 && waited < 8);
+  if ((data & 32'hFFFF_0107) !== 32'h0002_0007)
+    fail($sformatf("test mode: LOAD_STATUS 0x%08h after two packets, expected 0x00020007", data));
+
+  // the stop segment plays from CH_START_PTR, which cfg_rst_n cleared
+  scan_axil_write(REG_CTRL, 32'(1) << ch);
+  samples = 0;
+  waited = 0;
+  while (samples < 16 && waited < 100) begin
+    @(negedge scan_clk);
+    waited++;
+    word = shadow_wave[ch][500 + samples / 2];
+    expected = apply_gain(samples % 2 ? word[63:32] : word[31:0], desc[32:21], desc[44:33]);
+    if (dac_valid[ch] === 1'b1) begin
+      if (dac_data[32 * ch +: 32] !== expected)
+        fail($sformatf("test mode: channel %0d sample %0d is 0x%08h, expected 0x%08h",
+                       ch, samples, dac_data[32 * ch +: 32], expected));
+      samples++;
+    end else if (samples > 0) begin
+      fail($sformatf("test mode: channel %0d paused after %0d of 16 samples", ch, samples));
+      break;
+    end else if (dac_data[32 * ch +: 32] !== 32'h0) begin
+      fail($sformatf("test mode: channel %0d dac_data 0x%08h while dac_valid is low", ch, dac_data[32 * ch +: 32]));
+    end
+  end
+  repeat (8) begin
+    @(negedge scan_clk);
+    if (dac_valid[ch] !== 1'b0)
+      fail($sformatf("test mode: channel %0d played more than 16 samples", ch));
+  end
+  if (samples < 16)
+    fail($sformatf("test mode: channel %0d played %0d of 16 samples", ch, samples));
+  scan_axil_read(REG_RUNNING, data);
+  if (data !== 32'h0)
+    fail($sformatf("test mode: RUNNING reads 0x%08h after the stop segment", data));
+
+  // back to func mode with every domain in reset, which holds the divider low across the change
+  core_rst_n = 1'b0;
+  cfg_rst_n = 1'b0;
+  load_rst_n = 1'b0;
+  repeat (12) @(negedge scan_clk);
+  scan_clock_on = 1'b0;
+  #(scan_period);
+  load_clock_held = 1'b0;
+  load_clk = 1'b0;
+  #(1.0);
+  test_mode = 1'b0;
+  #(1.0);
+  scan_phase = 1'b0;
+  enter_load_reset(1'b0);
+  enter_core_reset();
+  enter_cfg_reset();
+  core_clock_on = 1'b1;
+  load_clock_on = 1'b1;
+  #(24 * core_period);
+  leave_load_reset();
+  #(3.3 * core_period);
+  leave_core_reset();
+  #(12 * core_period);
+  leave_cfg_reset();
+  reg_expect(REG_ID, ID_VALUE, '1, "after test mode");
+  reg_expect(REG_LOAD_STATUS, 32'h7, '1, "after test mode");
 endtask
 
 // registers, and starts and stops through CTRL
