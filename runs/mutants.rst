@@ -4,20 +4,21 @@ Top-level mutants
 The sign-off command draws 30 mutants over all modules of ``tegmine_awg`` and 20 more in control
 logic, and runs the twelve bench runs on each. The top's bar is 26 of 30 in the first draw and 14 of
 20 in the second. Every run below is ``signoff run signoff/tegmine_awg.toml --only
-bench,mutants,coverage``, with ``-j 4`` for the first three and ``-j 2`` for the last. The draw
-depends only on the RTL. The first three runs judge the same mutants. Before the last run the clock
+bench,mutants,coverage``, with ``-j 4`` for the first three and ``-j 2`` for the rest. The draw
+depends only on the RTL. The first three runs judge the same mutants. Before the fourth run the clock
 mux wrapper was mapped to library cells (commit 379bb86), which moved the first draw by one mutant
-(see *Draw after the clock mux change*).
+(see *Draw after the clock mux change*). The last three runs judge that moved draw. The run at
+5933a57 repeats the count on the release before the bench change of *Test mode*.
 
-=====================================  ===========  ===========  ===========  ===========
-Run at commit                          bb059a2      4d0380c      d9ddd50      e681c66
-=====================================  ===========  ===========  ===========  ===========
-bench, coverage                        pass         pass         pass         pass
-all modules, caught                    25 of 30     25 of 30     25 of 30     25 of 30
-all modules, equivalent / set aside    1 / 1        1 / 1        1 / 1        1 / 1
-control logic, caught                  17 of 20     17 of 20     18 of 20     18 of 20
-``samples_per_cycle``                  1.0          1.0          1.0          1.0
-=====================================  ===========  ===========  ===========  ===========
+=====================================  ========  ========  ========  ========  ========  ========
+Run at commit                          bb059a2   4d0380c   d9ddd50   e681c66   5933a57   d3ded44
+=====================================  ========  ========  ========  ========  ========  ========
+bench, coverage                        pass      pass      pass      pass      pass      pass
+all modules, caught                    25 of 30  25 of 30  25 of 30  25 of 30  25 of 30  26 of 30
+all modules, equivalent / set aside    1 / 1     1 / 1     1 / 1     1 / 1     1 / 1     1 / 1
+control logic, caught                  17 of 20  17 of 20  18 of 20  18 of 20  18 of 20  18 of 20
+``samples_per_cycle``                  1.0       1.0       1.0       1.0       1.0       1.0
+=====================================  ========  ========  ========  ========  ========  ========
 
 Survivors
 ---------
@@ -157,6 +158,84 @@ mutants -j 2``, run with that commit's resets test and all else at e681c66).
 The survivors of the last run are 3, 7, 24, 26 and 29. Mutants 3, 7, 26 and 29 are those of the
 earlier draw and are explained above.
 
+Test mode
+---------
+
+Mutant 24 ties the input of the load clock mux's select inverter to 0, so the load root is the OR of
+``load_clk`` and ``scan_clk`` while ``test_mode`` is 1, and ``load_clk`` alone otherwise. A run in
+test mode with ``load_clk`` held low cannot see it, because the OR then passes ``scan_clk`` as the RTL
+does. *Modes* of the interface specification now states that ``core_clk`` and ``load_clk`` have no
+effect while ``test_mode`` is 1, held at either level or running, and that with ``scan_en`` at 0 the
+block works as in ``func`` with ``scan_clk`` as its only clock (``cfg_clk`` at the ``scan_clk`` rate,
+resets of at least 12 ``scan_clk`` cycles, entry and return with all clocks low). The RTL was read to
+confirm this and is unchanged. Each mux is an AO22 whose functional leg is gated by the inverted
+select, the cfg mux bypasses the divider, and ``clock_delay`` is a wire in the RTL.
+
+The loads run now ends with a test mode phase. The functional clocks stop low, ``test_mode`` rises,
+``load_clk`` is raised and held high, and ``scan_clk`` runs at 10 ns. All three resets are applied
+for 12 ``scan_clk`` cycles. A waveform packet and a descriptor packet are then loaded on the
+AXI4-Stream port, ID and LOAD_STATUS are read on ``cfg_clk_out``, a 16-sample stop segment is started
+through CTRL and compared sample by sample at the DAC port, and RUNNING is read after it. The phase
+ends with every domain in reset, ``test_mode`` falls with all clocks low, and the resets are released
+as at power-on before ID and LOAD_STATUS are read in ``func``. The phase lasts about 150 ``scan_clk``
+cycles, and the twelve runs took 5.4 s in the command's bench check, against 5.7 s before. Because a
+run now toggles ``scan_clk``, the design's clock list gives it a period of 10 ns instead of none (the
+bench check fails a toggled clock without one). Two existing checks were adapted: the check that
+``cfg_clk_out`` changes only at rising ``core_clk`` edges rests during the phase, and the AXI4-Lite
+handshake check restarts its 16-edge count at each ``cfg_clk_out`` edge that sees ``cfg_rst_n`` low,
+which in ``func`` repeats what the ``core_clk`` side already did.
+
+Each new check was seen to fail on a bad input. Mutant 24 was applied by hand in a build of the
+command's mutated design with the new bench (``+signoff_mutant=24``), and the loads run stops with::
+
+   BENCH FAIL loads cycle 5296: test mode: s_axis_tready high while load_rst_n holds the port in reset
+
+The same failure came from a hand-made copy of the mux with the inverter's input tied to 0, in
+Verilator and in the four-state simulator. The other checks were seen to fail on faults made by hand
+in a copy of the RTL, each acting only in test mode or only after it, chosen at run time and not kept.
+The first failure of each, after ``test mode:`` where the message has it:
+
+==============================================  =========================================================
+Fault                                           First failure
+==============================================  =========================================================
+``s_axis_tready`` held low                      s_axis_tready low 16 scan_clk cycles after load_rst_n
+                                                and core_rst_n rose
+``arready`` raised while ``cfg_rst_n`` acts     AXI4-Lite ready or valid high while cfg_rst_n holds the
+                                                register file
+cfg root stopped                                s_axil_arready not high within 16 scan_clk cycles
+cfg root stopped after a read address           s_axil_rvalid not high within 16 scan_clk cycles
+cfg root stopped once ``awvalid`` rises         s_axil_awready and s_axil_wready not high within 16
+                                                scan_clk cycles
+cfg root stopped once ``bready`` rises          s_axil_bvalid not high within 16 scan_clk cycles
+``rdata`` bit 0 inverted                        ID reads 0x54415700
+``rresp`` set to SLVERR                         read 0x000: response 2, expected OKAY
+``bresp`` set to SLVERR                         write 0x010: response 2, expected OKAY
+``tready`` low after two words                  AXI4-Stream word 2 not accepted in 32 scan_clk cycles
+packet count one higher                         LOAD_STATUS 0x00030007 after two packets, expected
+                                                0x00020007
+core root stopped                               LOAD_STATUS 0x001a0007 after two packets, expected
+                                                0x00020007
+CTRL start bits dropped                         channel 5 played 0 of 16 samples
+``dac_data`` bit 0 inverted on valid samples    channel 5 sample 0 is 0x800d9f94, expected 0x800d9f95
+``dac_data`` bit 0 set while not valid          channel 5 dac_data 0x00000001 while dac_valid is low
+``dac_valid`` hidden on the sixth sample        channel 5 paused after 5 of 16 samples
+``dac_valid`` one cycle longer                  channel 5 played more than 16 samples
+RUNNING bits set                                RUNNING reads 0x0000003f after the stop segment
+packet count one higher after test mode         read 0x020 after test mode: 0x00010007, expected
+                                                0x00000007 (mask 0xffffffff)
+``rdata`` bit 0 inverted after test mode        read 0x000 after test mode: 0x54415700, expected
+                                                0x54415701 (mask 0xffffffff)
+==============================================  =========================================================
+
+With the core root stopped, the load side still left reset, because the frozen core side held the
+FIFO's reset handshake released, so ``s_axis_tready`` rose. The LOAD_STATUS read caught that fault
+instead, with the count of the earlier part of the run. All twelve runs pass in Verilator and in the
+four-state simulator.
+
+At d3ded44 the command catches mutant 24 in the loads run, and the first draw reaches 26 of 30
+(86.7%). The draw is the same as at e681c66 and 5933a57, and the survivors are 3, 7, 26 and 29, as
+explained under *Survivors*. In control logic 18 of 20 are caught, as before.
+
 Channel
 -------
 
@@ -166,17 +245,17 @@ signoff/awg_channel.toml --only bench,mutants,coverage -j 4`` passed bench, cove
 of 20 in control logic.
 
 At e681c66, ``signoff run signoff/awg_channel.toml --only bench,coverage -j 2`` passed both with
-the new resets test. The channel's mutants were not run again.
+the new resets test. At d3ded44 the same command passed both with the test mode phase (100% of lines
+and branches). The channel's mutants were not run again.
 
 What stays open
 ---------------
 
-The top holds at 25 of 30 against a bar of 26. On the moved draw the LOAD_STATUS check takes it
-from 24 to 25, and the clock mux change had brought in mutant 24 in place of a caught one.
-``tegmine_awg:mutants`` stays in ``signoff/pending`` at the new figure.
-
-Mutant 24 acts only while ``test_mode`` is 1. The interface specification gives shift mode as all
-registers on ``scan_clk`` and does not state what the load domain does when ``load_clk`` runs in that
-mode. If it stated that the functional clocks have no effect there, a run with ``test_mode`` at 1,
-``scan_clk`` stopped and ``load_clk`` running could check that ``s_axis_tready`` does not follow a
-``load_rst_n`` pulse. That would catch mutant 24, but no such test was written or tried.
+The top meets its bar with 26 of 30, so ``tegmine_awg:mutants`` is removed from ``signoff/pending``.
+It meets it with no margin, so a change of the RTL that moves the draw onto one more equivalent
+mutant opens the check again. The four survivors keep the datapath clock gate open while a channel
+is stopped, bring ``s_axis_tready`` forward within the bound that *Resets* of the interface
+specification gives, or cannot be reached, and none changes a port for inputs that the
+specification allows. The equivalence of mutant 29 rests on the argument above, because the
+command's proof did not finish. The gate-level runs of the bench were not repeated with the test
+mode phase.

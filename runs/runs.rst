@@ -41,6 +41,8 @@ top-mutants-edges      mutants     n/a          n/a       n/a         n/a       
 top-mutants-ready      mutants     n/a          n/a       n/a         n/a       n/a        n/a
 top-mutants-base       mutants     n/a          n/a       n/a         n/a       n/a        n/a
 top-mutants-status     mutants     n/a          n/a       n/a         n/a       n/a        n/a
+top-mutants-recount    mutants     n/a          n/a       n/a         n/a       n/a        n/a
+top-mutants-test-mode  mutants     n/a          n/a       n/a         n/a       n/a        n/a
 channel-ir-grid        12_final    +9.1         0         +10.0       none      0          2,951
 top-ir-pads            12_final    +4.4         0         +20.0       none      66         1,506
 top-trunk-5-stages     9_cts       see record   n/a       n/a         n/a       not run    n/a
@@ -71,5 +73,7 @@ The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on w
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
 
 The mutants rows are sign-off runs of the bench, its coverage and its mutants on the RTL (25 of 30
-caught at the top in each, except 24 of 30 in top-mutants-base), and stand apart from the flow. The
-last two judge the draw that the clock mux change moved by one mutant.
+caught at the top in each, except 24 of 30 in top-mutants-base and 26 of 30 in top-mutants-test-mode),
+and stand apart from the flow. The last four judge the draw that the clock mux change moved by one
+mutant. top-mutants-recount is release 1.0 (commit 5933a57), and top-mutants-test-mode adds the test
+mode phase of the loads run (commit d3ded44).
