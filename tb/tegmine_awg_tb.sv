@@ -33,7 +33,7 @@ module tegmine_awg_tb;
   logic load_clk = 1'b0;
   logic scan_clk = 1'b0;
 
-  // the functional clocks stop at a level of the bench's choice while test_mode is 1
+  // functional clocks stopped while test_mode is 1, core_clk low and load_clk at load_clock_held
   bit core_clock_on = 1'b1;
   bit load_clock_on = 1'b1;
   logic load_clock_held = 1'b0;
@@ -69,13 +69,11 @@ module tegmine_awg_tb;
   // scan_clk runs only in the test mode phase of the loads test
   real scan_period = 10.0;
   bit scan_clock_on = 1'b0;
-  longint scan_cycle = 0;
 
   initial begin : scan_clock
     forever begin
       wait (scan_clock_on);
       #(scan_period / 2.0) scan_clk = 1'b1;
-      scan_cycle++;
       #(scan_period / 2.0) scan_clk = 1'b0;
     end
   end
