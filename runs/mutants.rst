@@ -234,7 +234,15 @@ four-state simulator.
 
 At d3ded44 the command catches mutant 24 in the loads run, and the first draw reaches 26 of 30
 (86.7%). The draw is the same as at e681c66 and 5933a57, and the survivors are 3, 7, 26 and 29, as
-explained under *Survivors*. In control logic 18 of 20 are caught, as before.
+explained under *Survivors*. In control logic 18 of 20 are caught, as before. With the pending row
+removed, the same command at ef02be8 (a comment and an unused counter of the bench changed) gives
+``PASS mutants 2 of 2 items passed`` with the same counts, and bench and coverage pass (99.7% of
+lines and branches, as before).
+
+The phase also runs on the netlists. ``signoff run signoff/tegmine_awg.toml --only gatesim -j 2``
+at d3ded44 passed 24 of 24 items, every run on the synthesized and the routed netlist of release 1.0
+from three random starts and from all ones. There the scan legs of the cfg and load muxes take
+``scan_clk`` from the core tree, as the layout flow connects them.
 
 Channel
 -------
@@ -257,5 +265,4 @@ mutant opens the check again. The four survivors keep the datapath clock gate op
 is stopped, bring ``s_axis_tready`` forward within the bound that *Resets* of the interface
 specification gives, or cannot be reached, and none changes a port for inputs that the
 specification allows. The equivalence of mutant 29 rests on the argument above, because the
-command's proof did not finish. The gate-level runs of the bench were not repeated with the test
-mode phase.
+command's proof did not finish. The channel's mutants were not run again.

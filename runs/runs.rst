@@ -76,4 +76,4 @@ The mutants rows are sign-off runs of the bench, its coverage and its mutants on
 caught at the top in each, except 24 of 30 in top-mutants-base and 26 of 30 in top-mutants-test-mode),
 and stand apart from the flow. The last four judge the draw that the clock mux change moved by one
 mutant. top-mutants-recount is release 1.0 (commit 5933a57), and top-mutants-test-mode adds the test
-mode phase of the loads run (commit d3ded44).
+mode phase of the loads run (commit d3ded44, repeated at ef02be8 with the same counts).
