@@ -265,4 +265,4 @@ mutant opens the check again. The four survivors keep the datapath clock gate op
 is stopped, bring ``s_axis_tready`` forward within the bound that *Resets* of the interface
 specification gives, or cannot be reached, and none changes a port for inputs that the
 specification allows. The equivalence of mutant 29 rests on the argument above, because the
-command's proof did not finish. The channel's mutants were not run again.
+command's proof did not finish.
