@@ -26,6 +26,11 @@ run_synth = $(SYNTH) tools/synth.tcl 2>&1 | tee $1
 # a layout stage: $(call run_pnr,SCRIPT,LOG)
 run_pnr = /usr/bin/time -f '$1: %e s, peak %M kB' $(PNR) $1 2>&1 | tee $2
 
+# Flat timing runs in OpenSTA, the timer that sign-off uses. On the same routed top, Liberty and SPEF the
+# router's timer reads the OA222 arcs about 10% slower, and so missed setup where sign-off met it.
+STA := sta -no_splash -exit
+run_sta = /usr/bin/time -f '$1: %e s, peak %M kB' $(STA) $1 2>&1 | tee $2
+
 # pictures come from OpenROAD's viewer without a display
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 run_picture = $(PICTURE) $1 2>&1 | tee $2
@@ -33,6 +38,6 @@ run_picture = $(PICTURE) $1 2>&1 | tee $2
 # the tools named above are on this machine
 .PHONY: tools-check
 tools-check:
-	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) $(firstword $(STA)); do \
 	  command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
