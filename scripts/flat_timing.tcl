@@ -32,7 +32,7 @@ foreach channel $channels {
 }
 
 # A driver without a load (an open half-adder carry, an unused SRAM bit) has no entry in the SPEF and is
-# not counted.
+# not counted. The net of an unconnected pin comes back as NULL, which the timer cannot be given.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   error "no parasitic annotation report"
@@ -45,7 +45,7 @@ foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {[llength $net] == 0 || [llength [sta::net_load_pins $net]] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL" || [llength [sta::net_load_pins $net]] == 0} {
     continue
   }
   lappend unannotated $name
@@ -62,7 +62,7 @@ read_sdc $::env(TIMING_SDC)
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
 foreach line [split $sdc_messages "\n"] {
-  if {[regexp {^\[(WARNING|ERROR)} $line]} {
+  if {[regexp {^(Warning|Error)\M|^\[(WARNING|ERROR)} $line]} {
     puts $result [list sdc $line]
   }
 }
@@ -83,9 +83,11 @@ if {[llength $srams] > 0} {
   set_timing_derate -cell_delay -late 1.10 $srams
 }
 
-# worst and total slack of each path group
+# Worst and total slack of each path group. The groups exist only after a first search, and each search
+# frees the paths of the one before, so a slack is read before the next.
 foreach check $checks {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
+  find_timing_paths -path_delay $delay -group_path_count 1
   set groups 0
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} {
@@ -95,13 +97,14 @@ foreach check $checks {
     if {[llength $worst] == 0} {
       continue
     }
+    set worst_slack [get_property [lindex $worst 0] slack]
     set failing [find_timing_paths -path_delay $delay -path_group [list $group] -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max 0]
     set total 0.0
     foreach path $failing {
       set total [expr {$total + [get_property $path slack]}]
     }
-    puts $result [list group $check $group [get_property [lindex $worst 0] slack] $total [llength $failing]]
+    puts $result [list group $check $group $worst_slack $total [llength $failing]]
     incr groups
   }
   if {$groups == 0} {
@@ -152,7 +155,6 @@ foreach check $checks {
 # register's clock pin, midway between early and late for skew, late for insertion. Registers that drive
 # a clock (the divider) are sources, not sinks, and are left out. The SRAMs are clocked early on purpose, by
 # a buffer each, to give their inputs hold, so their offset from the registers' mean is reported apart.
-set scene [lindex [sta::scenes] 0]
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} {
     continue
@@ -162,13 +164,15 @@ foreach clock [all_clocks] {
   set middles {}
   set lates {}
   set macro_middles {}
+  set sinks 0
   foreach {edge mark offset} [list rise {\^} $rise_time fall v $fall_time] {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
       set cell [$pin instance]
       if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
         continue
       }
-      with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+      incr sinks
+      with_output_to_variable text [list report_arrival -digits 3 $pin]
       if {![regexp "\\($name $mark\\) r (\\S+):(\\S+)" $text -> early late]
           || ![string is double -strict $early] || ![string is double -strict $late]} {
         continue
@@ -181,6 +185,9 @@ foreach clock [all_clocks] {
       lappend middles [expr {($early + $late) / 2 - $offset_ps}]
       lappend lates [expr {$late - $offset_ps}]
     }
+  }
+  if {$sinks > 0 && [llength $middles] + [llength $macro_middles] == 0} {
+    error "no clock arrival read at the $sinks registers of $name"
   }
   if {[llength $middles] == 0} {
     continue

@@ -7,14 +7,15 @@ hold-tt: $(TOP_ODB) $(CHANNEL_ODB)
 	@rm -f $(HOLD_TT_DIR)/*
 	@for mode in $(TIMING_MODES); do \
 	  echo "hold at TT, $$mode"; \
-	  TIMING_MODE=$$mode TIMING_CORNER=TT TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc \
-	  TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=propagated \
-	  TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
-	  TIMING_RESULT=$(HOLD_TT_DIR)/$$mode.flat.txt TIMING_REPORT=$(HOLD_TT_DIR)/$$mode.crossing.paths \
-	  HOLD_RESULT=$(HOLD_TT_DIR)/$$mode.txt HOLD_REPORT=$(HOLD_TT_DIR)/$$mode.paths \
-	  $(call run_pnr,scripts/hold_tt.tcl,$(HOLD_TT_DIR)/$$mode.log) >/dev/null \
-	  || $(call stopped,hold at TT $$mode,$(HOLD_TT_DIR)/$$mode.log); \
-	done
+	  { TIMING_MODE=$$mode TIMING_CORNER=TT TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc \
+	    TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=propagated \
+	    TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
+	    TIMING_RESULT=$(HOLD_TT_DIR)/$$mode.flat.txt TIMING_REPORT=$(HOLD_TT_DIR)/$$mode.crossing.paths \
+	    HOLD_RESULT=$(HOLD_TT_DIR)/$$mode.txt HOLD_REPORT=$(HOLD_TT_DIR)/$$mode.paths \
+	    $(call run_sta,scripts/hold_tt.tcl,$(HOLD_TT_DIR)/$$mode.log) >/dev/null \
+	    || $(call stopped,hold at TT $$mode,$(HOLD_TT_DIR)/$$mode.log); } & \
+	done; \
+	wait
 	@tclsh scripts/hold_tt_summary.tcl $(HOLD_TT_DIR) "$(TIMING_MODES)" | tee $(REPORT_DIR)/hold_tt.txt
 
 # The check must refuse a layout with a known short path: a copy of the top with the hold buffers of one

@@ -26,7 +26,8 @@ HOLD_CORNERS := FF SS TT
 
 .PHONY: flat-timing flat-timing-runs hold-classes hold-report utilization ir census
 
-# one session for each mode and corner, which the hold report reads too
+# One session for each mode and corner, which the hold report reads too. The timer runs on one thread, so
+# the six sessions run side by side, each with its own files.
 flat-timing-runs:
 	@mkdir -p $(REPORT_DIR)/flat
 	@rm -f $(REPORT_DIR)/flat/*
@@ -34,14 +35,15 @@ flat-timing-runs:
 	  for mode in $(TIMING_MODES); do \
 	    run=$${mode}_$${corner,,}; \
 	    echo "flat timing $$mode $$corner"; \
-	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc \
-	    TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	    TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
-	    TIMING_RESULT=$(REPORT_DIR)/flat/$$run.txt TIMING_REPORT=$(REPORT_DIR)/flat/$$run.paths \
-	    $(call run_pnr,scripts/flat_timing.tcl,$(REPORT_DIR)/flat/$$run.log) >/dev/null \
-	    || $(call stopped,flat timing $$mode $$corner,$(REPORT_DIR)/flat/$$run.log); \
+	    { TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc \
+	      TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	      TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
+	      TIMING_RESULT=$(REPORT_DIR)/flat/$$run.txt TIMING_REPORT=$(REPORT_DIR)/flat/$$run.paths \
+	      $(call run_sta,scripts/flat_timing.tcl,$(REPORT_DIR)/flat/$$run.log) >/dev/null \
+	      || $(call stopped,flat timing $$mode $$corner,$(REPORT_DIR)/flat/$$run.log); } & \
 	  done; \
-	done
+	done; \
+	wait
 
 flat-timing: flat-timing-runs
 	@tclsh scripts/flat_timing_summary.tcl $(REPORT_DIR)/flat "$(TIMING_MODES)" "$(TIMING_CORNERS)" \
