@@ -49,6 +49,7 @@ top-trunk-wide         12_final    +8.7         0         +2.2        none      
 top-divider-trunk-1    12_final    +8.7         0         +1.2        none      68         see record
 top-integrated         12_final    +47.4 (so)   0         +6.1 (so)   none      66         1,525
 release-1.0            12_final    +13.7 (so)   0         -12.4 (so)  none      66         1,525
+flat-sta               12_final    +9.8         0         +10.0       n/a       n/a        n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -62,10 +63,14 @@ top-integrated is the layout of commit ff5fd85 read by sign-off; their record is
 release-1.0 is the whole sign-off of release 1.0, recorded in ``runs/release_1.0.rst``; its hold is the
 shift-mode miss at FF.
 
+flat-sta is the release layout timed flat in OpenSTA, sign-off's timer (``make flat-timing`` at commit
+01c5ee5, setup at SS and hold at FF over both modes, with the router's extraction of the top). Its record
+is ``runs/flat_sta.rst``.
+
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
-``runs/ir_drop.rst``.
+``runs/ir_drop.rst``, ``runs/flat_sta.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
