@@ -35,7 +35,8 @@ the summary saw nothing to judge.
 
 ``scripts/hold_classes.tcl`` and ``scripts/hold_tt_short_path.tcl`` read the routed database and use its
 objects (instances, masters, ``write_verilog`` from the database), so they stay in the router, as does the
-census.
+census. The port timing of ``make handoff-compare`` sources the flat script and also stays in the router.
+The changed script gives the same func FF result there, line for line, as before the change.
 
 Results on the release layouts
 ------------------------------
@@ -103,6 +104,8 @@ an SDC line naming a port that is not      ``sdc {Warning 366: ... port 'meas_va
 there (func SS, script run directly)       found.}``; summary FAIL (2 SDC messages)
 the top without hold2132 and hold2133      hold at TT FAIL at ``u_fifo.g_entry[8].entry_data[11]``,
 (``make hold-tt-short-path``)              -10.3 ps, and 1 loaded net without parasitics
+an arrival report that cannot be read      ``no clock arrival read at the 30347 registers of
+(func FF, report replaced in a wrapper)    core_clk``; summary FAIL (the func run at FF stopped early)
 =========================================  ==========================================================
 
 The copy without its hold buffers now also fails the parasitic check, because OpenSTA finds the joined
@@ -111,8 +114,10 @@ net (``input1336/Y``) unannotated, where the router's timer only warned.
 Unchecked
 ---------
 
-The endpoint count of the TT hold check is 25 lower in functional mode and 26 lower in shift mode. Which
-endpoints the router's timer adds was not looked into, and no hold figure changes with them. OpenSTA warns
+The endpoint count of the TT hold check is 25 lower in functional mode and 26 lower in shift mode. In
+functional mode the router's timer counts the 26 unconnected carry outputs (``CON``) as endpoints, and
+``cfg_clk_out`` at the port, where OpenSTA counts the pin of its output buffer (``output1351/Y``) and the
+divider's clock pin. None of them changes a hold figure. OpenSTA warns
 in every search that ``load_clk`` has no common period with ``core_clk`` or ``cfg_clk``. The crossings
 carry their own bounds, and the warning was not followed further. The plain ``sta`` session has no layout
 database, so the SDC's mean-arrival helper counts the 30 SRAM clock pins among the registers, where
