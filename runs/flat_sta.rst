@@ -2,7 +2,7 @@ Flat timing in sign-off's timer
 ===============================
 
 The flat timing sessions (``make flat-timing``, the flat runs that ``make hold-report`` reads, and
-``make hold-tt``) ran in the router's timer until commit a1257ad. The router's timer and OpenSTA, the timer
+``make hold-tt``) ran in the router's timer until commit 01c5ee5. The router's timer and OpenSTA, the timer
 of the sign-off command, disagree on complex cells. On the released top, with the same Liberty and the SPEF
 that sign-off extracts, OpenSTA gives the worst functional setup at SS as +13.7 ps, the sign-off figure, and
 the router's timer gives -3.5 ps on the same path (``u_cond_unit.result[24]`` to
@@ -26,8 +26,8 @@ read them as before. The script needed five changes to run in OpenSTA:
 * Each search frees the paths of the one before, so reading the worst path's slack after the search for
   the failing paths crashed the timer. The slack is read first.
 * The timer's messages read ``Warning 366: ...``, where the router, like OpenROAD, writes
-  ``[WARNING STA-0366] ...``. Both forms are kept from ``read_sdc`` now. With the old pattern an SDC line that matched nothing would have
-  passed unseen.
+  ``[WARNING STA-0366] ...``. Both forms are kept from ``read_sdc`` now. With the old pattern an SDC line
+  that matched nothing would have passed unseen.
 * The session has one scene, which the arrival report takes by default.
 
 A clock whose registers give no readable arrival now stops the session, where before it left no line and
@@ -42,32 +42,32 @@ Results on the release layouts
 ------------------------------
 
 Both columns are the routed layouts of release 1.0 as they stand in the build, with the router's SPEF of the
-top. Before is ``make THREADS=4 REPORT_DIR=build/reports-router hold-report flat-timing hold-tt`` at commit
-5933a57, after the same command with ``REPORT_DIR=build/reports-opensta`` at commit 01c5ee5. SRAM timing rests
-on the typical-only view of the macros, so every slack is an estimate.
+top. Before is ``make THREADS=4 REPORT_DIR=build/reports-router hold-report flat-timing hold-tt`` at
+commit 5933a57, after the same command with ``REPORT_DIR=build/reports-opensta`` at commit 01c5ee5. SRAM
+timing rests on the typical-only view of the macros, so every slack is an estimate.
 
-========================================  ==============  ==============
-Figure (ps)                               Router's timer  OpenSTA
-========================================  ==============  ==============
-func SS setup, core_clk                   +9.1            +9.8
-func SS setup, cfg_clk                    +126.1          +138.7
-func SS setup, load_clk                   +126.6          +138.6
-func SS setup, top's own endpoints        +18.8           +21.6
-func SS setup, cond_unit to channel 5     +16.9           +34.2
-func hold, SS / TT / FF                   +32.0 / +17.9   +32.0 / +17.9
-                                          / +10.0         / +10.0
-shift SS setup, scan_clk                  +2415.2         +2454.5
-shift hold, SS / TT / FF                  -13.3 / -12.3   +26.2 / +17.9
-                                          / -12.9         / +10.0
-core_clk insertion / skew, SS             436.4 / 29.8    436.6 / 29.7
-cfg_clk insertion, SS                     466.8           467.2
-scan_clk skew, shift SS                   348.3           348.2
-SRAM pins against the mean, SS            -40.5 to -27.9  -40.5 to -27.9
-hold at TT, func / shift endpoints        63,623 / 94,267 63,598 / 94,241
-flat timing                               FAIL            FAIL
-hold report                               FAIL            PASS
-hold at TT                                FAIL            PASS
-========================================  ==============  ==============
+========================================  =================  =================
+Figure (ps)                               Router's timer     OpenSTA
+========================================  =================  =================
+func SS setup, core_clk                   +9.1               +9.8
+func SS setup, cfg_clk                    +126.1             +138.7
+func SS setup, load_clk                   +126.6             +138.6
+func SS setup, top's own endpoints        +18.8              +21.6
+func SS setup, cond_unit to channel 5     +16.9              +34.2
+func hold, SS / TT / FF                   +32.0 / +17.9      +32.0 / +17.9
+                                          / +10.0            / +10.0
+shift SS setup, scan_clk                  +2415.2            +2454.5
+shift hold, SS / TT / FF                  -13.3 / -12.3      +26.2 / +17.9
+                                          / -12.9            / +10.0
+core_clk insertion / skew, SS             436.4 / 29.8       436.6 / 29.7
+cfg_clk insertion, SS                     466.8              467.2
+scan_clk skew, shift SS                   348.3              348.2
+SRAM pins against the mean, SS            -40.5 to -27.9     -40.5 to -27.9
+hold at TT, func / shift endpoints        63,623 / 94,267    63,598 / 94,241
+flat timing                               FAIL               FAIL
+hold report                               FAIL               PASS
+hold at TT                                FAIL               PASS
+========================================  =================  =================
 
 The clock figures agree within 0.4 ps, and functional hold within 0.1 ps. Flat timing still fails, on the
 clock figures alone (``core_clk`` and ``cfg_clk`` insertion at SS, ``scan_clk`` skew in shift mode). The
@@ -95,18 +95,22 @@ router's extraction.
 Refused inputs
 --------------
 
-=========================================  ==========================================================
-Input                                      Result
-=========================================  ==========================================================
-a missing top SPEF                         ``flat timing func SS stopped: Error: cannot read file``;
-                                           summary FAIL (the func run at SS stopped early)
-an SDC line naming a port that is not      ``sdc {Warning 366: ... port 'meas_valid_unknown' not
-there (func SS, script run directly)       found.}``; summary FAIL (2 SDC messages)
-the top without hold2132 and hold2133      hold at TT FAIL at ``u_fifo.g_entry[8].entry_data[11]``,
-(``make hold-tt-short-path``)              -10.3 ps, and 1 loaded net without parasitics
-an arrival report that cannot be read      ``no clock arrival read at the 30347 registers of
-(func FF, report replaced in a wrapper)    core_clk``; summary FAIL (the func run at FF stopped early)
-=========================================  ==========================================================
+Each changed script was run once on a bad input. The missing SPEF and the copy without hold buffers went
+through make. The SDC with a port that the netlist lacks (one line added to a copy of the functional SDC),
+and the arrival report replaced by one that prints nothing readable, ran the script directly at func SS
+and func FF.
+
+========================  ================================================================================
+Input                     Result
+========================  ================================================================================
+no top SPEF               ``Error: cannot read file``, summary FAIL (the func run at SS stopped early)
+SDC port not there        ``Warning 366: ... port 'meas_valid_unknown' not found.``, summary FAIL
+                          (2 SDC messages)
+hold2132, hold2133 out    ``make hold-tt-short-path``: hold at TT FAIL, -10.3 ps at
+                          ``u_fifo.g_entry[8].entry_data[11]``, and 1 loaded net without parasitics
+unreadable arrival        ``no clock arrival read at the 30347 registers of core_clk``, summary FAIL
+                          (the func run at FF stopped early)
+========================  ================================================================================
 
 The copy without its hold buffers now also fails the parasitic check, because OpenSTA finds the joined
 net (``input1336/Y``) unannotated, where the router's timer only warned.
@@ -117,10 +121,15 @@ Unchecked
 The endpoint count of the TT hold check is 25 lower in functional mode and 26 lower in shift mode. In
 functional mode the router's timer counts the 26 unconnected carry outputs (``CON``) as endpoints, and
 ``cfg_clk_out`` at the port, where OpenSTA counts the pin of its output buffer (``output1351/Y``) and the
-divider's clock pin. None of them changes a hold figure. OpenSTA warns
-in every search that ``load_clk`` has no common period with ``core_clk`` or ``cfg_clk``. The crossings
-carry their own bounds, and the warning was not followed further. The plain ``sta`` session has no layout
-database, so the SDC's mean-arrival helper counts the 30 SRAM clock pins among the registers, where
-sign-off, which reads the layout, leaves them out. With 30 of 30,318 pins, each about 40 ps early, the mean
-moves by about 0.04 ps, though the register chosen as reference may differ. Each flat session takes 200 to 280 s and 2.1 GB, against about 10 s in the router, so
-``make flat-timing`` takes about 5 minutes and ``make hold-tt`` about 4.
+divider's clock pin. None of them changes a hold figure.
+
+OpenSTA warns in every search that ``load_clk`` has no common period with ``core_clk`` or ``cfg_clk``. The
+crossings carry their own bounds, and the warning was not followed further.
+
+The plain ``sta`` session has no layout database, so the SDC's mean-arrival helper counts the 30 SRAM
+clock pins among the registers, where sign-off, which reads the layout, leaves them out. With 30 of 30,318
+pins, each about 40 ps early, the mean moves by about 0.04 ps, though the register chosen as reference may
+differ.
+
+Each flat session takes 200 to 280 s and 2.1 GB, against about 10 s in the router, so ``make flat-timing``
+takes about 5 minutes and ``make hold-tt`` about 4.
