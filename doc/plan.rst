@@ -691,7 +691,11 @@ branches are balanced with the rest.
 In shift mode the cfg and load muxes take ``scan_clk`` from a node of the core tree (the trunk or the
 top's own branches), with SLVT stages in the legs, so that the cfg and load registers share the
 trunk's wire and cells and track it across corners. The divider's register stays on the first trunk
-stage in this mode and is the one register clocked far ahead of its neighbours.
+stage in this mode and is the one register clocked far ahead of its neighbours. The legs are aimed
+before routing, on estimated wires, so they can land tens of picoseconds off the core registers once
+routed. The shift-mode port budgets count from the top's mean arrival, which moves with them, and the
+shift-mode hold stage repairs what is left on the routed layout, timed on the same parasitics as
+sign-off.
 
 Power grid and IR drop
 ======================

@@ -94,7 +94,11 @@ builder, gave 604 ps and a slower core tree. TT and FF meet 450 ps.
 Scan legs and the divider
 -------------------------
 
-In shift mode the legs land the cfg and load registers within 10 to 30 ps of the core registers at SS.
+In shift mode the legs were meant to land the cfg and load registers on the core registers at SS. Read
+with sign-off's parasitics, release 1.0's legs landed them 32 and 59 ps early, and the legs of release
+1.1, aimed later, land them 19 and 51 ps late (``runs/shift_hold.rst``). The aim is met on the estimate
+before routing, whose error depends on the tap and the number of stages, so the legs are not balanced
+after routing; the shift-mode hold stage repairs what that leaves.
 The divider's register stays on the first trunk stage in shift mode too, about 300 ps before its
 neighbours, so ``scan_clk`` skew over all registers is 326 ps at SS with it (the scan hop after it
 carries hold cells). Without it the spread is that of the functional domains, about 30 ps.
