@@ -90,3 +90,15 @@ The abstract was not read back by a router, and the GDS of the hand-off was not 
 the flow inserts none. The kit has one set of extraction rules, so each level has one SPEF for every
 corner. The SDCs are those of sign-off and source the sign-off command's helper for the port budgets
 (``at_mean_arrival``), which the chip must supply or replace by a ``-reference_pin``.
+
+Release 1.1
+-----------
+
+``make handoff`` ran in the clean clone of commit 9086fea after ``make signoff`` (``runs/release_1.1.rst``)
+and wrote every view into ``build/handoff``: the odb and DEF, GDS, LEF, Liberty at SS, TT and FF, the
+netlists with and without physical cells, SPEF and the SDC of each mode, for both levels, with
+``SHA256SUMS``. The port comparison completed. At SS every functional input agrees to 0.1 ps, the
+outputs keep the difference of the missing 5% derate on delay arcs (``dac_data`` latest 628.9 against
+659.6 ps flat, earliest 586.8 against 558.0 ps), and the reset and ``cfg_clk_out`` rows are as described
+above. The router's view writer warns that it leaves out path exceptions given with ``-through`` or
+``-to``, so the views time the top's own scan data pins for setup, which makes them tighter, not looser.
