@@ -138,7 +138,7 @@ term. Each row is one build of the top, read by ``signoff run --only slack``; ho
 top's own at FF from ``make hold-report``.
 
 =====================================  ==========  ===================  ===============  ===========
-Layout                                 Margin      Cells the stage adds  Shift hold (so)  Top share
+Layout                                 Margin      Cells added          Shift hold (so)  Top share
 =====================================  ==========  ===================  ===============  ===========
 clock structure, 30 ps tree skew       12 ps       295                  -2.1 ps at FF    6.70%
 same                                   20 ps       622                  +5.0 ps          6.70%
