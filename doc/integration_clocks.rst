@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 4d66055
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run release 1.1 (design of commit 9086fea)
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 56.5
-     - 412.4
+     - 56.8
+     - 412.9
      - 29012
-     - 433.0
-     - 29.8
+     - 433.6
+     - 32.0
    * - cfg_clk
      - SS
-     - 401.1
-     - 446.8
+     - 398.8
+     - 456.4
      - 171
-     - 463.4
-     - 18.7
+     - 465.1
+     - 23.0
    * - load_clk
      - SS
-     - 134.8
-     - 163.4
+     - 133.5
+     - 162.6
      - 1134
-     - 166.9
-     - 7.7
+     - 166.8
+     - 8.6
    * - scan_clk (shift)
      - SS
      - none
      - none
      - 30318
-     - 434.7
-     - 348.3
+     - 483.2
+     - 390.8
    * - core_clk
      - TT
-     - 45.3
-     - 335.2
+     - 46.0
+     - 340.9
      - 29012
-     - 352.0
-     - 31.5
+     - 357.9
+     - 32.7
    * - cfg_clk
      - TT
-     - 309.7
-     - 348.8
+     - 308.2
+     - 358.0
      - 171
-     - 359.6
-     - 16.5
+     - 362.8
+     - 21.2
    * - load_clk
      - TT
-     - 102.3
-     - 127.3
+     - 101.5
+     - 126.7
      - 1134
-     - 127.5
-     - 8.5
+     - 127.8
+     - 9.0
    * - scan_clk (shift)
      - TT
      - none
      - none
      - 30318
-     - 352.6
-     - 284.3
+     - 389.8
+     - 316.6
    * - core_clk
      - FF
-     - 39.5
-     - 295.4
+     - 40.4
+     - 304.1
      - 29012
-     - 310.2
-     - 33.3
+     - 319.3
+     - 33.8
    * - cfg_clk
      - FF
-     - 260.8
-     - 296.8
+     - 259.6
+     - 305.6
      - 171
-     - 304.2
-     - 15.4
+     - 308.2
+     - 20.4
    * - load_clk
      - FF
-     - 85.0
-     - 108.4
+     - 84.5
+     - 107.9
      - 1134
-     - 109.2
-     - 11.3
+     - 108.9
+     - 11.2
    * - scan_clk (shift)
      - FF
      - none
      - none
      - 30318
-     - 310.2
-     - 251.2
+     - 342.1
+     - 278.7
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 435.2
-     - 492.4
+     - 432.5
+     - 489.8
    * - TT
-     - 336.2
-     - 376.6
+     - 334.1
+     - 375.0
    * - FF
-     - 282.1
-     - 314.0
+     - 280.4
+     - 312.8

@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run 4d66055 (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run release 1.1 (design of commit 9086fea) (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 164.9
-     - 281.1
+     - 173.6
+     - 293.6
    * - AXI4-Lite inputs
      - SS
      - core_clk
-     - 165.5
-     - 328.4
+     - 178.5
+     - 334.5
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -80.7
-     - 48.9
+     - -202.1
+     - -39.4
    * - DAC buses
      - SS
      - core_clk
-     - 655.9
-     - 535.0
+     - 659.6
+     - 532.5
    * - AXI4-Lite outputs
      - SS
      - core_clk
-     - 737.9
-     - 515.2
+     - 744.3
+     - 493.0
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 375.9
-     - 320.8
+     - 336.0
+     - 284.3
    * - Measurement bus
      - TT
      - core_clk
-     - 163.5
-     - 244.2
+     - 175.8
+     - 258.7
    * - AXI4-Lite inputs
      - TT
      - core_clk
-     - 154.5
-     - 268.7
+     - 162.2
+     - 270.1
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -37.6
-     - 52.4
+     - -114.9
+     - -13.3
    * - DAC buses
      - TT
      - core_clk
-     - 491.0
-     - 406.0
+     - 501.1
+     - 409.2
    * - AXI4-Lite outputs
      - TT
      - core_clk
-     - 536.0
-     - 385.2
+     - 540.0
+     - 372.1
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 270.0
-     - 232.7
+     - 243.2
+     - 208.5
    * - Measurement bus
      - FF
      - core_clk
-     - 161.9
-     - 228.6
+     - 175.7
+     - 245.3
    * - AXI4-Lite inputs
      - FF
      - core_clk
-     - 148.1
-     - 237.2
+     - 152.1
+     - 235.8
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - -13.0
-     - 55.4
+     - -68.6
+     - 8.9
    * - DAC buses
      - FF
      - core_clk
-     - 402.6
-     - 335.5
+     - 415.6
+     - 342.2
    * - AXI4-Lite outputs
      - FF
      - core_clk
-     - 426.3
-     - 314.2
+     - 427.0
+     - 306.2
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 213.5
-     - 183.9
+     - 193.9
+     - 166.8
