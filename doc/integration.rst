@@ -11,10 +11,11 @@ ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
-The block is not signed off. The open items that concern the chip are listed
-under *Open items* below. Figures come from the routed layouts of release 1.0
-(commit 0cf1b4f), read by the make target named with each figure, and each table names
-the run and make target that wrote it. SRAM timing rests on the typical-only
+Both levels give SIGNOFF PASS in release 1.1, but the clock insertion and
+shift-mode skew figures listed under *Open items* are not met. Figures come
+from the routed layouts of release 1.1 (the design of commit 9086fea), read by
+the make target named with each figure, and each table names the run and make
+target that wrote it. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
 
 Outline and notch
@@ -90,15 +91,17 @@ scripted trunk of two BUFx24 SLVT buffers along the spine band, one beside the
 mux and one about 132 um east, to the middle of the channel row. Below the
 trunk the tree builder makes the branches to the six channel clock pins and
 the leaf trees of the top's own registers, balanced to the channels' registers.
-In the routed layout the top takes 248 to 253 ps at SS from the pin to a
+In the routed layout the top takes 246 to 256 ps at SS from the pin to a
 channel's clock pin (insertion report of the final stage), and the rest of the
 insertion lies inside the channel.
 
 The divider is clocked from the first trunk stage, and cfg_clk has a tree of
 its own below the cfg mux, balanced to the core registers. ``load_clk`` has its
-own tree from its pin, with no padding. In shift mode the cfg and load muxes
-take ``scan_clk`` from the end of the trunk, so that the cfg and load
-registers share its cells and wire with the core registers. The divider's
+own tree from its pin, with no padding. In shift mode the cfg mux takes
+``scan_clk`` from the end of the trunk and the load mux from a branch of the
+top's own tree below it, each through SLVT stages, so that the cfg and load
+registers share cells and wire with the core registers. On the routed layout
+they land 19 and 51 ps after the core registers at SS. The divider's
 register stays on the first trunk stage in this mode too.
 
 Insertion at the pins
@@ -117,20 +120,20 @@ SDC, which counts the driving cell at the pin.
 .. include:: integration_clocks.rst
 
 With the functional SDC's driving cell at the pin, flat timing
-(``make flat-timing``) reads 3 to 17 ps more at SS than the table:
+(``make flat-timing``) reads 4 to 15 ps more at SS than the table:
 
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  436.4                29.8        380
-cfg_clk       466.8                18.7        450
-``load_clk``  181.8                 7.7        380
+``core_clk``  437.1                31.9        380
+cfg_clk       468.8                22.9        450
+``load_clk``  181.9                 8.5        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
 each domain and for ``scan_clk`` over all registers in shift mode. ``load_clk``
 and every functional skew meet them at every corner, and ``core_clk`` and
-cfg_clk meet them at TT and FF (332 and 365 ps at TT). ``core_clk`` and cfg_clk
+cfg_clk meet them at TT and FF (360 and 365 ps at TT). ``core_clk`` and cfg_clk
 insertion at SS and ``scan_clk`` skew in shift mode are missed (see *Open
 items*). A new clock tree changes these figures, and ``make clock-table``
 writes the tables again.
@@ -140,7 +143,7 @@ The forwarded cfg_clk_out
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above (435.2 to 492.4 ps at SS), so its rising edges fall on every other
+table above (432.5 to 489.8 ps at SS), so its rising edges fall on every other
 edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
 arrival is nearest the mean of all cfg registers, so it reaches its pin at
 about the time cfg_clk reaches the register file's registers (the cfg_clk
@@ -255,12 +258,12 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of release 1.0) measured:
+script (``make ir`` on the routed layouts of release 1.1) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
-VDD    0.66%       1.44%        2.10%         3%
+VDD    0.66%       1.43%        2.08%         3%
 VSS    0.66%       1.74%        2.40%         3%
 =====  ==========  ===========  ============  ======
 
@@ -287,11 +290,9 @@ the only timed test mode.
 from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
 
-Shift mode meets setup at every corner. Hold misses in two places: sign-off of
-the top gives -12.4 ps at FF from ``scan_en`` to the enables of 70 flops clocked
-after ``scan_clk``'s mean, and flat timing of both levels gives -13.3, -12.3 and
--12.9 ps at SS, TT and FF at ``cfg_clk_out`` alone (``make flat-timing``,
-``make hold-tt``). The tester must allow for both while shifting.
+Shift mode meets setup and hold at every corner. Sign-off of the top gives
++21.1, +9.3 and +1.8 ps of hold at SS, TT and FF, and flat timing of both
+levels +25.9, +16.7 and +4.0 ps (``make flat-timing``, ``make hold-tt``).
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -340,33 +341,27 @@ has no metal fill, because the flow inserts none.
 Open items
 ==========
 
-The first five items stand in ``signoff/pending`` with their figures, and
+The first three items stand in ``signoff/pending`` with their figures, and
 the rest come from the comparison of the hand-off views with flat timing
 (``make handoff-compare``).
 
-* Shift-mode hold misses at FF on ``scan_en``'s enables (-12.4 ps, sign-off)
-  and, flat, at ``cfg_clk_out`` (-13.3 ps at SS), as described under scan.
-* ``core_clk`` and cfg_clk insertion miss their limits at SS, with 436 ps
-  against 380 ps and 467 ps against 450 ps flat. ``scan_clk`` reaches 435 ps in
-  shift mode at SS, against the same 380 ps. Three trunk structures and three divider taps were tried,
+* ``core_clk`` and cfg_clk insertion miss their limits at SS, with 437 ps
+  against 380 ps and 469 ps against 450 ps flat. ``scan_clk`` reaches 483 ps in
+  shift mode at SS (390 ps at TT), against the same 380 ps, with the load
+  registers' scan leg 51 ps after the core registers. Three trunk structures and three divider taps were tried,
   and the fallback of a row folded into two rows of three is not built.
-* ``scan_clk`` skew in shift mode is 348 ps at SS (284 ps at TT, 251 ps at FF)
+* ``scan_clk`` skew in shift mode is 391 ps at SS (317 ps at TT, 279 ps at FF)
   over all registers, against 60 ps, because the divider's register stays on
   the first trunk stage, about 300 ps ahead of its neighbours. Without it the
-  spread is that of the functional domains.
+  spread is that of the functional domains and the scan legs.
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
-  stands in for the router there, and passes on release 1.0. The
+  stands in for the router there, and passes on release 1.1. The
   earlier fault of M7 straps below the die is fixed.
-* The top's testbench catches 25 of 30 mutants. The survivors keep the
-  datapath clock gate open while a channel is stopped, bring
-  ``s_axis_tready`` forward within the bound of the interface specification,
-  act only with ``test_mode`` at 1, which the specification does not define for
-  a running ``load_clk``, or cannot be reached.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate. At SS the DAC buses' latest output is 30.1 ps short, the AXI4-Lite
-  outputs' up to 42.5 ps and the ``core_clk`` tree path 19.6 ps, so the chip
+  derate. At SS the DAC buses' latest output is 30.8 ps short, the AXI4-Lite
+  outputs' up to 35.9 ps and the ``core_clk`` tree path 20.7 ps, so the chip
   must derate the block's delay arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of
   ``core_clk`` and has no arc for ``cfg_clk_out``.
