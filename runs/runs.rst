@@ -53,6 +53,7 @@ top-integrated         12_final    +47.4 (so)   0         +6.1 (so)   none      
 release-1.0            12_final    +13.7 (so)   0         -12.4 (so)  none      66         1,525
 top-open-extraction    12_final    +8.5 (so)    0         +1.8 (so)   none      66         see record
 flat-sta               12_final    +9.8         0         +10.0       n/a       n/a        n/a
+release-1.1            12_final    +8.5 (so)    0         +1.8 (so)   none      66         1,518
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -69,6 +70,9 @@ shift-mode miss at FF.
 top-open-extraction is the layout of commit 47c236b (shift-mode hold stage on OpenROAD's extraction, legs
 re-aimed, 16 ps margin), read by ``signoff run --only slack,clocks,electrical,exceptions``; its record is
 the last sections of ``runs/shift_hold.rst``.
+release-1.1 is the whole sign-off of release 1.1 (design of commit 9086fea, SIGNOFF PASS at both levels),
+recorded in ``runs/release_1.1.rst``; its hold is shift mode at FF.
+
 flat-sta is the release layout timed flat in OpenSTA, sign-off's timer (``make flat-timing`` at commit
 01c5ee5, setup at SS and hold at FF over both modes, with the router's extraction of the top). Its record
 is ``runs/flat_sta.rst``.
