@@ -1,0 +1,2 @@
+# extraction handed straight to the timer
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing

@@ -1,0 +1,3 @@
+# the router mends its last markers, then checks the wiring by metal
+finish_route
+check_wiring
