@@ -14,9 +14,11 @@ proc read_timing_libraries {corner} {
 
 proc run_hook {name} {
     set hook $::env(HOOK_DIR)/$name.tcl
-    if {[file exists $hook]} {
-        uplevel #0 [list source $hook]
+    if {![file exists $hook]} {
+        return 0
     }
+    uplevel #0 [list source $hook]
+    return 1
 }
 
 # open the database of an earlier stage at the slow corner, with its constraints and wire values
@@ -131,7 +133,12 @@ proc free_scan_enable {} {
 }
 
 proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    if {[run_hook extract]} {
+        return
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::build_dir/extracted.spef
+    read_spef $::build_dir/extracted.spef
 }
 
 # Parasitics from the open extractor, run on the layout's DEF as sign-off runs it. The router's own extractor

@@ -8,12 +8,11 @@ keep_channel_outputs
 read_guides $build_dir/10_grt.guide
 
 detailed_route -output_drc $build_dir/reports/11_drt.drc.rpt -droute_end_iter 64 -verbose 1
-finish_route
-check_wiring
+run_hook route_finish
 
 # timing on the extracted wires, repaired with fresh routes until it holds
 read_constraints_again extract
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $hold_margin
+run_hook routed_repair
 
 filler_placement $filler_cells
 global_connect
