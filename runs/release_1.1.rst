@@ -3,8 +3,10 @@ Release 1.1
 
 Release 1.1 is the design of commit 9086fea. ``make signoff`` ran in a clean clone of that commit with an
 empty HOME: it built both levels from synthesis to GDS, ran the sign-off command on each level and then
-the project's own checks. Both levels give SIGNOFF PASS. The commits after 9086fea change only documents,
-records and the text of pending rows of the project's own checks, which no stage reads. SRAM timing rests
+the project's own checks. Both levels give SIGNOFF PASS. The commits after 9086fea change documents,
+records and the text of pending rows of the project's own checks, which no stage reads, and move the
+router's own commands of the routing stage and its in-session extraction into ``tools/hooks`` (commit
+d8470ae). Both levels rebuilt after that move give the release's ``final.def`` byte for byte. SRAM timing rests
 on the typical-only view of the macros, so every slack is an estimate.
 
 The routed layouts of that build are byte for byte those of the working build on which the changes were
