@@ -33,8 +33,19 @@ module awg_clock_reset (
         .clk_out        (core_clk_root)
     );
 
+    // The divider's register has a scan_clk input of its own, which the layout joins to a node of the core
+    // tree, so that in shift mode it is clocked with the other registers and not at the root.
+    wire divider_clk;
+
+    clock_mux u_divider_mux (
+        .functional_clk (core_clk_root),
+        .scan_clk       (scan_clk),
+        .select_scan    (test_mode),
+        .clk_out        (divider_clk)
+    );
+
     clock_div2 u_divider (
-        .clk     (core_clk_root),
+        .clk     (divider_clk),
         .rst_n   (core_reset_n),
         .clk_out (divided_clk)
     );
