@@ -128,8 +128,38 @@ proc free_scan_enable {} {
     set_input_delay {*}[at_mean_arrival core_clk] -max 0 $port
     set_false_path -setup -from $port
     # Scan data pins are timed for setup on scan_clk in shift mode, where the chains' hops between clock
-    # leaves can run far. Here they are timed for hold alone.
-    set_false_path -setup -to [get_pins -quiet */SI]
+    # leaves can run far. Here they are timed for hold alone, but for the hops out of the lockup latches,
+    # which keep the bound that the constraints give them.
+    set bounded [dict create]
+    foreach pin [lockup_hop_ends] {
+        dict set bounded [get_full_name $pin] 1
+    }
+    set data_pins {}
+    foreach pin [get_pins -quiet */SI] {
+        if {![dict exists $bounded [get_full_name $pin]]} {
+            lappend data_pins $pin
+        }
+    }
+    set_false_path -setup -to $data_pins
+}
+
+# the scan data pins that the lockup latches drive, through the buffers of repair
+proc lockup_hop_ends {} {
+    set ends {}
+    set pending [get_pins -quiet scan_lockup_*/Q]
+    while {[llength $pending]} {
+        set pin [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend pending [get_pins -of_objects $cell -filter "direction == output"]
+            } elseif {[get_property $load name] eq "SI"} {
+                lappend ends $load
+            }
+        }
+    }
+    return $ends
 }
 
 proc extract {} {

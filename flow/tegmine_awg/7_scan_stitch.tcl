@@ -60,7 +60,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set channel_in [$first_channel findITerm "scan_in\[$chain\]"]
   $channel_in disconnect
 
-  # top segment: the load, cfg and core parts, with a lockup latch where the clock changes
+  # Top segment: the load, cfg and core parts, with a lockup latch where the clock changes. The latch stands
+  # beside the last flop of the part before it, on whose clock it runs, so that clock's tree need not reach
+  # out to where the next part starts.
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_clock ""
   set names {}
@@ -78,14 +80,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$lockup findITerm CLK] connect $previous_clock
       set previous [odb::dbNet_create $block "scan_lockup_${chain}_${domain}_q"]
       [$lockup findITerm Q] connect $previous
-      $lockup setLocation {*}[inst_centre [lindex $part 0]]
+      $lockup setLocation {*}[inst_centre $previous_flop]
       $lockup setPlacementStatus PLACED
       lappend names [$lockup getName]
     }
     set previous [stitch_segment $previous $part]
     lappend names {*}[lmap inst $part { $inst getName }]
     lappend all_parts $part
-    set previous_clock [[[lindex $part end] findITerm CLK] getNet]
+    set previous_flop [lindex $part end]
+    set previous_clock [[$previous_flop findITerm CLK] getNet]
   }
   $channel_in connect $previous
 
