@@ -57,8 +57,11 @@ foreach sink [concat $sinks $cfg_sinks] {
   $sink disconnect
 }
 set_wire_rc -clock -layer $cts_wire_layer
-# No copies of the clock muxes: the scan legs below join each mux by name.
-set_cts_config -skip_nets [list [[[$block findBTerm core_clk] getNet] getName]]
+# No copies of the clock muxes: the scan legs below join each mux by name. The divider's output also feeds its
+# own next state and stays a single net, so the cfg tree starts at the cfg mux.
+set divider_net [[[$block findInst $divider_register] findITerm QN] getNet]
+set divider_clock_net [[[$block findInst $divider_register] findITerm CLK] getNet]
+set_cts_config -skip_nets [list [[[$block findBTerm core_clk] getNet] getName] [$divider_net getName] [$divider_clock_net getName]]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$::env(CTS_ARGS)
 
 # channel clock pins and the row's middle
@@ -91,9 +94,9 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set net [new_clock_net clock_trunk_$stage]
   [$buffer findITerm Y] connect $net
 }
-# The divider is clocked from the first trunk stage, so the cfg tree below it has room to land with the core
+# The divider's mux takes the first trunk stage, so the cfg tree below it has room to land with the core
 # registers at every corner and cfg_clk's insertion stays within its budget.
-set divider_clock [[$block findInst $divider_register] findITerm CLK]
+set divider_clock [[$block findInst $divider_clock_mux] findITerm A1]
 foreach sink $sinks {
   if {$sink eq $divider_clock} {
     $sink connect [$block findNet $divider_trunk_net]

@@ -2,10 +2,10 @@ source flow/common/flow.tcl
 source flow/tegmine_awg/settings.tcl
 source flow/tegmine_awg/layout.tcl
 
-# In shift mode the core_clk tree carries scan_clk. The cfg and load clock muxes take their scan input from a
-# node of that tree, so that their registers' scan_clk shares the trunk's wire and cells and tracks it across
-# corners. SLVT buffers in each leg then bring the mean arrival of the leg's registers at SS up to that of the
-# core registers. In functional mode the legs are deselected and each clock keeps its own tree.
+# In shift mode the core_clk tree carries scan_clk. The cfg and load clock muxes, and the divider's, take their
+# scan input from a node of that tree, so that their registers' scan_clk shares the trunk's wire and cells and
+# tracks it across corners. SLVT buffers in each leg then bring the mean arrival of the leg's registers at SS up
+# to that of the core registers. In functional mode the legs are deselected and each clock keeps its own tree.
 read_corner_libraries
 read_db $build_dir/9_cts.odb
 source $::env(SET_RC)
@@ -24,6 +24,8 @@ foreach line [split [string trim [read $in]] \n] {
   dict set registers $clock $pin 1
 }
 close $in
+dict set registers divider [dict create "$divider_register/CLK" 1]
+dict unset registers core_clk "$divider_register/CLK"
 
 # The timer keeps its clock network from the last constraints, so after each change to a leg the SDC is read
 # again, or the new cells would be timed as data.
@@ -50,18 +52,17 @@ proc mean_arrival {names} {
 }
 
 set core_mux [$block findInst $core_clock_mux]
-# Candidate taps are the trunk and the top's own branches. A leg on a branch to the channels would load it
-# after the builder balanced it.
+# Every node of the tree is a candidate tap. A tap on a branch to the channels adds one buffer's input to a net
+# that the builder balanced, about a picosecond, while a tap that lands the leg without a chain of stages
+# tracks the core tree across corners.
 set tree {}
 foreach node [clock_tree_nodes $core_mux] {
-  if {![lindex $node 3] || [string match clock_trunk_* [[lindex $node 0] getName]]} {
-    lappend tree [lrange $node 0 2]
-  }
+  lappend tree [lrange $node 0 2]
 }
 set core_mean [mean_arrival [dict get $registers core_clk]]
 set scan_port_net [[$block findBTerm scan_clk] getNet]
 
-foreach {clock mux_name} [list cfg_clk $cfg_clock_mux load_clk $load_clock_mux] {
+foreach {clock mux_name} [list cfg_clk $cfg_clock_mux load_clk $load_clock_mux divider $divider_clock_mux] {
   set mux [$block findInst $mux_name]
   set leg [$mux findITerm B1]
   set names [dict get $registers $clock]

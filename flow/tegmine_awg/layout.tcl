@@ -93,6 +93,14 @@ proc report_insertion {file} {
     set verdict [expr {$arrival <= $::cts_channel_budget && $total <= $::cts_total_budget ? "met" : "missed"}]
     puts $report [format "%-28s %10.1f %10.1f %10.1f %8s" [string map {\\ {}} [$channel getName]] $arrival $inside $total $verdict]
   }
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro] && [get_full_name $pin] ne "$::divider_register/CLK"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts $report [format "top core registers: %d, mean %.1f ps, earliest %.1f ps, latest %.1f ps" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   puts $report "budgets: $::cts_channel_budget ps to the pin, $::cts_total_budget ps in all"
   close $report
   report_clock_skew >> $file

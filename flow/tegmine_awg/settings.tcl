@@ -91,6 +91,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 set core_clock_mux u_clock_reset.u_core_mux.u_mux
 set cfg_clock_mux u_clock_reset.u_cfg_mux.u_mux
 set load_clock_mux u_clock_reset.u_load_mux.u_mux
+set divider_clock_mux u_clock_reset.u_divider_mux.u_mux
 set divider_register {u_clock_reset.u_divider.divided$_DFF_P_}
 set divider_trunk_net clock_trunk_0
 set trunk_buffer BUFx24_ASAP7_75t_SL
@@ -128,10 +129,11 @@ set scan_leg_tap_buffer BUFx12f_ASAP7_75t_SL
 set scan_leg_buffer BUFx2_ASAP7_75t_SL
 set scan_leg_limit 40
 set scan_leg_window 20.0
-# Aim of each leg against the core registers' mean arrival at SS, in ps. The estimate before routing reads the
-# legs about 20 ps late against the core registers, measured on the routed top with sign-off's parasitics
-# (aims of -12 and -40 ps landed at -32 and -59 ps), so each leg aims that much later.
-set scan_leg_offset {cfg_clk 20.0 load_clk 19.0}
+# Aim of each leg against the core registers' mean arrival at SS, in ps. The estimate before routing misreads
+# each leg by its wire to the mux: with aims of +20 and +19 ps, flat timing on the routed top found the cfg
+# registers about 15 ps before the core registers and the load registers about 30 ps after them, so the aims
+# were moved by those amounts. The divider's leg is a few microns long and aims at the mean.
+set scan_leg_offset {cfg_clk 35.0 load_clk -10.0 divider 0.0}
 set cts_setup_margin 20
 set hold_margin 0
 set route_adjustment 0.25
