@@ -19,6 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_channel_outputs
 set ::clock_tree_built 1
 
+# The port budgets count from the top's own registers here and in sign-off, but from the registers of both
+# levels in flat timing, where top-level inputs read up to 14 ps worse at FF. The margin covers that.
+set shift_hold_margin 16
+
 # Both modes are timed together, so the repair sees functional setup while it pads shift-mode hold. Each
 # SDC finds its reference pins on the propagated tree of its own scenes, and is read on extracted wires.
 read_open_parasitics 11_drt_open $::env(CHANNEL_LEF)
@@ -31,6 +35,11 @@ foreach {corner name} {ss SS tt TT ff FF} {
 }
 read_sdc -mode shift constraints/tegmine_awg.shift.sdc
 set_propagated_clock [all_clocks]
+
+# In shift mode the flat reference register, taken from both levels, has read up to 21 ps before the top's own
+# at FF, so the inputs are padded against a reference that much earlier than the constraints give.
+set shift_inputs [get_ports {meas_* s_axil_* s_axis_* scan_en scan_in*} -filter "direction == input"]
+set_input_delay {*}[at_mean_arrival scan_clk] -min -[expr {21 - $shift_hold_margin}] $shift_inputs
 read_spef $build_dir/11_drt_open.spef
 
 proc report_modes {file label} {
@@ -60,9 +69,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The port budgets count from the top's own registers here and in sign-off, but from the registers of both
-# levels in flat timing, where top-level inputs read up to 14 ps worse at FF. The margin covers that.
-set shift_hold_margin 16
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $shift_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
