@@ -102,6 +102,19 @@ foreach inst $changed {
     }
   }
 }
+# A short between two nets that the routing stage left is routed again with them. The markers at the
+# measurement pins are between a pin and the die's notch, and are left to the pending list.
+set markers [open $build_dir/reports/11_drt.drc.rpt]
+foreach {all first second} [regexp -all -inline -line {^\s*srcs: net:(\S+) net:(\S+)\s*$} [read $markers]] {
+  foreach name [list $first $second] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  puts "shift hold repair: nets $first and $second routed again for the short between them"
+}
+close $markers
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
