@@ -22,11 +22,11 @@ tegmine_awg,core_area_um2,68133.6
 tegmine_awg,die_area_um2,68389.8
 tegmine_awg,excepted_endpoints,1303
 tegmine_awg,exceptions,18
-tegmine_awg,hold_slack_ns,0.001752
+tegmine_awg,hold_slack_ns,0.008119
 tegmine_awg,max_delays_ns,2.6896
 tegmine_awg,period_ns,0.6896
 tegmine_awg,power_mw,163.351
-tegmine_awg,setup_slack_ns,0.008519
+tegmine_awg,setup_slack_ns,0.032415
 tegmine_awg,synth_cells,5263
 tegmine_awg,timed_endpoints,12178
-tegmine_awg,wire_length_um,148679
+tegmine_awg,wire_length_um,136355
