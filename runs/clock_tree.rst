@@ -115,3 +115,99 @@ Unchecked
 
 Each figure rests on the typical-only SRAM view. The trunk's wide rule is seen only by extraction, not
 by the estimates the builder and the legs balance with.
+
+Release 1.2: cfg_clk, the divider's scan leg and a fourth core_clk attempt
+==========================================================================
+
+The flat clock report of release 1.1 (``make flat-timing``) gave, at SS:
+
+.. code-block:: text
+
+   func   SS     core_clk          29012      437.1     31.9
+   func   SS     cfg_clk             171      468.8     22.9
+   shift  SS     scan_clk          30318      483.2    390.8
+
+Three causes were read from the layouts and from flat sessions that list every register's arrival
+by unit (a diagnostic copy of the flat timing script's first part, not committed).
+
+cfg_clk
+-------
+
+The cfg tree had six levels for 188 sinks, latency 178 to 204 ps below the cfg mux at the tree stage.
+Nine of its sinks were the lockup latches between the cfg and core parts of the chains, which stood at
+the first core flop of each chain, 180 to 415 um east of the cfg registers in the west column, and the
+builder balanced every cfg register to them. The divider's output net also had a tree of three levels
+ahead of the cfg mux, because it carries the divider's own next state as well.
+
+Fix: each lockup latch stands beside the last flop of the part before it, on whose clock it runs, and
+the divider's output net is left out of the builder. The cfg tree then has four levels, and flat
+cfg_clk insertion at SS falls to 368 ps (337 ps once the legs below were in, 450 ps budget). The long
+hop of each chain now runs from the latch to the next part's first scan pin. The functional constraints
+bound hops out of lockup latches by one core_clk period, and the flow's own relaxation of scan data
+pins for setup now leaves these hops out, so that repair sees the bound. The first layout without that
+missed it by 156 ps in flat timing (a chain of 17 BUFx2 slew buffers on a 415 um hop).
+
+The divider's register in shift mode
+------------------------------------
+
+The divider's register was clocked from the first trunk stage in both modes, 64 ps from the port at SS,
+while every other register lands at 370 to 480 ps. It set the ``scan_clk`` skew of 391 ps alone. An
+RTL wrapper change (commit b923605, the flat report as its reason) puts a ``clock_mux`` in front of the
+register. Its functional input takes the first trunk stage, and the scan-leg stage joins its scan
+input to the core tree node that lands the register on the core registers' mean, like the cfg and load
+legs.
+
+The legs could tap only the trunk and the top's own branches. On the new tree both the cfg and the
+load leg then took the second trunk stage with chains of six and eight BUFx2 stages, which drift across
+corners (flat shift hold at FF -9.9 ps at 100 endpoints, then -1.8 ps). Every node of the core tree is
+now a candidate: a tap on a branch to the channels adds one buffer's input to that net, about a
+picosecond. The legs took a builder node at 233 ps with one and four stages. Their aims moved by what
+flat timing measured on the routed layout (cfg +15 ps, load -29 ps).
+
+==========================================  ==========  ==========  =========  =========  ===============
+Flat at SS, routed (make flat-timing)       core_clk    cfg_clk     scan_clk   scan_clk   shift hold, FF
+                                            insertion   insertion   insertion  skew       (ps)
+==========================================  ==========  ==========  =========  =========  ===============
+release 1.1                                 437.1       468.8       483.2      390.8      +4.0
+lockups beside the cfg part, no divider     437.1       367.8       453.3      362.8      +10.0
+tree
+divider's mux and leg                       438.3       337.5       462.1      50.5       -9.9
+legs on any node, aims moved                433.4       336.6       461.7      53.9       -1.8
+inputs padded in the hold stage             433.5       336.7       461.8      54.0       +5.0
+==========================================  ==========  ==========  =========  =========  ===============
+
+``scan_clk`` skew in the last row is 54.0, 40.6 and 32.8 ps at SS, TT and FF, and functional setup
++9.8 ps flat; sign-off's slack check of that layout gave setup +32.5 ps and hold +9.1 ps. The row
+before it missed flat shift hold at FF on 33 AXI4-Stream inputs, whose reference register in flat
+timing, taken from both levels, read 18 ps before the top's own. The shift hold stage now times the
+inputs against a reference 21 ps earlier than the constraints give, 5 ps beyond its 16 ps margin
+(414 cells from the stage, 335 before).
+
+Attempt four on core_clk insertion: a scripted tree to the channel pins
+-----------------------------------------------------------------------
+
+The plan's revision asks for a tree of equal wire lengths from the trunk to the six channel pins, with
+the builder only for the top's own registers. It was built: a root buffer in the middle of the row on
+the trunk's last net, one branch buffer over each half of the row driving its three pins, and the
+builder for the top's 968 core registers from a buffer beside the root. The tree stage's estimate read
+the pins at 182 to 189 ps, 60 ps earlier than the builder's tree. Routed and extracted, they read
+236 to 256 ps late at SS (flat), against 246 to 256 ps from the builder in release 1.1, and core_clk insertion was 433
+ps with 92 ps of skew, because the top's registers, tapped from the trunk on the estimate, landed 90 ps
+before the channels' latest registers. The estimate misreads these long nets by about 50 ps at each of
+the root and branch stages (49 and 58 ps extracted, against about 23 ps estimated), so the tree's
+balance could not be judged at the tree stage. The attempt was dropped and the builder's tree below
+the trunk kept.
+
+What limits core_clk insertion at SS is the wire from the west pin to the farthest channel pins, about
+450 um, at about 0.5 ps a micron with its buffers (235 to 255 ps), and the channel's own 170 to 180 ps
+inside. The plan's own estimate for the top's part was 200 to 215 ps. Meeting 380 ps would need the
+folded row or a channel tree some 50 ps faster; neither was built.
+
+=========================================================  ===============  ============  =========
+Attempt                                                    To the pins      Insertion     Skew
+=========================================================  ===============  ============  =========
+scripted equal-length tree, builder for the top's own      236 to 256       433           92
+builder below the trunk, release 1.2                       249 to 265       437           27
+=========================================================  ===============  ============  =========
+
+Pins are the late arrival at each channel's first clock buffer, flat at SS.

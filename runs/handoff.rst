@@ -102,3 +102,11 @@ outputs keep the difference of the missing 5% derate on delay arcs (``dac_data``
 659.6 ps flat, earliest 586.8 against 558.0 ps), and the reset and ``cfg_clk_out`` rows are as described
 above. The router's view writer warns that it leaves out path exceptions given with ``-through`` or
 ``-to``, so the views time the top's own scan data pins for setup, which makes them tighter, not looser.
+
+Release 1.2
+-----------
+
+``make handoff`` ran in the clean clone of commit 0ae4e4a after ``make signoff`` on the release 1.2 build
+(``runs/release_1.2.rst``) and wrote every view into ``build/handoff``. ``make pin-table clock-table
+port-table scan-table`` then wrote the integration tables from that build. The comparison of the top's
+Liberty with flat timing (``build/reports/handoff_compare.txt``) was not summarized here again.

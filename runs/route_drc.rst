@@ -106,3 +106,13 @@ the die's south and north edges, in the first layout as in the new one. The rout
 checks M8 and M9, so it gave no marker. The power grid stage now trims every supply shape and pin to the
 die, and no supply shape of the routed DEF lies outside the die or in the notch (commit e157ade, with the
 same timing and router markers).
+
+A short beside the trunk (release 1.2)
+--------------------------------------
+
+With the lockup latches moved and the divider's scan leg, the routing stage left 67 markers: the 66 at
+the measurement pins and one short on M6 at (132.1, 118.3) um between the scan enable's tree (net6) and
+a clock net below the second trunk stage (``clknet_1_0_0_clock_trunk_1``), which the router's last
+rounds did not mend. The shift hold stage, which routes the nets it touched again, now also rips up
+both nets of each short in the routing stage's marker report and routes them again (commit 0ae4e4a).
+After it the top has the 66 markers at the notch pins alone, as before.

@@ -54,6 +54,12 @@ release-1.0            12_final    +13.7 (so)   0         -12.4 (so)  none      
 top-open-extraction    12_final    +8.5 (so)    0         +1.8 (so)   none      66         see record
 flat-sta               12_final    +9.8         0         +10.0       n/a       n/a        n/a
 release-1.1            12_final    +8.5 (so)    0         +1.8 (so)   none      66         1,518
+top-channel-tree       12_final    +9.8         0         -33.6 (sh)  none      66         see record
+top-lockup-beside      12_final    -0.6         -0.6      +10.0       none      66         see record
+top-divider-leg        12_final    +9.8         0         -9.9 (sh)   none      66         see record
+top-leg-any-node       12_final    +9.8         0         -1.8 (sh)   none      67         see record
+top-leg-inputs         12_final    +32.5 (so)   0         +9.1 (so)   none      67         see record
+release-1.2            12_final    +32.4 (so)   0         +8.1 (so)   none      66         1,529
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -77,10 +83,17 @@ flat-sta is the release layout timed flat in OpenSTA, sign-off's timer (``make f
 01c5ee5, setup at SS and hold at FF over both modes, with the router's extraction of the top). Its record
 is ``runs/flat_sta.rst``.
 
+The rows from top-channel-tree to top-leg-inputs are the layouts behind release 1.2, each timed flat
+(``make flat-timing``: setup at SS, hold in shift mode at FF where marked (sh)); top-leg-inputs was also
+read by ``signoff run --only slack``. Their record is the last part of ``runs/clock_tree.rst``.
+top-channel-tree is the scripted tree to the channel pins, which was dropped. release-1.2 is the whole
+sign-off of release 1.2 (design of commit 0ae4e4a, SIGNOFF PASS at both levels), recorded in
+``runs/release_1.2.rst``; its hold is shift mode at FF.
+
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
-``runs/ir_drop.rst``, ``runs/flat_sta.rst``.
+``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.

@@ -235,3 +235,15 @@ exceptions check passes. A first version that found the core_clk registers with 
 the timing graph inside ``read_sdc``, and the flow check counted the graph's library warnings against
 the SDC; the list is now every top-level SI pin, since each chain runs from load_clk to cfg_clk to
 core_clk and no hop from a core_clk register ends in another clock.
+
+Inputs against the flat reference (release 1.2)
+-----------------------------------------------
+
+With the divider's scan leg and the legs on any node of the core tree, flat timing missed shift hold
+at FF by 1.8 ps at 33 AXI4-Stream inputs into ``u_loader.fifo_data`` (``s_axis_tdata[58]``: input
+external delay 257.3 ps, the flat reference register, against a capture at 305.4 ps), while the stage's
+own view, whose reference is one of the top's registers, passed them with its 16 ps margin. The stage
+now times the inputs in shift mode against a reference 5 ps earlier than the constraints give, 21 ps
+below the top's reference in all. A first try that raised the whole margin to 24 ps took 1,424 cells,
+because it pads functional hold too; the input offset took 414 (335 before). Flat shift hold at FF
+became +5.0 ps.
