@@ -116,8 +116,12 @@ sign-off.
        least 80 ps.
      - medium
      - A matched delay in the scan leg of the cfg mux, the load root padded to
-       the core latency, and ``scan_clk`` measured as one domain.
-     - clock report in ``shift``
+       the core latency, and ``scan_clk`` measured as one domain. Revised: the
+       legs take ``scan_clk`` from the core tree (row 17), and the divider's
+       register, which the bypass left at the core root, has a clock mux and
+       a scan leg of its own.
+     - flat ``scan_clk`` skew at SS, TT and FF (``make flat-timing``);
+       ``runs/clock_tree.rst``
    * - 12
      - Padding the ``load_clk`` root to the core latency, which balances
        ``scan_clk`` in shift, also delays ``load_clk`` in ``func``: 565 ps at
@@ -164,7 +168,8 @@ sign-off.
        cfg registers 45 to 50 ps ahead of the core registers at FF.
      - medium
      - In shift the load and cfg muxes take ``scan_clk`` from a node of the
-       core tree, with SLVT stages in the legs.
+       core tree, with SLVT stages in the legs. Any node of the tree may be
+       the tap, so the legs need few stages.
      - flat ``scan_clk`` figures at SS, TT and FF; shift hold at FF
    * - 18
      - An east-west trunk on M7 cannot be routed, and on M6 the 380 ps target

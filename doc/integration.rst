@@ -11,9 +11,9 @@ ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
-Both levels give SIGNOFF PASS in release 1.1, but the clock insertion and
-shift-mode skew figures listed under *Open items* are not met. Figures come
-from the routed layouts of release 1.1 (the design of commit 9086fea), read by
+Both levels give SIGNOFF PASS in release 1.2, but the clock insertion figures
+listed under *Open items* are not met. Figures come
+from the routed layouts of release 1.2 (the design of commit 0ae4e4a), read by
 the make target named with each figure, and each table names the run and make
 target that wrote it. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
@@ -91,18 +91,17 @@ scripted trunk of two BUFx24 SLVT buffers along the spine band, one beside the
 mux and one about 132 um east, to the middle of the channel row. Below the
 trunk the tree builder makes the branches to the six channel clock pins and
 the leaf trees of the top's own registers, balanced to the channels' registers.
-In the routed layout the top takes 246 to 256 ps at SS from the pin to a
-channel's clock pin (insertion report of the final stage), and the rest of the
+In the routed layout the top takes 249 to 265 ps at SS from the pin to a
+channel's clock pin (flat timing of release 1.2), and the rest of the
 insertion lies inside the channel.
 
-The divider is clocked from the first trunk stage, and cfg_clk has a tree of
-its own below the cfg mux, balanced to the core registers. ``load_clk`` has its
-own tree from its pin, with no padding. In shift mode the cfg mux takes
-``scan_clk`` from the end of the trunk and the load mux from a branch of the
-top's own tree below it, each through SLVT stages, so that the cfg and load
-registers share cells and wire with the core registers. On the routed layout
-they land 19 and 51 ps after the core registers at SS. The divider's
-register stays on the first trunk stage in this mode too.
+The divider's clock mux takes the first trunk stage, and cfg_clk has a tree
+of its own below the cfg mux, balanced to the core registers. ``load_clk`` has
+its own tree from its pin, with no padding. In shift mode the cfg, load and
+divider muxes take ``scan_clk`` from nodes of the core tree, each through a few
+SLVT stages, so that their registers share cells and wire with the core
+registers. ``scan_clk`` skew over all registers is 57, 44 and 35 ps at SS, TT
+and FF.
 
 Insertion at the pins
 ---------------------
@@ -125,17 +124,17 @@ With the functional SDC's driving cell at the pin, flat timing
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  437.1                31.9        380
-cfg_clk       468.8                22.9        450
-``load_clk``  181.9                 8.5        380
+``core_clk``  437.1                26.8        380
+cfg_clk       336.7                 4.5        450
+``load_clk``  186.5                 4.5        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
-each domain and for ``scan_clk`` over all registers in shift mode. ``load_clk``
-and every functional skew meet them at every corner, and ``core_clk`` and
-cfg_clk meet them at TT and FF (360 and 365 ps at TT). ``core_clk`` and cfg_clk
-insertion at SS and ``scan_clk`` skew in shift mode are missed (see *Open
-items*). A new clock tree changes these figures, and ``make clock-table``
+each domain and for ``scan_clk`` over all registers in shift mode. ``load_clk``,
+cfg_clk, every functional skew and the ``scan_clk`` skew meet them at every
+corner, and ``core_clk`` meets them at TT and FF (356 ps at TT). ``core_clk``
+insertion at SS, and ``scan_clk`` insertion in shift mode at SS, are missed
+(see *Open items*). A new clock tree changes these figures, and ``make clock-table``
 writes the tables again.
 
 The forwarded cfg_clk_out
@@ -258,12 +257,12 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of release 1.1) measured:
+script (``make ir`` on the routed layouts of release 1.2) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
-VDD    0.66%       1.43%        2.08%         3%
+VDD    0.66%       1.80%        2.46%         3%
 VSS    0.66%       1.74%        2.40%         3%
 =====  ==========  ===========  ============  ======
 
@@ -291,8 +290,8 @@ from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
 
 Shift mode meets setup and hold at every corner. Sign-off of the top gives
-+21.1, +9.3 and +1.8 ps of hold at SS, TT and FF, and flat timing of both
-levels +25.9, +16.7 and +4.0 ps (``make flat-timing``, ``make hold-tt``).
++38.0, +21.3 and +8.1 ps of hold at SS, TT and FF, and flat timing of both
+levels +32.0, +17.1 and +3.5 ps (``make flat-timing``, ``make hold-tt``).
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -345,22 +344,21 @@ The first three items stand in ``signoff/pending`` with their figures, and
 the rest come from the comparison of the hand-off views with flat timing
 (``make handoff-compare``).
 
-* ``core_clk`` and cfg_clk insertion miss their limits at SS, with 437 ps
-  against 380 ps and 469 ps against 450 ps flat. ``scan_clk`` reaches 483 ps in
-  shift mode at SS (390 ps at TT), against the same 380 ps, with the load
-  registers' scan leg 51 ps after the core registers. Three trunk structures and three divider taps were tried,
-  and the fallback of a row folded into two rows of three is not built.
-* ``scan_clk`` skew in shift mode is 391 ps at SS (317 ps at TT, 279 ps at FF)
-  over all registers, against 60 ps, because the divider's register stays on
-  the first trunk stage, about 300 ps ahead of its neighbours. Without it the
-  spread is that of the functional domains and the scan legs.
+* ``core_clk`` insertion misses its limit at SS, with 437 ps against 380 ps
+  flat, and ``scan_clk`` reaches 465 ps in shift mode at SS (374 ps at TT),
+  against the same 380 ps. The top's part is set by the wire from the west pin
+  to the farthest channel pins. Three trunk structures and a scripted tree of
+  equal wire lengths to the channel pins were tried, and the fallback of a row
+  folded into two rows of three is not built.
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
-  stands in for the router there, and passes on release 1.1. The
+  stands in for the router there, and passes on release 1.2. The
   earlier fault of M7 straps below the die is fixed.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate. At SS the DAC buses' latest output is 30.8 ps short, the AXI4-Lite
+  derate. At SS, in the comparison of release 1.1 (``runs/handoff.rst``; release
+  1.2's was built by ``make handoff`` but not summarized again), the DAC buses'
+  latest output was 30.8 ps short, the AXI4-Lite
   outputs' up to 35.9 ps and the ``core_clk`` tree path 20.7 ps, so the chip
   must derate the block's delay arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of

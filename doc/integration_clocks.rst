@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run release 1.1 (design of commit 9086fea)
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 0ae4e4a
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 56.8
-     - 412.9
+     - 72.1
+     - 412.7
      - 29012
-     - 433.6
-     - 32.0
+     - 433.2
+     - 26.8
    * - cfg_clk
      - SS
-     - 398.8
-     - 456.4
+     - 293.6
+     - 318.9
      - 171
-     - 465.1
-     - 23.0
+     - 334.9
+     - 4.5
    * - load_clk
      - SS
-     - 133.5
-     - 162.6
+     - 140.2
+     - 161.0
      - 1134
-     - 166.8
-     - 8.6
+     - 169.1
+     - 4.5
    * - scan_clk (shift)
      - SS
      - none
      - none
      - 30318
-     - 483.2
-     - 390.8
+     - 465.4
+     - 57.4
    * - core_clk
      - TT
-     - 46.0
-     - 340.9
+     - 55.6
+     - 336.7
      - 29012
-     - 357.9
-     - 32.7
+     - 353.5
+     - 25.1
    * - cfg_clk
      - TT
-     - 308.2
-     - 358.0
+     - 217.5
+     - 237.6
      - 171
-     - 362.8
-     - 21.2
+     - 249.5
+     - 5.0
    * - load_clk
      - TT
-     - 101.5
-     - 126.7
+     - 108.3
+     - 126.3
      - 1134
-     - 127.8
-     - 9.0
+     - 132.6
+     - 7.4
    * - scan_clk (shift)
      - TT
      - none
      - none
      - 30318
-     - 389.8
-     - 316.6
+     - 373.6
+     - 43.8
    * - core_clk
      - FF
-     - 40.4
-     - 304.1
+     - 46.6
+     - 299.7
      - 29012
-     - 319.3
-     - 33.8
+     - 314.7
+     - 26.5
    * - cfg_clk
      - FF
-     - 259.6
-     - 305.6
+     - 174.4
+     - 192.0
      - 171
-     - 308.2
-     - 20.4
+     - 201.6
+     - 5.4
    * - load_clk
      - FF
-     - 84.5
-     - 107.9
+     - 91.5
+     - 109.0
      - 1134
-     - 108.9
-     - 11.2
+     - 114.5
+     - 10.1
    * - scan_clk (shift)
      - FF
      - none
      - none
      - 30318
-     - 342.1
-     - 278.7
+     - 324.1
+     - 35.4
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 432.5
-     - 489.8
+     - 332.2
+     - 377.7
    * - TT
-     - 334.1
-     - 375.0
+     - 242.4
+     - 277.7
    * - FF
-     - 280.4
-     - 312.8
+     - 192.4
+     - 221.2

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the routed DEF of run release 1.1 (design of commit 9086fea) (make pin-table). Do not edit.
+.. Written by scripts/pin_table.tcl from the routed DEF of run 0ae4e4a (make pin-table). Do not edit.
 
 .. list-table::
    :header-rows: 1

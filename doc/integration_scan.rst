@@ -1,4 +1,4 @@
-.. Written by scripts/scan_table.tcl from the stitching reports of run release 1.1 (design of commit 9086fea) (make scan-table).
+.. Written by scripts/scan_table.tcl from the stitching reports of run 0ae4e4a (make scan-table).
    Do not edit.
 
 .. list-table::

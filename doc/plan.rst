@@ -489,7 +489,9 @@ cfg domain keeps its state.
 A ``clock_mux`` at each of the three roots (core, cfg after the divider, and
 load) selects ``scan_clk`` when ``test_mode`` is 1. In that case the divider
 is bypassed, and the cfg root receives ``scan_clk`` through a delay matched to
-the divider path.
+the divider path. A fourth ``clock_mux`` in front of the divider's own register
+gives that register a ``scan_clk`` input of its own, so that in shift mode it is
+clocked with the other registers rather than at the core root.
 
 Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R, with the
 test enable driven by ``scan_en``. A channel gates its datapath (successor
@@ -671,10 +673,13 @@ routed with a rule five tracks wide. Below the trunk the tree builder makes the 
 channel clock pins and the leaf trees of the top's own core registers, balanced to the channels'
 registers by the channels' timing views.
 
-The insertion at SS splits as about 205 to 255 ps from the pin to a channel's clock pin and about
-165 to 185 ps inside the channel (routed, register mean to latest). The sum meets 380 ps at TT and FF
-but not at SS, where the layout of the release reads 419 ps (see ``runs/clock_tree.rst``). The fallback
-of a row folded into two rows of three was not built.
+The insertion at SS splits as about 250 to 265 ps from the pin to a channel's clock pin and about
+170 to 185 ps inside the channel (routed, register mean to latest). The sum meets 380 ps at TT and FF
+but not at SS, where release 1.2 reads 437 ps flat. A scripted tree with equal wire lengths from the
+row's middle to the six pins reached them no earlier (236 to 256 ps at SS, against 246 to 256 ps from
+the builder in release 1.1), because the top's part is set by the wire from the west pin to the farthest channel
+pins, about 450 um (see ``runs/clock_tree.rst``). The fallback of a row folded into two rows of three
+was not built.
 
 Each SRAM is clocked by a buffer of its own, fed a few levels above the leaf nearest its clock pin, so
 that it is clocked 20 to 40 ps ahead of the registers. The SRAM inputs need 50 ps of hold at every
@@ -682,20 +687,22 @@ corner and have about 450 ps of setup slack, while the read path gains setup and
 covers its own hold. Skew counts the registers of a domain, and the SRAM offsets are reported apart,
 at SS, TT and FF.
 
-The divider is clocked from the first trunk stage, and the builder balances the cfg tree below the cfg
-mux to the core registers, because a later arrival would make the core-to-cfg paths hold-critical at
-FF. ``cfg_clk_out`` is taken from the cfg leaf whose registers' mean arrival is nearest that of all cfg
-registers. ``load_clk`` has its own tree from its pin, built first, with no padding, so its gated FIFO
-branches are balanced with the rest.
+The divider's mux takes the first trunk stage in functional mode, and the cfg tree starts at the cfg
+mux, balanced by the builder to the core registers, because a later arrival would make the
+core-to-cfg paths hold-critical at FF. The divider's output also feeds its own next state and stays
+one net without a tree. The lockup latches between the cfg and core parts of the chains run on
+cfg_clk and stand beside the last cfg flop of their chain, so the cfg tree stays in the west column
+with four levels. ``cfg_clk_out`` is taken from the cfg leaf whose registers' mean arrival is nearest
+that of all cfg registers. ``load_clk`` has its own tree from its pin, built first, with no padding, so
+its gated FIFO branches are balanced with the rest.
 
-In shift mode the cfg and load muxes take ``scan_clk`` from a node of the core tree (the trunk or the
-top's own branches), with SLVT stages in the legs, so that the cfg and load registers share the
-trunk's wire and cells and track it across corners. The divider's register stays on the first trunk
-stage in this mode and is the one register clocked far ahead of its neighbours. The legs are aimed
-before routing, on estimated wires, so they can land tens of picoseconds off the core registers once
-routed. The shift-mode port budgets count from the top's mean arrival, which moves with them, and the
-shift-mode hold stage repairs what is left on the routed layout, timed on the same parasitics as
-sign-off.
+In shift mode the cfg, load and divider muxes take ``scan_clk`` from a node of the core tree, any node
+whose arrival lets the leg land its registers on the core registers' mean at SS with the fewest SLVT
+stages, so that the cfg, load and divider registers share the trunk's wire and cells and track it
+across corners. The legs are aimed before routing, on estimated wires, and each aim carries the offset
+that flat timing measured on the routed layout. The shift-mode port budgets count from the top's mean
+arrival, which moves with them, and the shift-mode hold stage repairs what is left on the routed
+layout, timed on the same parasitics as sign-off.
 
 Power grid and IR drop
 ======================
@@ -721,8 +728,8 @@ most 10% longer than the shortest. Chain k starts at ``scan_in[k]`` on the
 west edge, passes the top's segment k and then segment k of each channel in
 channel order, and ends at ``scan_out[k]`` on the east edge. Each level splits
 its own flops into 16 segments of equal length, which balances the chains. A
-lockup latch is placed wherever a chain changes clock domain and at each
-channel's scan exit. The RTL ties ``scan_out`` low, and the flow stitches the
+lockup latch is placed wherever a chain changes clock domain, beside the last
+flop before the change, and at each channel's scan exit. The RTL ties ``scan_out`` low, and the flow stitches the
 chains after a first global placement. ``scan_en`` is buffered as a tree from
 its pin and drives the test enable of each clock gate.
 
