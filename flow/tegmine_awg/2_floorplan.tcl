@@ -13,17 +13,19 @@ source $::env(SET_RC)
 set block [ord::get_db_block]
 set tech [$block getTech]
 
-# outline from the channel row
+# outline from the two channel rows
 set channel_list [channels]
 set count [llength $channel_list]
+if {$count % [llength $channel_row_orients]} {
+  error "$count channels do not fill [llength $channel_row_orients] rows"
+}
+set per_row [expr {$count / [llength $channel_row_orients]}]
 set master [[lindex $channel_list 0] getMaster]
 set channel_width [microns [$master getWidth]]
 set channel_height [microns [$master getHeight]]
 # each channel stands a whole number of M5 tracks from the last, so all their pins lie on the top's tracks
 set channel_pitch [snap_up [expr {$channel_width + $channel_gap}] $channel_pitch_grid]
-set row_length [expr {$count * $channel_pitch - ($channel_pitch - $channel_width)}]
-set die_width [snap_up [expr {$west_margin + $row_length + $east_margin}] $layout_grid]
-set notch_x [snap_up [expr {$west_margin + $channel_width + $channel_gap / 2.0}] $layout_grid]
+set row_length [expr {$per_row * $channel_pitch - ($channel_pitch - $channel_width)}]
 
 proc ports_matching {patterns} {
   set names {}
@@ -83,99 +85,170 @@ foreach channel $channel_list {
 }
 set column_area [expr {$top_area - $fenced_total + $other_ports * $buffer_area}]
 
-# One band of rows under the channel row holds a buffer for each DAC output, below its channel's pin.
-# The channel stands above it a whole number of M2, M4 and M6 tracks from the die's edge, as its pins need.
+# A band of rows under the south row holds a buffer for each DAC output below its pin, in two rows so that
+# neighbours never push each other away, and a repeater below each of the south row's DAC pins. The south
+# row stands above it a whole number of M2, M4 and M6 tracks from the die's edge, as its pins need.
 set dac_outputs [expr {($channel_outputs - $scan_chains) / $count}]
-set port_rows [expr {int(ceil($dac_outputs * [microns [$buffer_master getWidth]] / ($column_density * $channel_width)))}]
+set dac_buffer_master [[ord::get_db] findMaster $dac_port_buffer]
+set repeater_master [[ord::get_db] findMaster $dac_repeater]
+set repeater_width [expr {$per_row * $dac_outputs * [microns [$repeater_master getWidth]]}]
+set port_rows [expr {2 + int(ceil($repeater_width / ($column_density * $row_length)))}]
 set port_band_top [expr {$edge_row_margin + $port_rows * $row_height}]
-set channel_y [snap_up [expr {$port_band_top + $channel_keepout_y}] $channel_height_grid]
-set spine_bottom [snap_up [expr {$channel_y + $channel_height + $channel_keepout_y}] $row_height]
+set south_y [snap_up [expr {$port_band_top + $channel_keepout_y}] $channel_height_grid]
+set spine_bottom [snap_up [expr {$south_y + $channel_height + $channel_keepout_y}] $row_height]
 
-# The spine band holds the largest fence at its density, plus its top row, which is trimmed at the notch.
-# The column above it holds the rest of the top's cells and the west and notch port buffers.
+# The spine band between the rows holds the south row's fences in its lower half and the north row's in
+# its upper half, each at its density. The north row is mirrored, so that its clock and control pins face
+# the band, and its top edge stands on the track grid, since mirroring turns its side pins about it.
 set fence_rows [expr {int(ceil($fence_area / ($spine_density * $spine_fence_width * $row_height)))}]
-set spine_rows [expr {$fence_rows + 1}]
-set column_width [expr {$notch_x - $notch_clearance}]
-set column_rows [expr {int(ceil($column_area / ($column_density * $column_width * $row_height)))}]
-set notch_y [format %.3f [expr {$spine_bottom + $spine_rows * $row_height}]]
+set spine_rows [expr {2 * $fence_rows}]
+set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
+set north_top [snap_up [expr {$spine_top + $channel_keepout_y + $channel_height}] $channel_height_grid]
 
-# The west edge must also hold its pins, from the top corner down to the clock pins in the spine band.
+# The north row's DAC pins face the north edge, so a band of rows above it holds a repeater for each.
+set north_outputs [expr {($count - $per_row) * $dac_outputs}]
+set north_rows [expr {int(ceil($north_outputs * [microns [$repeater_master getWidth]] / ($column_density * $row_length)))}]
+set north_band_bottom [snap_up [expr {$north_top + $channel_height_grid + $channel_keepout_y}] $row_height]
+set die_height [format %.3f [expr {$north_band_bottom + $north_rows * $row_height + $edge_row_margin}]]
+
+# The west column beside the south row holds the rest of the top's cells and the west and notch port
+# buffers. The north row starts at the west margin, so the south row stands a column's width further east,
+# and the notch takes the north-east corner beside the north row. The notch starts one row above the band,
+# because a rail on its edge would lie half outside the die.
+set column_height [expr {$spine_bottom - $port_band_top}]
+set column_width [expr {max($row_min_width + $channel_keepout_x, $column_area / ($column_density * $column_height))}]
+set south_x [snap_up [expr {$column_width + $channel_keepout_x}] $channel_pitch_grid]
+set die_width [snap_up [expr {$south_x + $row_length + $east_margin}] $layout_grid]
+set notch_x [snap_up [expr {$west_margin + $row_length + $channel_gap / 2.0}] $layout_grid]
+set notch_y [format %.3f [expr {$spine_top + $row_height}]]
+
+# The west edge holds its pins from the clock pins in the band down the column.
 set pin_step [expr {$pin_step_tracks * [microns [[$tech findLayer $pin_layer_horizontal] getPitch]]}]
-set clock_top [expr {($spine_bottom + $notch_y) / 2.0 + $pin_step * ([llength $west_clock_pins] - 1) / 2.0}]
+set clock_top [expr {($spine_bottom + $spine_top) / 2.0 + $pin_step * ([llength $west_clock_pins] - 1) / 2.0}]
 set west_ports [ports_matching $west_pins]
-set pins_top [expr {$clock_top + $pin_step * ([llength $west_ports] + 1) + $meas_corner_clearance}]
-set pin_rows [expr {int(ceil(($pins_top - $edge_row_margin - $notch_y) / $row_height - 1e-9))}]
-set column_rows [expr {max($column_rows, $pin_rows)}]
-set die_height [format %.3f [expr {$notch_y + $column_rows * $row_height + $edge_row_margin}]]
+set pins_bottom [expr {$clock_top - $pin_step * ([llength $west_clock_pins] + [llength $west_ports])}]
+if {$pins_bottom < $port_band_top} {
+  error "the west edge holds [llength $west_ports] pins only down to $pins_bottom um"
+}
 puts [format "contents: fence %.1f um2 (largest of %d) at %.0f%%, column %.1f um2 at %.0f%%, %d DAC buffers a channel" \
   $fence_area $count [expr {100 * $spine_density}] $column_area [expr {100 * $column_density}] $dac_outputs]
-puts "rows: port band $port_rows, spine band $spine_rows, west column $column_rows ($pin_rows for its [llength $west_ports] pins)"
-puts "outline: $count channels, die $die_width x $die_height, notch from ($notch_x, $notch_y)"
+puts [format "rows: port band %d, spine band %d, north band %d, west column %.2f um wide" $port_rows $spine_rows $north_rows $column_width]
+puts "outline: $count channels in two rows, die $die_width x $die_height, notch from ($notch_x, $notch_y)"
 
 # The readout discriminator takes the northeast corner, so the die and core are one L-shaped polygon.
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 initialize_floorplan -die_area $outline -core_area $outline -site $site
 source $::env(TRACKS)
 
-# channel row
+# The north row's top edge, about which mirroring turns the channel's side pins, moves up until those pins
+# lie on the top's tracks.
+proc mirrored_on_tracks {top} {
+  set block [ord::get_db_block]
+  foreach mterm [$::master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin lines step
+    if {($top - ([$box yMin] + [$box yMax]) / 2 - $origin) % $step} {
+      return 0
+    }
+  }
+  return 1
+}
+set top [dbu $north_top]
+while {![mirrored_on_tracks $top]} {
+  incr top
+}
+set north_y [format %.4f [expr {[microns $top] - $channel_height}]]
+
+# channel rows: channel 0 at the south-west, the north row from the west again
 set index 0
 foreach inst $channel_list {
-  set x [format %.3f [expr {$west_margin + $index * $channel_pitch}]]
-  place_macro -macro_name [$inst getName] -location [list $x $channel_y] -orientation $channel_orient -exact
+  set row [expr {$index / $per_row}]
+  set column [expr {$index % $per_row}]
+  if {$row == 0} {
+    set x [expr {$south_x + $column * $channel_pitch}]
+    set y $south_y
+  } else {
+    set x [expr {$west_margin + $column * $channel_pitch}]
+    set y $north_y
+  }
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $y] \
+    -orientation [lindex $channel_row_orients $row] -exact
   $inst setPlacementStatus FIRM
   incr index
 }
 
-# Rows under the channels and in the gaps between them are removed, which leaves the port band, the spine
-# band and the west column.
+# every channel pin on the top's tracks
+foreach inst $channel_list {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$grid getGridPatternY 0] origin lines step
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lassign [$grid getGridPatternX 0] origin lines step
+    }
+    if {($centre - $origin) % $step} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] lies off the [$layer getName] tracks"
+    }
+  }
+}
+
+# Rows under and between the channels are removed, which leaves the port band, the west column and the
+# spine band.
 cut_rows -endcap_master $tap_cell -halo_width_x $channel_keepout_x -halo_width_y $channel_keepout_y \
   -row_min_width $row_min_width -row_min_height $row_min_height
 
 # Rows keep off the outline, because a rail on the die's edge would lie half outside it with its vias,
 # and the router treats the notch as an obstruction, against which a rail's end breaks the end-of-line
-# rule. The top row of the spine band, whose upper rail would lie on the notch's south edge, keeps only
-# its part under the west column.
+# rule. No row stands above the spine band.
 set block [ord::get_db_block]
-set row_end [dbu $column_width]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < [dbu $edge_row_margin] || [$box yMax] > [dbu $die_height] - [dbu $edge_row_margin]} {
+  if {[$box yMin] < [dbu $edge_row_margin] || [$box yMax] > [dbu $spine_top]} {
     odb::dbRow_destroy $row
-    continue
-  }
-  if {[$box yMax] <= [dbu $notch_y] - [dbu $row_height] || [$box xMax] <= $row_end} {
-    continue
-  }
-  set site_master [$row getSite]
-  set sites [expr {($row_end - [$box xMin]) / [$site_master getWidth]}]
-  lassign [$row getOrigin] origin_x origin_y
-  set name [$row getName]
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site_master $origin_x $origin_y $orient $direction $sites $spacing
   }
 }
 
-# cut_rows takes out every row under the channel row, so the port band's rows are made again
+# the port band's rows run the die's whole width
 set site_master [[lindex [$block getRows] 0] getSite]
 set sites [expr {[dbu $die_width] / [$site_master getWidth]}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= [dbu $port_band_top]} {
+    odb::dbRow_destroy $row
+  }
+}
+proc new_row {name x y sites} {
+  set site_master [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set orient [expr {($y / [dbu $::row_height]) % 2 ? "MX" : "R0"}]
+  odb::dbRow_create [ord::get_db_block] $name $site_master $x $y $orient HORIZONTAL $sites [$site_master getWidth]
+}
 for {set row 0} {$row < $port_rows} {incr row} {
-  set y [expr {[dbu $edge_row_margin] + $row * [dbu $row_height]}]
-  set orient [expr {($y / [dbu $row_height]) % 2 ? "MX" : "R0"}]
-  odb::dbRow_create $block "ROW_port_$row" $site_master 0 $y $orient HORIZONTAL $sites [$site_master getWidth]
+  new_row "ROW_port_$row" 0 [expr {[dbu $edge_row_margin] + $row * [dbu $row_height]}] $sites
 }
 
-# Short rows in the west margin carry the row grid on from the port band to the spine band, because the
-# sign-off legality check indexes the rows as one grid from the lowest and stops at a gap. The placement
-# keeps them empty.
+# The north band's rows end short of the notch. Short rows in the west margin carry the row grid on from
+# the spine band to the north band, because the sign-off legality check indexes the rows as one grid from
+# the lowest and stops at a gap. The placement keeps them empty.
+set north_sites [expr {([dbu $notch_x] - [dbu $notch_clearance]) / [$site_master getWidth]}]
+for {set row 0} {$row < $north_rows} {incr row} {
+  new_row "ROW_north_$row" 0 [expr {[dbu $north_band_bottom] + $row * [dbu $row_height]}] $north_sites
+}
 set margin_sites [expr {([dbu $west_margin] - [dbu $channel_keepout_x]) / [$site_master getWidth]}]
-set margin_top [dbu $spine_bottom]
-for {set y [dbu $port_band_top]} {$y < $margin_top} {incr y [dbu $row_height]} {
-  set orient [expr {($y / [dbu $row_height]) % 2 ? "MX" : "R0"}]
-  odb::dbRow_create $block "ROW_margin_$y" $site_master 0 $y $orient HORIZONTAL $margin_sites [$site_master getWidth]
+for {set y [dbu $spine_top]} {$y < [dbu $north_band_bottom]} {incr y [dbu $row_height]} {
+  new_row "ROW_margin_$y" 0 $y $margin_sites
 }
 
 # pins
@@ -224,9 +297,14 @@ proc pin_centre {iterm axis} {
   return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# DAC buses straight below each channel's own pins, in channel order
+# DAC buses on the south edge in channel order, each in its channel's pin order, half a port buffer's width
+# apart. The north row's buses stand under the middle of their own channels, because their nets cross
+# both rows, and the south row's are packed from the west, as far as the order allows.
+set dac_pitch [snap_up [expr {[microns [$dac_buffer_master getWidth]] / 2.0 + 0.2}] $channel_pitch_grid]
+set start $south_x
 set index 0
 foreach inst $channel_list {
+  set bus {}
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "dac_valid"} {
@@ -236,14 +314,29 @@ foreach inst $channel_list {
     } else {
       continue
     }
-    edge_pin $port $pin_layer_vertical S [pin_centre $iterm x]
+    lappend bus [list $port [pin_centre $iterm x]]
   }
+  set width [expr {[llength $bus] * $dac_pitch}]
+  if {$index >= $per_row} {
+    set box [$inst getBBox]
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set start [expr {max($start, $centre - $width / 2)}]
+  }
+  set position [expr {$start + $dac_pitch / 2}]
+  foreach entry [lsort -real -index 1 $bus] {
+    edge_pin [lindex $entry 0] $pin_layer_vertical S $position
+    set position [expr {$position + $dac_pitch}]
+  }
+  set start [expr {$start + $width + $dac_pitch}]
   incr index
+}
+if {$start > $die_width} {
+  error "the DAC buses run past the die's east edge"
 }
 
 # scan outputs on the east edge, centred on the spine band, whose east end holds their buffers
 set scan_outputs [ports_matching {scan_out*}]
-set position [expr {($spine_bottom + $notch_y) / 2.0 + $pin_step * ([llength $scan_outputs] - 1) / 2.0}]
+set position [expr {($spine_bottom + $spine_top) / 2.0 + $pin_step * ([llength $scan_outputs] - 1) / 2.0}]
 foreach port $scan_outputs {
   edge_pin $port $pin_layer_horizontal E $position
   set position [expr {$position - $pin_step}]
@@ -272,8 +365,7 @@ foreach port $west_clock_pins {
   set position [expr {$position - $pin_step}]
 }
 
-# AXI4-Lite, AXI4-Stream, resets and test on the west edge, from the top corner down to the clock pins
-set position [expr {$die_height - $meas_corner_clearance}]
+# AXI4-Lite, AXI4-Stream, resets and test on the west edge, down the column from the clock pins
 foreach port $west_ports {
   edge_pin $port $pin_layer_horizontal W $position
   set position [expr {$position - $pin_step}]

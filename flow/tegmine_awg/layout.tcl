@@ -106,9 +106,21 @@ proc report_insertion {file} {
   report_clock_skew >> $file
 }
 
-# Every DAC and scan output is driven by a port buffer of the top, in the port band under its channel's pin
+# the instance that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# Every DAC and scan output is driven by a port buffer of the top, in the port band under the south row
 # or at the east end of the spine band. No repair may move, resize or add to them: a cell added on a DAC
-# net could only be legalized outside the port band, about a channel's height from its pins.
+# net from the south row could only be legalized outside the port band, about a channel's height from its
+# pins. The north row's DAC nets run from their repeaters in the north band across the spine band, where
+# repair may buffer them.
 proc keep_channel_outputs {} {
   set port_nets [get_nets -of_objects [get_ports {dac_* scan_out*}]]
   set buffers {}
@@ -121,7 +133,12 @@ proc keep_channel_outputs {} {
   }
   set_dont_touch $buffers
   set_dont_touch $port_nets
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == input"]]
+  foreach net [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == input"]] {
+    set drivers [get_cells -quiet -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![string match dac_repeater_* [get_full_name $drivers]]} {
+      set_dont_touch $net
+    }
+  }
 }
 
 # cells of one channel's spine fence: its spine stage and condition select by name, and the select's

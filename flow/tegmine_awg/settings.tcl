@@ -12,7 +12,8 @@ set layout_grid 0.432
 set channel_gap 2.028
 set channel_pitch_grid 0.048
 set channel_height_grid 0.576
-set channel_orient R0
+# south row, then the north row, mirrored so that its clock and control pins face the spine band
+set channel_row_orients {R0 MX}
 set west_margin 2.016
 set east_margin 2.016
 set channel_keepout_x 1.0
@@ -80,6 +81,8 @@ set scan_domain_order {load_clk cfg_clk core_clk}
 # placement
 set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_R
+set dac_port_buffer BUFx6f_ASAP7_75t_SL
+set dac_repeater BUFx12f_ASAP7_75t_SL
 set spine_fence_width 32.0
 set spine_patterns {{g_channel\[%d\].u_spine.*} {u_cond_unit.g_select\[%d\].*}}
 set spine_cone_pins {cond_bit cond_valid}
@@ -110,7 +113,7 @@ set cts_total_budget 380.0
 # floorplan check
 set util_target 63.0
 set util_tolerance 5.0
-set macro_orient {{g_channel*} {R0}}
+set macro_orient {{g_channel*} {R0 MX}}
 set pin_sides {
   {dac_*} S
   {meas_*} notch
