@@ -131,6 +131,7 @@ foreach channel [channels] {
 }
 set spine_y [expr {($south_top + $north_bottom) / 2 / [dbu $row_height] * [dbu $row_height]}]
 set repeater_master [[ord::get_db] findMaster $dac_repeater]
+set band_repeater_master [[ord::get_db] findMaster $dac_band_repeater]
 set repeaters 0
 foreach channel [channels] {
   if {[$channel getOrient] eq "R0"} {
@@ -152,14 +153,14 @@ foreach channel [channels] {
       { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0] getLocation] 0]
     set pin [$channel_pin getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax] - [$repeater_master getWidth]) / 2}]
-    set stages [list [list $pin_x $y $group]]
+    set stages [list [list $pin_x $y $group $repeater_master]]
     if {[$channel getOrient] ne "R0"} {
-      # a second repeater in the spine band, half way along the rest of the net
-      lappend stages [list [expr {($pin_x + $port_buffer_x) / 2}] $spine_y ""]
+      # a second, stronger repeater in the spine band, half way along the rest of the net
+      lappend stages [list [expr {($pin_x + $port_buffer_x) / 2}] $spine_y "" $band_repeater_master]
     }
     foreach stage $stages {
-      lassign $stage x stage_y stage_group
-      set repeater [odb::dbInst_create $block $repeater_master "${prefix}_$repeaters"]
+      lassign $stage x stage_y stage_group stage_master
+      set repeater [odb::dbInst_create $block $stage_master "${prefix}_$repeaters"]
       set net [odb::dbNet_create $block "${prefix}_${repeaters}_in"]
       foreach iterm [$output_net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -86,6 +86,7 @@ set middle_x [mean_x $channel_pins]
 set length [expr {abs($trunk_y - $pin_y) + $middle_x - $pin_x}]
 set stages [expr {int(ceil($length / $trunk_step))}]
 set net $root
+set trunk_nets [list $root]
 for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$pin_x + 3.0 + ($middle_x - $pin_x - 3.0) * $stage / double($stages)}]
   set y [expr {$pin_y + ($trunk_y - $pin_y) * min(1.0, 4.0 * $stage / $stages)}]
@@ -93,13 +94,15 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   [$buffer findITerm A] connect $net
   set net [new_clock_net clock_trunk_$stage]
   [$buffer findITerm Y] connect $net
+  lappend trunk_nets $net
 }
-# The divider's mux takes the first trunk stage, so the cfg tree below it has room to land with the core
-# registers at every corner and cfg_clk's insertion stays within its budget.
+# The divider's mux takes the trunk ahead of its last stage, whose net the builder balances with the
+# registers, so the cfg tree below it has room to land with the core registers at every corner and
+# cfg_clk's insertion stays within its budget.
 set divider_clock [[$block findInst $divider_clock_mux] findITerm A1]
 foreach sink $sinks {
   if {$sink eq $divider_clock} {
-    $sink connect [$block findNet $divider_trunk_net]
+    $sink connect [lindex $trunk_nets end-1]
   } else {
     $sink connect $net
   }

@@ -83,6 +83,7 @@ set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_R
 set dac_port_buffer BUFx6f_ASAP7_75t_SL
 set dac_repeater BUFx12f_ASAP7_75t_SL
+set dac_band_repeater BUFx16f_ASAP7_75t_SL
 set spine_fence_width 32.0
 set spine_patterns {{g_channel\[%d\].u_spine.*} {u_cond_unit.g_select\[%d\].*}}
 set spine_cone_pins {cond_bit cond_valid}
@@ -96,7 +97,6 @@ set cfg_clock_mux u_clock_reset.u_cfg_mux.u_mux
 set load_clock_mux u_clock_reset.u_load_mux.u_mux
 set divider_clock_mux u_clock_reset.u_divider_mux.u_mux
 set divider_register {u_clock_reset.u_divider.divided$_DFF_P_}
-set divider_trunk_net clock_trunk_0
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_step 135.0
 set trunk_offset 1.5
