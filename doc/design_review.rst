@@ -151,7 +151,7 @@ sign-off.
      - The channels abut the south edge, so 214 outputs are driven straight
        from the channels and fail the port-buffer check.
      - medium
-     - A band of rows under the channel row holds the DAC buffers, and the
+     - A band of rows under the south row holds the DAC buffers, and the
        scan_out buffers stand at the east end of the spine band.
      - sign-off electrical check; DAC output budget at SS and hold at FF
    * - 16
@@ -176,9 +176,10 @@ sign-off.
        has no margin (379 to 394 ps at SS).
      - medium
      - Trunk on the horizontal layers with a wide rule, about 20 ps out of
-       the channel tree, and the folded row as the fallback.
-     - flat insertion at SS, TT and FF; ``runs/clock_tree.rst`` (SS still
-       misses, see there)
+       the channel tree, and the folded row as the fallback, which is now
+       the floorplan.
+     - flat insertion at SS, TT and FF; ``runs/clock_tree.rst`` (the single
+       row missed at SS, the folded row meets 380 ps at every corner)
    * - 19
      - A channel at 70% and an L at 63% do not go together: the L would be
        at about 65.4%.

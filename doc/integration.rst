@@ -21,23 +21,29 @@ view of the macros, so every timing figure is an estimate.
 Outline and notch
 =================
 
-The block is an L in a bounding box of 474.336 x 144.180 um (68,390 um2,
+The block is an L in a bounding box of 252.288 x 248.400 um (62,668 um2,
 within the specification's 69,400 um2). The south part runs the full width up
-to y = 123.930 um, and the west column is 79.920 um wide and reaches the top of
-the box. The notch, 394.416 x 20.250 um from (79.920, 123.930) to
-(474.336, 144.180), belongs to the readout discriminator. The L itself covers
-60,403 um2. Coordinates are in um from the lower-left corner of the box.
+to y = 129.060 um, and the north part is 237.168 um wide and reaches the top of
+the box. The notch, 15.120 x 119.340 um from (237.168, 129.060) to
+(252.288, 248.400), belongs to the readout discriminator. The L itself covers
+60,864 um2. Coordinates are in um from the lower-left corner of the box.
 
-The six channels, 76.680 x 117.180 um each, stand in one row 1.152 um above
-the south edge, 2.040 um apart, with channel 0 at the west. Between the row and
-the south edge, a port band of one row holds the buffers of the DAC outputs. A
-spine band along the north side of the row holds the top's pipeline stages for
-each channel, the ``core_clk`` trunk and, at its east end, the ``scan_out``
-buffers. The west column holds the register file, the FIFO and loader, the
-clock and reset unit and the buffers of the west and notch pins. No row
-touches the outline. The lowest row stands one row height (0.27 um) above the
-south edge and the highest one row height below the north edge, and the
-column's rows end at x = 79.812 um, 108 nm short of the notch.
+The six channels, 76.680 x 117.180 um each, stand in two rows of three,
+2.040 um apart in a row. Channels 0 to 2 form the south row, from x = 16.032 um
+and 1.728 um above the south edge. Channels 3 to 5 form the north row, from
+x = 2.016 um at y = 129.372 um, mirrored about the x axis (DEF orientation FS),
+so that the clock and control pins of both rows face the spine band between
+them. Between the south row and the south edge, a port band of three rows holds
+the buffers of the DAC outputs and repeaters for the south row's DAC pins, and
+a band of one row above the north row holds repeaters for its DAC pins. The
+spine band holds the top's pipeline stages for each channel, the ``core_clk``
+trunk, the condition unit and, at its east end, the ``scan_out`` buffers. The
+west column beside the south row, 15 um wide, holds the register file, the
+FIFO and loader, the clock and reset unit and the buffers of the west and notch
+pins. No row touches the outline. The lowest row stands one row height
+(0.27 um) above the south edge and the highest one row height below the north
+edge, and the north band's rows end at x = 237.060 um, 108 nm short of the
+notch.
 
 The block has no cell, wire or via in the notch, on any layer, and its
 abstract obstructs M1 to M9 over the L only. The outline layer of its GDS
@@ -56,7 +62,9 @@ Pins
 Signal pins lie on the edges of the L, in the order given (west and east edges
 from south to north, the others from west to east). Positions are pin centres
 along the edge. The DAC buses leave on the south edge in channel order,
-channel 0 at the west, each bus with its 33 pins below its own channel.
+channel 0 at the west, with their pins 0.48 um apart. The buses of the south
+row follow each other from x = 16 um, and each bus of the north row stands
+under the middle of its own channel unless the bus before it pushes it east.
 
 Every output port is driven by a buffer of the top. Each DAC output has a
 BUFx4 in the port band straight below its pin, each ``scan_out`` pin a BUFx4
@@ -87,21 +95,20 @@ Clock trees
 -----------
 
 ``core_clk`` passes the clock mux beside its pin on the west edge and then a
-scripted trunk of two BUFx24 SLVT buffers along the spine band, one beside the
-mux and one about 132 um east, to the middle of the channel row. Below the
-trunk the tree builder makes the branches to the six channel clock pins and
-the leaf trees of the top's own registers, balanced to the channels' registers.
-In the routed layout the top takes 249 to 265 ps at SS from the pin to a
-channel's clock pin (flat timing of release 1.2), and the rest of the
-insertion lies inside the channel.
+scripted trunk buffer (BUFx24 SLVT) beside the mux, which drives the spine band
+to the middle of the two channel rows. Below the trunk the tree builder makes
+the branches to the six channel clock pins and the leaf trees of the top's own
+registers, balanced to the channels' registers. In the routed layout the top
+takes about 140 to 160 ps at SS from the pin to a channel's clock pin, and the
+rest of the insertion lies inside the channel.
 
-The divider's clock mux takes the first trunk stage, and cfg_clk has a tree
-of its own below the cfg mux, balanced to the core registers. ``load_clk`` has
-its own tree from its pin, with no padding. In shift mode the cfg, load and
-divider muxes take ``scan_clk`` from nodes of the core tree, each through a few
-SLVT stages, so that their registers share cells and wire with the core
-registers. ``scan_clk`` skew over all registers is 57, 44 and 35 ps at SS, TT
-and FF.
+The divider's clock mux takes the output of the ``core_clk`` mux, ahead of the
+trunk buffer, and cfg_clk has a tree of its own below the cfg mux, balanced to
+the core registers. ``load_clk`` has its own tree from its pin, with no
+padding. In shift mode the cfg, load and divider muxes take ``scan_clk`` from
+nodes of the core tree, each through a few SLVT stages, so that their
+registers share cells and wire with the core registers. ``scan_clk`` skew over
+all registers is 53, 38 and 29 ps at SS, TT and FF.
 
 Insertion at the pins
 ---------------------
@@ -238,18 +245,17 @@ Power
 The block has one supply pair, VDD and VSS, fed from bump pads on a 50 um
 grid, with one VDD and one VSS pad of 16 um in each 50 x 50 um cell over the
 L. VDD pads are centred at (12.5 + 50i, 12.5 + 50j) um and VSS pads at
-(37.5 + 50i, 37.5 + 50j) um, where the pad lies inside the L. The VSS pads of
-the north row of cells would cross the outline at those places, so each moves
-south within its own cell until it fits. The one in the west column is centred
-at y = 136.18 um and the eight under the notch at y = 115.93 um, so that
-their north edges lie on the die's north edge and on the notch's edge. This
-gives 30 VDD and 27 VSS pads. The chip's bump grid must keep these positions,
-the nine moved VSS pads included.
+(37.5 + 50i, 37.5 + 50j) um, where the pad lies inside the L. The VSS pad of
+the column under the notch in the third row of cells would cross the notch's
+edge at its place, so it moves south within its own cell to y = 121.06 um,
+where its north edge lies on the notch's edge. This gives 25 VDD and 23 VSS
+pads. The chip's bump grid must keep these positions, the moved VSS pad
+included.
 
 Two M9 straps of each net, 12.5 um apart, run under every pad column, so each
-pad lands on both. The straps over the west column reach the north edge, and
-the others stop at y = 122.93 um, 1 um below the notch. The M9 straps, which
-are the block's supply pins, are:
+pad lands on both. The straps west of the notch reach the north edge, and the
+one under the notch (VSS at x = 242.95 um) stops at y = 128.06 um, 1 um below
+the notch. The M9 straps, which are the block's supply pins, are:
 
 .. include:: integration_m9.rst
 

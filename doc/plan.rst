@@ -551,31 +551,49 @@ The outline is an L. The readout discriminator occupies the notch in the
 north-east, which holds no rows or cells of this block, and the measurement
 pins stand on its two inner edges.
 
-* The channel row stands above the south edge in channel order, channel 0 at
-  the west. Neighbouring channels are a whole number of M5 tracks apart, with
-  a gap of at least 2.028 um, and the row stands a whole number of 576 nm (the
-  common pitch of the M2, M4 and M6 tracks) above the edge, so that every
-  channel pin lies on the top's tracks. Each channel keeps 1.0 um free at its
-  sides and 0.54 um above and below.
-* A port band of one row under the channel row holds a buffer for each DAC
-  output, straight below its pin. It is an exclusive region, kept for these
-  buffers.
-* The spine band runs along the north side of the row. It holds each
-  channel's condition select, control and write-bus pipeline stages in a
-  fence 32 um wide above the middle of that channel, and the ``scan_out``
-  buffers at its east end. Its top row stops at the notch.
-* The west column above channel 0 holds the register file, the FIFO and
+* The six channels stand in two rows of three about the spine band. Channels
+  0 to 2 form the south row, from the west, and channels 3 to 5 the north row,
+  also from the west. The north row is mirrored (MX), so that the clock and
+  control pins of both rows face the band and their DAC pins face the die's
+  north and south edges.
+* Neighbouring channels in a row are a whole number of M5 tracks apart, with a
+  gap of at least 2.028 um. The south row stands a whole number of 576 nm (the
+  common pitch of the M2, M4 and M6 tracks) above the south edge. Mirroring
+  turns a channel's side pins about its top edge, so the north row's top edge
+  is moved until those pins lie on the top's tracks, and the floorplan script
+  checks every channel pin against the tracks of its layer. Each channel keeps
+  1.0 um free at its sides and 0.54 um above and below.
+* The west column beside the south row holds the register file, the FIFO and
   loader, the start control, the clock and reset unit and the buffers of the
-  west and notch pins.
-* The condition unit sits at the inner corner of the L.
+  west and notch pins. The north row starts at the west margin, so the south
+  row stands a column's width further east, and the notch takes the corner
+  beside the north row.
+* The spine band between the rows holds each channel's condition select,
+  control and write-bus pipeline stages in a fence 32 um wide beside the middle
+  of that channel, the south row's in its lower half and the north row's in
+  its upper half, and the ``scan_out`` buffers at its east end. The condition
+  unit sits at its east end, at the inner corner of the L.
+* A port band under the south row holds a buffer for each DAC output straight
+  below its pin, in two locked rows so that neighbours never push each other
+  away, and a row of repeaters beside the south row's DAC pins. A north band
+  of one row over the north row holds a repeater beside each of its DAC pins.
+  Both are exclusive regions, kept for these cells.
+
+The north row's DAC nets run about 450 um, down across both rows and along
+the spine band to their ports. Each has a locked BUFx12f repeater beside its
+pin, a BUFx16f in the spine band half way along the rest, and whatever repair
+adds in the band. The south row's repeaters drive their wires to the port
+buffers alone, because a buffer added there could be legalized only far away,
+outside the band under the row.
 
 No row touches the outline. The lowest row stands one row height above the
-south edge and the highest one row height below the north edge, and the
-column's rows end 108 nm short of the notch, because a rail on the die's edge
+south edge and the highest one row height below the north edge, and the north
+band's rows end 108 nm short of the notch, because a rail on the die's edge
 would lie half outside it and the router treats the notch as an obstruction.
-Short rows in the west margin beside the channel row continue the row grid
-from the port band to the spine band, because the sign-off legality check
-needs one unbroken grid. The placement keeps them empty.
+The notch starts one row above the spine band for the same reason. Short rows
+in the west margin beside the north row continue the row grid from the spine
+band to the north band, because the sign-off legality check needs one unbroken
+grid. The placement keeps them empty.
 
 Outline sizes
 -------------
@@ -585,41 +603,39 @@ synthesized netlist, so it follows any channel size. Every flop counts at the
 size of its scan twin and every port at one port buffer. Each band gets the
 rows that its contents need at its density.
 
-=============  ======================================  =======  ========  ========
-Band           Contents                                Density  Rows      Height
-=============  ======================================  =======  ========  ========
-Port band      33 BUFx4 under a channel, 12.5 um       55%      1         0.27 um
-Spine band     largest fence, 41.8 um² in 32 um        30%      17 + 1    4.86 um
-West column    871.3 um² in 84.56 um                   55%      70        18.90 um
-=============  ======================================  =======  ========  ========
+=============  ==========================================  =======  ========  =========
+Band           Contents                                    Density  Rows      Size
+=============  ==========================================  =======  ========  =========
+Port band      198 BUFx6f, 99 BUFx12f                      55%      2 + 1     0.81 um
+Spine band     largest fence, 41.9 um² in 32 um, twice     30%      34        9.18 um
+North band     99 BUFx12f                                  55%      1         0.27 um
+West column    872.8 um² over the south row's height       55%      n/a       15.00 um
+=============  ==========================================  =======  ========  =========
 
-The spine band carries the write bus, the control and the measurement bus
-along the row, 1,107 nets from the column to the channels east of channel 0,
-so its height is set by its wires more than by its cells. At 63% its fences
-would need 9 rows, and global routing then overflowed at the notch corner.
+The spine band carries the write bus, the control and the measurement bus to
+both rows, and the north row's DAC nets along it, so its height is set by its
+wires more than by its cells. At 63% a single row's fences needed 9 rows, and
+global routing then overflowed at the notch corner.
 The column is sized at 55%, which leaves room for the clock tree and hold
-buffers that the flow adds after placement. The column must also hold the
-195 west pins above the clock pins, which needs 64 rows.
+buffers that the flow adds after placement, and its west edge holds the 198
+west pins below the clock pins.
 
-With the present channel of 81.486 x 117.18 um (run top-outline-ports):
+With the channel of 76.68 x 117.18 um (the layout of this release):
 
 ====================================  ======================
 Figure                                Value
 ====================================  ======================
-die                                   503.28 x 143.10 um
-inner corner of the notch             (84.672, 123.93) um
-bounding box                          72,019 um²
-core area of the L                    63,995 um²
-contents at placement                 about 37,300 um²
-utilization at placement              58.3%
+die                                   252.288 x 248.400 um
+inner corner of the notch             (237.168, 129.060) um
+notch                                 15.12 x 119.34 um
+bounding box                          62,668 um²
+core area of the L                    60,864 um²
+utilization at placement              61.3%
 ====================================  ======================
 
-The channel row up to the spine band takes 59,926 um² by itself, more than
-the whole L may have at 63%, so the limit of 69,400 um² on the bounding box
-and the starting utilization of 63% are met only with a narrower channel.
-For a channel of about 76.3 um the same script gives a die of about
-472.2 x 144.2 um, a bounding box of about 68,080 um² and about 62% (an
-estimate, on the contents measured in that run).
+A single row of six channels gave a die of 472.2 x 144.2 um and a bounding
+box of 68,080 um², with about 450 um of clock wire from the west pin to the
+farthest channel pin (release 1.2, ``runs/clock_tree.rst``).
 
 Pins
 ----
@@ -628,19 +644,22 @@ Pins
 Edge                Ports                                       Pins
 ==================  ==========================================  =====
 West                the three clocks side by side at the        198
-                    spine band's height, and from the top
-                    corner down ``cfg_clk_out``, resets,
+                    spine band's height, and from there down
+                    the column ``cfg_clk_out``, resets,
                     AXI4-Lite (106), AXI4-Stream (67),
                     ``test_mode``, ``scan_en``, ``scan_in``
 Notch inner edges   ``meas_valid``, ``meas_result``             33
-South               ``dac_valid``, ``dac_data``, channel k's    198
-                    33 pins straight below channel k's own
+South               ``dac_valid``, ``dac_data`` in channel      198
+                    order, 0.48 um apart
 East                ``scan_out``, centred on the spine band     16
 ==================  ==========================================  =====
 
 The west pins stand two M4 tracks (96 nm) apart and the measurement pins four.
 The clock pins (``load_clk``, ``core_clk``, ``scan_clk``) stand at the spine
-band, where the ``core_clk`` trunk starts along the band. Every output port is driven by a buffer of the top.
+band, where the ``core_clk`` trunk starts along the band. The DAC buses follow
+each other from the south row's west end, and each north-row bus stands under
+the middle of its own channel unless the bus before it pushes it east, because
+those nets cross both rows. Every output port is driven by a buffer of the top.
 
 Channel
 -------
@@ -665,21 +684,17 @@ M7. The top routes on M1 to M7.
 Clock tree
 ==========
 
-The ``core_clk`` mux (named AO22x2 and inverter cells) stands beside the west-edge pin. A trunk of
-two BUFx24 SLVT buffers, one beside the mux and one about 135 um east, carries the clock along the spine
-band towards the middle of the channel row. At SS a buffer stage costs more than the wire between
-stages, so the trunk has few, long stages, and its nets down to the branches over the channels are
-routed with a rule five tracks wide. Below the trunk the tree builder makes the branches to the six
-channel clock pins and the leaf trees of the top's own core registers, balanced to the channels'
-registers by the channels' timing views.
+The ``core_clk`` mux (named AO22x2 and inverter cells) stands beside the west-edge pin. A BUFx24 SLVT
+trunk buffer beside the mux drives the clock along the spine band to the middle of the rows, about
+125 um east, on a rule five tracks wide. Below the trunk the tree builder makes the branches to the six
+channel clock pins, which face the band in both rows, and the leaf trees of the top's own core
+registers, balanced to the channels' registers by the channels' timing views.
 
-The insertion at SS splits as about 250 to 265 ps from the pin to a channel's clock pin and about
-170 to 185 ps inside the channel (routed, register mean to latest). The sum meets 380 ps at TT and FF
-but not at SS, where release 1.2 reads 437 ps flat. A scripted tree with equal wire lengths from the
-row's middle to the six pins reached them no earlier (236 to 256 ps at SS, against 246 to 256 ps from
-the builder in release 1.1), because the top's part is set by the wire from the west pin to the farthest channel
-pins, about 450 um (see ``runs/clock_tree.rst``). The fallback of a row folded into two rows of three
-was not built.
+The insertion at SS splits as about 140 to 160 ps from the pin to a channel's clock pin and about
+170 to 185 ps inside the channel. Flat, it is 326, 261 and 228 ps at SS, TT and FF against 380 ps.
+In a single row of six channels the top's part was 250 to 265 ps, set by about 450 um of wire from the
+west pin to the farthest channel pins, and four trunk and tree structures could not bring it under
+380 ps at SS (see ``runs/clock_tree.rst``).
 
 Each SRAM is clocked by a buffer of its own, fed a few levels above the leaf nearest its clock pin, so
 that it is clocked 20 to 40 ps ahead of the registers. The SRAM inputs need 50 ps of hold at every
@@ -687,8 +702,9 @@ corner and have about 450 ps of setup slack, while the read path gains setup and
 covers its own hold. Skew counts the registers of a domain, and the SRAM offsets are reported apart,
 at SS, TT and FF.
 
-The divider's mux takes the first trunk stage in functional mode, and the cfg tree starts at the cfg
-mux, balanced by the builder to the core registers, because a later arrival would make the
+The divider's mux takes the trunk ahead of its last stage (the mux output, with a single stage) in
+functional mode, because the builder balances the last stage's net with the registers, and the cfg tree
+starts at the cfg mux, balanced by the builder to the core registers, because a later arrival would make the
 core-to-cfg paths hold-critical at FF. The divider's output also feeds its own next state and stays
 one net without a tree. The lockup latches between the cfg and core parts of the chains run on
 cfg_clk and stand beside the last cfg flop of their chain, so the cfg tree stays in the west column

@@ -211,3 +211,46 @@ builder below the trunk, release 1.2                       249 to 265       437 
 =========================================================  ===============  ============  =========
 
 Pins are the late arrival at each channel's first clock buffer, flat at SS.
+
+Attempt five: the folded row
+----------------------------
+
+The plan's fallback was built: the six channels in two rows of three about the
+spine band, the north row mirrored so that its clock and control pins face the band, the west column
+beside the south row and the notch beside the north row. The trunk then runs from the west pin to the
+middle of a 234 um row. The north row's DAC buses cross both rows to the south edge, so every DAC pin has
+a locked repeater beside it, the north nets a second one in the spine band, and the DAC port buffers are
+BUFx6f SLVT in two locked rows under their pins. The north row stands where its mirrored side pins lie
+on the top's tracks, which the floorplan script checks for every channel pin.
+
+The outline is 252.3 x 248.4 um (a bounding box of 62,668 um2, against 68,080 um2 for release 1.2), the
+L's utilization at placement 61.3%, and the floorplan check passes. The router leaves the same 66
+markers at the notch pins.
+
+==========================================  ============  ============  =============
+Flat at SS (make flat-timing)               release 1.2   fold 408ec24  fold b96a0a1
+==========================================  ============  ============  =============
+core_clk insertion / skew (ps)              437.1 / 26.8  339.1 / 33.5  325.9 / 29.0
+cfg_clk insertion (ps)                      336.7         612.1         369.0
+load_clk insertion (ps)                     186.5         171.9         171.8
+scan_clk insertion / skew, shift (ps)       465.4 / 57.4  378.2 / 70.8  346.5 / 52.8
+functional setup (ps)                       +9.8          +9.8          +9.8
+hold at FF, functional / shift (ps)         +10.0 / +3.5  +10.0 / +10.0 +10.0 / +6.2
+worst DAC output, flat (ps)                 not listed    +13.5         +24.0
+verdict                                     FAIL          FAIL          PASS
+==========================================  ============  ============  =============
+
+At b96a0a1 every flat target is met at SS, TT and FF (``core_clk`` 326, 261 and 228 ps, ``scan_clk``
+skew 52.8, 37.8 and 28.9 ps). At 408ec24 the divider's mux sat on the one trunk net, which the builder
+balances with the registers, so ``cfg_clk`` landed at 612 ps; b96a0a1 takes it ahead of the trunk's last
+stage. The routed channel pins read 137 to 155 ps from the ``core_clk`` port in the flow's final report,
+against about 250 ps in the single row.
+
+The top's own timing, which the flow and sign-off's slack check use, counts the DAC output budget from
+the top's register nearest its mean clock arrival (257 to 289 ps at SS, the top's registers landing
+about 25 ps before the channels' own), and the north row's DAC paths run about 450 um with a lateral in
+the spine band. The flow's final report at SS reads -3.2 ps at 408ec24 and -15.1 ps at b96a0a1 there,
+on channels 3 and 5, while flat timing, which counts from the mean of all registers, reads +13.5 and
++24.0 ps, and sign-off's slack check on b96a0a1 (``signoff run --only slack``) passes with +11.6 ps
+of setup and +4.8 ps of hold. The flow's report is the more pessimistic of the two by 15 to 27 ps on
+these paths; where the difference comes from (extraction or the reference register) was not traced.

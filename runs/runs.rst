@@ -60,6 +60,8 @@ top-divider-leg        12_final    +9.8         0         -9.9 (sh)   none      
 top-leg-any-node       12_final    +9.8         0         -1.8 (sh)   none      67         see record
 top-leg-inputs         12_final    +32.5 (so)   0         +9.1 (so)   none      67         see record
 release-1.2            12_final    +32.4 (so)   0         +8.1 (so)   none      66         1,529
+top-fold               12_final    -3.2         n/a       +16.1       none      66         see record
+top-fold-divider       12_final    +11.6 (so)   0         +4.8 (so)   none      66         see record
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -89,6 +91,11 @@ read by ``signoff run --only slack``. Their record is the last part of ``runs/cl
 top-channel-tree is the scripted tree to the channel pins, which was dropped. release-1.2 is the whole
 sign-off of release 1.2 (design of commit 0ae4e4a, SIGNOFF PASS at both levels), recorded in
 ``runs/release_1.2.rst``; its hold is shift mode at FF.
+
+top-fold and top-fold-divider are the folded floorplan at commits 408ec24 and b96a0a1, each timed flat
+(``make flat-timing``, which fails on the first and passes on the second); the second row's slacks are
+sign-off's (``signoff run --only slack``), the first's the flow's final report. Their record is the last
+part of ``runs/clock_tree.rst``.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
