@@ -17,16 +17,16 @@ awg_channel,wire_length_um,125679
 tegmine_awg,bench_samples_per_cycle,1
 tegmine_awg,bench_workload_end_ns,4225.9
 tegmine_awg,bench_workload_start_ns,2157.1
-tegmine_awg,cell_area_um2,1525.32
-tegmine_awg,core_area_um2,68133.6
-tegmine_awg,die_area_um2,68389.8
+tegmine_awg,cell_area_um2,1505.41
+tegmine_awg,core_area_um2,62532.1
+tegmine_awg,die_area_um2,62668.3
 tegmine_awg,excepted_endpoints,1303
 tegmine_awg,exceptions,18
-tegmine_awg,hold_slack_ns,0.008119
+tegmine_awg,hold_slack_ns,0.004833
 tegmine_awg,max_delays_ns,2.6896
 tegmine_awg,period_ns,0.6896
 tegmine_awg,power_mw,163.351
-tegmine_awg,setup_slack_ns,0.032415
+tegmine_awg,setup_slack_ns,0.011609
 tegmine_awg,synth_cells,5263
 tegmine_awg,timed_endpoints,12178
-tegmine_awg,wire_length_um,136355
+tegmine_awg,wire_length_um,137021
