@@ -47,10 +47,11 @@ else
     status=1
 fi
 
-# bad input: the buffer of dac_data[0] moved up out of the port band, which the buffer check must refuse
+# bad input: the buffer of dac_data[0], which the flow places locked, moved up out of the port band, which
+# the buffer check must refuse
 bad=build/ci/moved_buffer.def
 buffer=$(sed -n -E '/^ *- dac_data\[0\] /{s/.*\( ([^ ]+) Y \).*/\1/p}' build/tegmine_awg/placed.def)
-sed -E "/^ *- $buffer /s/PLACED \( ([0-9]+) [0-9]+ \)/PLACED ( \1 130000 )/" build/tegmine_awg/placed.def >"$bad"
+sed -E "/^ *- $buffer /s/(PLACED|FIXED) \( ([0-9]+) [0-9]+ \)/\1 ( \2 130000 )/" build/tegmine_awg/placed.def >"$bad"
 if [ -z "$buffer" ] || cmp -s "$bad" build/tegmine_awg/placed.def; then
     echo "floorplan: no buffer on dac_data[0] to move"
     status=1
