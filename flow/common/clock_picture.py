@@ -71,4 +71,8 @@ for layer_index in layout.layer_indexes():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 1600, 560)
+# the picture takes the die's proportions, 1600 pixels along its longer side
+die_width = max(point.x for point in points) - min(point.x for point in points)
+die_height = max(point.y for point in points) - min(point.y for point in points)
+scale = 1600.0 / max(die_width, die_height)
+view.save_image(image, max(200, round(die_width * scale)), max(200, round(die_height * scale)))
