@@ -11,9 +11,9 @@ ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
-Both levels give SIGNOFF PASS in release 1.2, but the clock insertion figures
-listed under *Open items* are not met. Figures come
-from the routed layouts of release 1.2 (the design of commit 0ae4e4a), read by
+Both levels give SIGNOFF PASS in release 1.3, with the items listed under
+*Open items* still open. Figures come
+from the routed layouts of release 1.3 (the design of commit b96a0a1), read by
 the make target named with each figure, and each table names the run and make
 target that wrote it. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
@@ -126,23 +126,20 @@ SDC, which counts the driving cell at the pin.
 .. include:: integration_clocks.rst
 
 With the functional SDC's driving cell at the pin, flat timing
-(``make flat-timing``) reads 4 to 15 ps more at SS than the table:
+(``make flat-timing``) reads 2 to 15 ps more at SS than the table:
 
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  437.1                26.8        380
-cfg_clk       336.7                 4.5        450
-``load_clk``  186.5                 4.5        380
+``core_clk``  325.9                29.0        380
+cfg_clk       369.0                 7.3        450
+``load_clk``  171.8                 5.0        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
-each domain and for ``scan_clk`` over all registers in shift mode. ``load_clk``,
-cfg_clk, every functional skew and the ``scan_clk`` skew meet them at every
-corner, and ``core_clk`` meets them at TT and FF (356 ps at TT). ``core_clk``
-insertion at SS, and ``scan_clk`` insertion in shift mode at SS, are missed
-(see *Open items*). A new clock tree changes these figures, and ``make clock-table``
-writes the tables again.
+each domain and for ``scan_clk`` over all registers in shift mode. Every clock
+meets them at SS, TT and FF. A new clock tree changes these figures, and
+``make clock-table`` writes the tables again.
 
 The forwarded cfg_clk_out
 -------------------------
@@ -263,13 +260,13 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of release 1.2) measured:
+script (``make ir`` on the routed layouts of release 1.3) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
-VDD    0.66%       1.80%        2.46%         3%
-VSS    0.66%       1.74%        2.40%         3%
+VDD    0.66%       1.43%        2.08%         3%
+VSS    0.66%       1.84%        2.50%         3%
 =====  ==========  ===========  ============  ======
 
 These figures take 1.5 mW for each 256x64 SRAM and 0.8 mW for each 128x64
@@ -346,27 +343,25 @@ has no metal fill, because the flow inserts none.
 Open items
 ==========
 
-The first three items stand in ``signoff/pending`` with their figures, and
+The first two items stand in ``signoff/pending`` with their figures, and
 the rest come from the comparison of the hand-off views with flat timing
 (``make handoff-compare``).
 
-* ``core_clk`` insertion misses its limit at SS, with 437 ps against 380 ps
-  flat, and ``scan_clk`` reaches 465 ps in shift mode at SS (374 ps at TT),
-  against the same 380 ps. The top's part is set by the wire from the west pin
-  to the farthest channel pins. Three trunk structures and a scripted tree of
-  equal wire lengths to the channel pins were tried, and the fallback of a row
-  folded into two rows of three is not built.
+* The flow's own timing of the routed top, with the flow's extraction, reads
+  -4.8 ps of setup at SS on the north row's DAC outputs, whose nets cross both
+  channel rows. Sign-off's slack check reads +11.6 ps on the same layout and
+  flat timing +24.0 ps, so the budget holds in sign-off's timer, with a thin
+  margin.
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
-  stands in for the router there, and passes on release 1.2. The
+  stands in for the router there, and passes on release 1.3. The
   earlier fault of M7 straps below the die is fixed.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate. At SS, in the comparison of release 1.1 (``runs/handoff.rst``; release
-  1.2's was built by ``make handoff`` but not summarized again), the DAC buses'
-  latest output was 30.8 ps short, the AXI4-Lite
-  outputs' up to 35.9 ps and the ``core_clk`` tree path 20.7 ps, so the chip
-  must derate the block's delay arcs as it does its own cells.
+  derate. At SS, in the comparison of release 1.3 (``make handoff-compare``),
+  the DAC buses' latest output was 29.8 ps short of flat timing and the
+  AXI4-Lite outputs' up to 35.5 ps, so the chip must derate the block's delay
+  arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of
   ``core_clk`` and has no arc for ``cfg_clk_out``.
 * The GDS outline layer is the bounding box, not the L, so a chip-level check

@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 0ae4e4a
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run b96a0a1
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 72.1
-     - 412.7
+     - 46.8
+     - 306.7
      - 29012
-     - 433.2
-     - 26.8
+     - 322.0
+     - 28.9
    * - cfg_clk
      - SS
-     - 293.6
-     - 318.9
+     - 323.9
+     - 350.0
      - 171
-     - 334.9
-     - 4.5
-   * - load_clk
-     - SS
-     - 140.2
-     - 161.0
-     - 1134
-     - 169.1
-     - 4.5
-   * - scan_clk (shift)
-     - SS
-     - none
-     - none
-     - 30318
-     - 465.4
-     - 57.4
-   * - core_clk
-     - TT
-     - 55.6
-     - 336.7
-     - 29012
-     - 353.5
-     - 25.1
-   * - cfg_clk
-     - TT
-     - 217.5
-     - 237.6
-     - 171
-     - 249.5
-     - 5.0
-   * - load_clk
-     - TT
-     - 108.3
-     - 126.3
-     - 1134
-     - 132.6
+     - 367.5
      - 7.4
+   * - load_clk
+     - SS
+     - 127.3
+     - 149.0
+     - 1134
+     - 156.4
+     - 5.0
+   * - scan_clk (shift)
+     - SS
+     - none
+     - none
+     - 30318
+     - 346.5
+     - 52.8
+   * - core_clk
+     - TT
+     - 35.2
+     - 246.6
+     - 29012
+     - 258.9
+     - 27.9
+   * - cfg_clk
+     - TT
+     - 234.1
+     - 254.3
+     - 171
+     - 267.0
+     - 6.1
+   * - load_clk
+     - TT
+     - 98.5
+     - 115.7
+     - 1134
+     - 121.5
+     - 5.2
    * - scan_clk (shift)
      - TT
      - none
      - none
      - 30318
-     - 373.6
-     - 43.8
+     - 268.2
+     - 37.8
    * - core_clk
      - FF
-     - 46.6
-     - 299.7
+     - 28.7
+     - 215.8
      - 29012
-     - 314.7
-     - 26.5
+     - 226.6
+     - 28.0
    * - cfg_clk
      - FF
-     - 174.4
-     - 192.0
+     - 181.8
+     - 199.2
      - 171
-     - 201.6
-     - 5.4
+     - 209.1
+     - 5.6
    * - load_clk
      - FF
-     - 91.5
-     - 109.0
+     - 83.2
+     - 98.4
      - 1134
-     - 114.5
-     - 10.1
+     - 103.3
+     - 6.0
    * - scan_clk (shift)
      - FF
      - none
      - none
      - 30318
-     - 324.1
-     - 35.4
+     - 226.8
+     - 28.9
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 332.2
-     - 377.7
+     - 398.3
+     - 432.3
    * - TT
-     - 242.4
-     - 277.7
+     - 283.7
+     - 316.5
    * - FF
-     - 192.4
-     - 221.2
+     - 219.3
+     - 248.7

@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run 0ae4e4a (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run b96a0a1 (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 171.6
-     - 294.3
+     - -7.6
+     - 187.9
    * - AXI4-Lite inputs
      - SS
      - core_clk
-     - 45.7
-     - 194.0
+     - 112.7
+     - 264.2
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -82.9
-     - 57.2
+     - -42.4
+     - 63.2
    * - DAC buses
      - SS
      - core_clk
-     - 668.7
-     - 534.6
+     - 641.3
+     - 437.0
    * - AXI4-Lite outputs
      - SS
      - core_clk
-     - 590.4
-     - 397.2
+     - 671.2
+     - 484.0
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 325.4
-     - 272.3
+     - 330.5
+     - 279.3
    * - Measurement bus
      - TT
      - core_clk
-     - 172.7
-     - 257.0
+     - 26.3
+     - 155.3
    * - AXI4-Lite inputs
      - TT
      - core_clk
-     - 52.1
-     - 155.0
+     - 94.6
+     - 195.5
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -35.9
-     - 58.3
+     - -13.5
+     - 61.6
    * - DAC buses
      - TT
      - core_clk
-     - 508.3
-     - 411.8
+     - 493.0
+     - 330.8
    * - AXI4-Lite outputs
      - TT
      - core_clk
-     - 417.1
-     - 288.1
+     - 468.9
+     - 342.8
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 238.9
-     - 204.9
+     - 237.5
+     - 202.5
    * - Measurement bus
      - FF
      - core_clk
-     - 172.4
-     - 242.8
+     - 46.2
+     - 141.8
    * - AXI4-Lite inputs
      - FF
      - core_clk
-     - 54.6
-     - 131.5
+     - 81.4
+     - 155.1
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - -11.1
-     - 60.5
+     - 0.3
+     - 59.8
    * - DAC buses
      - FF
      - core_clk
-     - 422.0
-     - 344.9
+     - 412.8
+     - 273.2
    * - AXI4-Lite outputs
      - FF
      - core_clk
-     - 319.5
-     - 225.3
+     - 353.1
+     - 261.0
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 191.9
-     - 166.7
+     - 186.7
+     - 160.2

@@ -227,18 +227,18 @@ The outline is 252.3 x 248.4 um (a bounding box of 62,668 um2, against 68,080 um
 L's utilization at placement 61.3%, and the floorplan check passes. The router leaves the same 66
 markers at the notch pins.
 
-==========================================  ============  ============  =============
-Flat at SS (make flat-timing)               release 1.2   fold 408ec24  fold b96a0a1
-==========================================  ============  ============  =============
-core_clk insertion / skew (ps)              437.1 / 26.8  339.1 / 33.5  325.9 / 29.0
-cfg_clk insertion (ps)                      336.7         612.1         369.0
-load_clk insertion (ps)                     186.5         171.9         171.8
-scan_clk insertion / skew, shift (ps)       465.4 / 57.4  378.2 / 70.8  346.5 / 52.8
-functional setup (ps)                       +9.8          +9.8          +9.8
-hold at FF, functional / shift (ps)         +10.0 / +3.5  +10.0 / +10.0 +10.0 / +6.2
-worst DAC output, flat (ps)                 not listed    +13.5         +24.0
-verdict                                     FAIL          FAIL          PASS
-==========================================  ============  ============  =============
+==========================================  ==============  ==============  ==============
+Flat at SS (make flat-timing)               release 1.2     fold 408ec24    fold b96a0a1
+==========================================  ==============  ==============  ==============
+core_clk insertion / skew (ps)              437.1 / 26.8    339.1 / 33.5    325.9 / 29.0
+cfg_clk insertion (ps)                      336.7           612.1           369.0
+load_clk insertion (ps)                     186.5           171.9           171.8
+scan_clk insertion / skew, shift (ps)       465.4 / 57.4    378.2 / 70.8    346.5 / 52.8
+functional setup (ps)                       +9.8            +9.8            +9.8
+hold at FF, functional / shift (ps)         +10.0 / +3.5    +10.0 / +10.0   +10.0 / +6.2
+worst DAC output, flat (ps)                 not listed      +13.5           +24.0
+verdict                                     FAIL            FAIL            PASS
+==========================================  ==============  ==============  ==============
 
 At b96a0a1 every flat target is met at SS, TT and FF (``core_clk`` 326, 261 and 228 ps, ``scan_clk``
 skew 52.8, 37.8 and 28.9 ps). At 408ec24 the divider's mux sat on the one trunk net, which the builder

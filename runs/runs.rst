@@ -62,6 +62,7 @@ top-leg-inputs         12_final    +32.5 (so)   0         +9.1 (so)   none      
 release-1.2            12_final    +32.4 (so)   0         +8.1 (so)   none      66         1,529
 top-fold               12_final    -3.2         n/a       +16.1       none      66         see record
 top-fold-divider       12_final    +11.6 (so)   0         +4.8 (so)   none      66         see record
+release-1.3            12_final    +11.6 (so)   0         +4.8 (so)   none      66         1,505
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -95,12 +96,13 @@ sign-off of release 1.2 (design of commit 0ae4e4a, SIGNOFF PASS at both levels),
 top-fold and top-fold-divider are the folded floorplan at commits 408ec24 and b96a0a1, each timed flat
 (``make flat-timing``, which fails on the first and passes on the second); the second row's slacks are
 sign-off's (``signoff run --only slack``), the first's the flow's final report. Their record is the last
-part of ``runs/clock_tree.rst``.
+part of ``runs/clock_tree.rst``. release-1.3 is the whole sign-off of release 1.3 (design of commit
+b96a0a1, SIGNOFF PASS at both levels), recorded in ``runs/release_1.3.rst``; its hold is shift mode at FF.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
-``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``.
+``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
