@@ -827,14 +827,16 @@ The first synthesis gave 13,699 cells in a channel and about 5,250 at the top, s
 starting utilization is 75.6 x 116.1 um of core, and the top's outline follows from it as the
 floorplan section derives.
 
-The measured clock tree splits the ``core_clk`` insertion at SS as about 205 to 255 ps from the pin to
-a channel's clock pin and 165 to 185 ps inside the channel, 380 to 440 ps in all, so the first split
-of 220 and 150 ps holds for neither part at SS (``runs/clock_tree.rst``).
+In a single row the measured tree split the ``core_clk`` insertion at SS as about 205 to 255 ps from
+the pin to a channel's clock pin and 165 to 185 ps inside the channel, 380 to 440 ps in all. With the
+rows folded the top's part is about 140 to 160 ps and the sum 326 ps flat, so the first split of 220
+and 150 ps holds for the top's part but not for the channel's, and the sum keeps about 54 ps of margin
+(``runs/clock_tree.rst``).
 
 The hold-fix budget is 7% of each level's standard-cell area: about 0.07 x 2,950 = 207 um² in a
 channel and 0.07 x 1,480 = 104 um² at the top. With the chains stitched by clock leaf and each SRAM
 clocked early by its own buffer, the channel uses about 64 um² (2.2%, of which the SRAM inputs take
-about half) and the top about 83 um² (5.5%, with the shift-mode hold stage).
+about half) and the top, in the folded floorplan, about 37 um² (2.4%, with the shift-mode hold stage).
 
 The IR split stays at 1% for the channel and 2% for the top. The grid over the 30 SRAMs, whose total
 draw is 6 x 6.8 = 40.8 mW, leaves both levels inside their shares (``make ir``).
