@@ -113,7 +113,8 @@ views, which carry no derate.
 
 CI passed 11 of 12 steps on a clean clone of dc28190 with an empty HOME, in 15 minutes. The floorplan
 step failed on its own bad-input test, whose edit no longer found the locked DAC buffer to move; commit
-e9856a9 mends the test, and CI is run again on the last commit (see README).
+e9856a9 mends the test, and CI then passed 12 of 12 steps on a clean clone of 8d5320d with an empty
+HOME, in 13 minutes.
 
 A weakness seen and left alone: the top's netlist holds 618 logic cells of the ``*xp*`` kinds, which the
 layout's do-not-use list names. The timing-driven global placement adds them (1,252 after ``6_gpl``),
