@@ -98,3 +98,16 @@ ir:
 	  || $(call stopped,ir drop of $(TOP_LEVEL),$(REPORT_DIR)/ir/$(TOP_LEVEL).log)
 	@tclsh scripts/ir_drop_summary.tcl $(REPORT_DIR)/ir/$(CHANNEL_LEVEL).result $(REPORT_DIR)/ir/$(TOP_LEVEL).result \
 	  | tee $(REPORT_DIR)/ir_drop.txt
+
+# The worst DAC output's required time split into the reference register's arrival and the rest, on the
+# flow's parasitics and on sign-off's (which the top's sign-off writes first); runs/route_wns.rst.
+.PHONY: dac-reference
+dac-reference: $(TOP_ODB)
+	@mkdir -p $(REPORT_DIR)
+	@for source in flow signoff; do \
+	  REFERENCE_PARASITICS=$$source REFERENCE_SIGNOFF_SPEF=$(BUILD)/signoff/$(TOP_LEVEL)/parasitics/SS.spef \
+	  REFERENCE_RESULT=$(REPORT_DIR)/dac_reference_$$source.txt BUILD_DIR=$(BUILD)/$(TOP_LEVEL) \
+	  $(call run_pnr,scripts/dac_reference.tcl,$(REPORT_DIR)/dac_reference_$$source.log) >/dev/null \
+	  || { $(call stopped,DAC reference on $$source parasitics,$(REPORT_DIR)/dac_reference_$$source.log); exit 1; }; \
+	  cat $(REPORT_DIR)/dac_reference_$$source.txt; \
+	done
