@@ -118,6 +118,47 @@ detailed_placement
 clock_tree_synthesis -clk_nets [list [$net getName] [$cfg_root getName]] -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$::env(CTS_ARGS) \
   -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance
 
+# The builder balances the channels' clock pins by the clock tree paths in their views, and the DAC output
+# budget counts from the mean arrival at the top's own registers, which land before the channels' DAC
+# registers. top_tree_stages buffers in series at the head of the top's own subtree (the branch of the root
+# below which no channel lies) would move that mean later. It stays 0: two stages gained about 20 ps on the
+# DAC outputs but put scan_clk's skew in shift mode over its limit (runs/route_wns.rst).
+if {$top_tree_stages > 0} {
+  set below [dict create]
+  set nodes [clock_tree_nodes $mux]
+  foreach node $nodes {
+    dict set below [[lindex $node 0] getName] [lindex $node 3]
+  }
+  set head ""
+  foreach node $nodes {
+    lassign $node tree_net driver arrival below_channel
+    set parent [[[$driver findITerm A] getNet] getName]
+    if {!$below_channel && (![dict exists $below $parent] || [dict get $below $parent])} {
+      if {$head ne ""} {
+        error "two subtrees of the top's own registers: [$head getName] and [$driver getName]"
+      }
+      set head $driver
+    }
+  }
+  if {$head eq ""} {
+    error "no subtree of the top's own registers below [$net getName]"
+  }
+  for {set stage 0} {$stage < $top_tree_stages} {incr stage} {
+    set input [$head findITerm A]
+    set feed [$input getNet]
+    set extra [odb::dbInst_create $block [$head getMaster] top_tree_delay_$stage]
+    set location [$head getLocation]
+    place_clock_cell $extra [expr {[microns [lindex $location 0]] - 1.0 * ($stage + 1)}] [microns [lindex $location 1]]
+    set between [new_clock_net top_tree_delay_net_$stage]
+    $input disconnect
+    $input connect $between
+    [$extra findITerm A] connect $feed
+    [$extra findITerm Y] connect $between
+    set head $extra
+  }
+  puts "top tree: $top_tree_stages buffers ahead of the top's own subtree"
+}
+
 # The trunk's long nets, down to the branches over the channels, are routed five tracks wide, because at SS
 # their wire takes about a third of each stage's delay.
 create_ndr -name clock_trunk -width $trunk_wire_width -spacing $trunk_wire_spacing

@@ -128,6 +128,8 @@ set route_layer_max M7
 
 # clock tree and routing
 set cts_max_skew 20
+# buffers in series at the head of the top's own clock subtree (9_cts); 0 keeps the builder's tree
+set top_tree_stages 0
 set scan_leg_tap_buffer BUFx12f_ASAP7_75t_SL
 set scan_leg_buffer BUFx2_ASAP7_75t_SL
 set scan_leg_limit 40
