@@ -351,7 +351,13 @@ the rest come from the comparison of the hand-off views with flat timing
   -4.8 ps of setup at SS on the north row's DAC outputs, whose nets cross both
   channel rows. Sign-off's slack check reads +11.6 ps on the same layout and
   flat timing +24.0 ps, so the budget holds in sign-off's timer, with a thin
-  margin.
+  margin. The difference is where each timer takes the clock of the reference
+  register that stands for the mean arrival: at its early arrival with
+  reconvergence credit in the flow's timer, at its late arrival in sign-off's.
+  Against the mean arrival itself the worst north output reads -8.5 ps with
+  the channel's timing view (``make dac-reference``), so a chip that times the
+  DAC buses from the block's mean insertion should expect them up to about
+  9 ps later than the 310 ps budget at SS (``runs/route_wns.rst``).
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. The sign-off DRC deck

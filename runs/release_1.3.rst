@@ -120,3 +120,25 @@ A weakness seen and left alone: the top's netlist holds 618 logic cells of the `
 layout's do-not-use list names. The timing-driven global placement adds them (1,252 after ``6_gpl``),
 because its stage loads the database without that list. Sign-off does not forbid them, and mending the
 stage moves the layout, so it waits for the next layout change.
+
+One run from a clean checkout
+-----------------------------
+
+``make signoff``, then ``make -k own-checks`` and ``make handoff``, ran once more in a clean clone of
+commit 81fc699 (the release 1.3 design with its documents and its renewed record) with an empty HOME, in
+one pass and with nothing renewed (run release-1.3-check, 42 minutes in all: 34.7 for ``make signoff``,
+7.0 for the own checks, 0.6 for the views):
+
+.. code-block:: text
+
+   SIGNOFF PASS awg_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tegmine_awg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: synth_cells=5248 die_area_um2=62668 core_area_um2=62532 cell_area_um2=1505.4
+            wire_length_um=1.3702e+05 power_mw=162.78 setup_slack_ns=0.011609 hold_slack_ns=0.004833
+
+The top's ``final.def`` is the same file as the release build's (sha256 fc93b963...), and every own
+check passed: flow checks (with the two listed misses, router DRC 66 and setup -4.8 ps), scan shift,
+four-state simulation, equivalence, flat timing, hold report, hold at TT, utilization and IR. The
+sign-off command's lock check reads "not applicable" in a clone outside the project's workspace, as in
+CI.

@@ -63,6 +63,11 @@ release-1.2            12_final    +32.4 (so)   0         +8.1 (so)   none      
 top-fold               12_final    -3.2         n/a       +16.1       none      66         see record
 top-fold-divider       12_final    +11.6 (so)   0         +4.8 (so)   none      66         see record
 release-1.3            12_final    +11.6 (so)   0         +4.8 (so)   none      66         1,505
+release-1.3-check      12_final    +11.6 (so)   0         +4.8 (so)   none      66         1,505
+wns-1                  12_final    -20.1        n/a       +16.1       none      not read   n/a
+wns-2                  12_final    -20.8        n/a       +16.1       none      not read   n/a
+wns-3                  12_final    -15.8        n/a       +16.1       none      66         n/a
+wns-4                  12_final    +2.9         n/a       +16.1       none      66         n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -99,10 +104,17 @@ sign-off's (``signoff run --only slack``), the first's the flow's final report. 
 part of ``runs/clock_tree.rst``. release-1.3 is the whole sign-off of release 1.3 (design of commit
 b96a0a1, SIGNOFF PASS at both levels), recorded in ``runs/release_1.3.rst``; its hold is shift mode at FF.
 
+release-1.3-check is ``make signoff`` in a clean checkout of commit 81fc699 (the release 1.3 design with
+its documents) in one run: SIGNOFF PASS at both levels with the release's figures, and the project's own
+checks and ``make handoff`` pass; ``runs/release_1.3.rst``. The rows wns-1 to wns-4 are the attempts at
+the flow's setup reading of the north row's DAC outputs, each the top from its floorplan with one setting
+changed; their slacks are the flow's final report on the open extractor's parasitics, and their record,
+with the flow checks' readings and flat timing of wns-4, is ``runs/route_wns.rst``.
+
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
-``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``.
+``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``, ``runs/route_wns.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
