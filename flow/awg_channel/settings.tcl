@@ -53,9 +53,11 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_setup_margin 5
 set hold_margin 0
 
-# The top times the DAC buses against its own mean clock arrival, which at FF comes up to 30 ps after the
-# channel's, and has no room for a cell on them, so the channel keeps that much more hold at these pins.
-set dac_hold_margin 35
+# Extra hold that the channel keeps at its DAC pins. A margin of 35 ps served while the top had no cell on
+# the DAC buses; since every DAC net there has a repeater and a port buffer, the top's own DAC hold at FF
+# holds without it, and its hold buffers at the channel's pins, one or two a bit, cost the DAC output
+# budget at the top 25 to 65 ps at SS (runs/route_wns.rst). The constraints' own hold of 0 stays.
+set dac_hold_margin 0
 proc flow_constraints {} {
   set_output_delay {*}[at_mean_arrival core_clk] -min -$::dac_hold_margin [get_ports dac_*]
 }
