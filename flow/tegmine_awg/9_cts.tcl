@@ -62,7 +62,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 set divider_net [[[$block findInst $divider_register] findITerm QN] getNet]
 set divider_clock_net [[[$block findInst $divider_register] findITerm CLK] getNet]
 set_cts_config -skip_nets [list [[[$block findBTerm core_clk] getNet] getName] [$divider_net getName] [$divider_clock_net getName]]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$::env(CTS_ARGS)
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $load_root_buffer -max_skew $cts_max_skew {*}$::env(CTS_ARGS)
 
 # channel clock pins and the row's middle
 set channel_pins {}

@@ -104,6 +104,10 @@ set trunk_wire_width {M4:M5 0.12 M6:M7 0.16}
 set trunk_wire_spacing {M4:M5 0.048 M6:M7 0.064}
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
+# Root of load_clk's tree and of each of its gated branches. With BUFx24, the roots of the FIFO entries'
+# branches stood side by side in the west column, 30 um from the nearest VSS bump, and held the top's own
+# VSS drop at 2.06% against its 2% share; a BUFx12f drives a branch of one entry (runs/ir_drop.rst).
+set load_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_wire_layer M6
 set cts_buffer_distance 120
 set cts_channel_budget 220.0
