@@ -17,16 +17,16 @@ awg_channel,wire_length_um,125824
 tegmine_awg,bench_samples_per_cycle,1
 tegmine_awg,bench_workload_end_ns,4225.9
 tegmine_awg,bench_workload_start_ns,2157.1
-tegmine_awg,cell_area_um2,1506
+tegmine_awg,cell_area_um2,1496.59
 tegmine_awg,core_area_um2,62532.1
 tegmine_awg,die_area_um2,62668.3
 tegmine_awg,excepted_endpoints,1303
 tegmine_awg,exceptions,18
-tegmine_awg,hold_slack_ns,0.016113
+tegmine_awg,hold_slack_ns,0.016229
 tegmine_awg,max_delays_ns,2.6896
 tegmine_awg,period_ns,0.6896
 tegmine_awg,power_mw,163.351
-tegmine_awg,setup_slack_ns,0.034875
+tegmine_awg,setup_slack_ns,0.040566
 tegmine_awg,synth_cells,5263
 tegmine_awg,timed_endpoints,12178
-tegmine_awg,wire_length_um,136705
+tegmine_awg,wire_length_um,136413
