@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run b96a0a1
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 4ac06b5
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 46.8
-     - 306.7
+     - 48.0
+     - 306.0
      - 29012
-     - 322.0
-     - 28.9
+     - 321.3
+     - 30.8
    * - cfg_clk
      - SS
-     - 323.9
-     - 350.0
+     - 302.2
+     - 332.0
      - 171
-     - 367.5
-     - 7.4
+     - 348.6
+     - 7.6
    * - load_clk
      - SS
-     - 127.3
-     - 149.0
+     - 113.1
+     - 139.6
      - 1134
-     - 156.4
-     - 5.0
+     - 146.6
+     - 8.6
    * - scan_clk (shift)
      - SS
      - none
      - none
      - 30318
-     - 346.5
-     - 52.8
+     - 345.0
+     - 51.3
    * - core_clk
      - TT
-     - 35.2
-     - 246.6
+     - 36.1
+     - 244.8
      - 29012
-     - 258.9
-     - 27.9
+     - 257.0
+     - 27.0
    * - cfg_clk
      - TT
-     - 234.1
-     - 254.3
+     - 218.7
+     - 241.1
      - 171
-     - 267.0
+     - 253.1
      - 6.1
    * - load_clk
      - TT
-     - 98.5
-     - 115.7
+     - 86.8
+     - 107.2
      - 1134
-     - 121.5
-     - 5.2
+     - 112.5
+     - 7.1
    * - scan_clk (shift)
      - TT
      - none
      - none
      - 30318
-     - 268.2
-     - 37.8
+     - 270.3
+     - 39.7
    * - core_clk
      - FF
-     - 28.7
-     - 215.8
+     - 29.4
+     - 213.1
      - 29012
-     - 226.6
-     - 28.0
+     - 223.8
+     - 26.1
    * - cfg_clk
      - FF
-     - 181.8
-     - 199.2
+     - 170.3
+     - 188.7
      - 171
-     - 209.1
-     - 5.6
+     - 198.1
+     - 5.2
    * - load_clk
      - FF
-     - 83.2
-     - 98.4
+     - 72.7
+     - 90.1
      - 1134
-     - 103.3
-     - 6.0
+     - 94.6
+     - 6.8
    * - scan_clk (shift)
      - FF
      - none
      - none
      - 30318
-     - 226.8
-     - 28.9
+     - 231.6
+     - 34.3
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 398.3
-     - 432.3
+     - 383.4
+     - 418.1
    * - TT
-     - 283.7
-     - 316.5
+     - 273.3
+     - 306.1
    * - FF
-     - 219.3
-     - 248.7
+     - 211.3
+     - 240.7

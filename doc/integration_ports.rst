@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run b96a0a1 (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run 4ac06b5 (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - -7.6
-     - 187.9
+     - 21.2
+     - 194.0
    * - AXI4-Lite inputs
      - SS
      - core_clk
-     - 112.7
-     - 264.2
+     - 39.1
+     - 207.8
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -42.4
-     - 63.2
+     - -126.4
+     - 11.2
    * - DAC buses
      - SS
      - core_clk
-     - 641.3
-     - 437.0
+     - 609.3
+     - 397.9
    * - AXI4-Lite outputs
      - SS
      - core_clk
-     - 671.2
-     - 484.0
+     - 649.0
+     - 483.6
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 330.5
-     - 279.3
+     - 244.0
+     - 203.4
    * - Measurement bus
      - TT
      - core_clk
-     - 26.3
-     - 155.3
+     - 43.3
+     - 158.7
    * - AXI4-Lite inputs
      - TT
      - core_clk
-     - 94.6
-     - 195.5
+     - 43.1
+     - 156.8
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -13.5
-     - 61.6
+     - -70.6
+     - 24.8
    * - DAC buses
      - TT
      - core_clk
-     - 493.0
-     - 330.8
+     - 469.7
+     - 304.7
    * - AXI4-Lite outputs
      - TT
      - core_clk
-     - 468.9
-     - 342.8
+     - 451.4
+     - 341.6
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 237.5
-     - 202.5
+     - 182.3
+     - 153.9
    * - Measurement bus
      - FF
      - core_clk
-     - 46.2
-     - 141.8
+     - 56.1
+     - 144.4
    * - AXI4-Lite inputs
      - FF
      - core_clk
-     - 81.4
-     - 155.1
+     - 41.7
+     - 125.2
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - 0.3
-     - 59.8
+     - -43.5
+     - 33.3
    * - DAC buses
      - FF
      - core_clk
-     - 412.8
-     - 273.2
+     - 397.8
+     - 254.7
    * - AXI4-Lite outputs
      - FF
      - core_clk
-     - 353.1
-     - 261.0
+     - 339.0
+     - 259.4
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 186.7
-     - 160.2
+     - 149.1
+     - 126.0
