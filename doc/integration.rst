@@ -11,9 +11,9 @@ ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
-Both levels give SIGNOFF PASS in release 1.3, with the items listed under
+Both levels give SIGNOFF PASS in release 1.4, with the items listed under
 *Open items* still open. Figures come
-from the routed layouts of release 1.3 (the design of commit b96a0a1), read by
+from the routed layouts of release 1.4 (the design of commit 4ac06b5), read by
 the make target named with each figure, and each table names the run and make
 target that wrote it. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
@@ -105,10 +105,10 @@ rest of the insertion lies inside the channel.
 The divider's clock mux takes the output of the ``core_clk`` mux, ahead of the
 trunk buffer, and cfg_clk has a tree of its own below the cfg mux, balanced to
 the core registers. ``load_clk`` has its own tree from its pin, with no
-padding. In shift mode the cfg, load and divider muxes take ``scan_clk`` from
+padding, and a BUFx12f at the root of each gated branch. In shift mode the cfg, load and divider muxes take ``scan_clk`` from
 nodes of the core tree, each through a few SLVT stages, so that their
 registers share cells and wire with the core registers. ``scan_clk`` skew over
-all registers is 53, 38 and 29 ps at SS, TT and FF.
+all registers is 51, 40 and 34 ps at SS, TT and FF.
 
 Insertion at the pins
 ---------------------
@@ -131,9 +131,9 @@ With the functional SDC's driving cell at the pin, flat timing
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  325.9                29.0        380
-cfg_clk       369.0                 7.3        450
-``load_clk``  171.8                 5.0        380
+``core_clk``  326.1                30.9        380
+cfg_clk       350.8                 7.6        450
+``load_clk``  161.6                 8.6        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
@@ -146,7 +146,7 @@ The forwarded cfg_clk_out
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above (432.5 to 489.8 ps at SS), so its rising edges fall on every other
+table above (383.4 to 418.1 ps at SS), so its rising edges fall on every other
 edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
 arrival is nearest the mean of all cfg registers, so it reaches its pin at
 about the time cfg_clk reaches the register file's registers (the cfg_clk
@@ -210,6 +210,13 @@ Ports            Reference            Input delay  Output delay
 ``s_axis_*``     ``load_clk``         500 ps       500 ps
 ===============  ===================  ===========  ============
 
+The SDC gives the timer the mean arrival as one reference register, whose
+clock the timers take at different points: sign-off's timer at its late
+arrival, the layout tool's at its early arrival with credit for the clock path
+it shares with the launch. At SS the worst DAC output meets its budget by
++40.9 ps in the first reading, +15.2 ps in the second and +21.2 ps against the
+mean arrival itself, on sign-off's parasitics (``make dac-reference``).
+
 The same ports are given below as windows at the block's clock pins, from flat
 timing of both levels with the 5% derate and without clock uncertainty, at
 zero input slew and the loads above. For an input, the first figure is the
@@ -260,18 +267,18 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of release 1.3) measured:
+script (``make ir`` on the routed layouts of release 1.4) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
-VDD    0.66%       1.43%        2.08%         3%
-VSS    0.66%       1.84%        2.50%         3%
+VDD    0.64%       1.32%        1.96%         3%
+VSS    0.64%       1.69%        2.33%         3%
 =====  ==========  ===========  ============  ======
 
 These figures take 1.5 mW for each 256x64 SRAM and 0.8 mW for each 128x64
 SRAM, and every signal pin of the logic switching 0.2 times a ``core_clk``
-cycle, which gives 29.8 mW a channel and 190 mW for the block at TT and
+cycle, which gives 29.8 mW a channel and 189 mW for the block at TT and
 0.70 V. The drop in the package, bumps and the chip's own grid above the pads
 is not part of these figures and must be budgeted by the chip.
 
@@ -293,8 +300,8 @@ from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
 
 Shift mode meets setup and hold at every corner. Sign-off of the top gives
-+38.0, +21.3 and +8.1 ps of hold at SS, TT and FF, and flat timing of both
-levels +32.0, +17.1 and +3.5 ps (``make flat-timing``, ``make hold-tt``).
++41.1, +24.5 and +16.2 ps of hold at SS, TT and FF, and flat timing of both
+levels +32.1, +17.5 and +9.7 ps (``make flat-timing``, ``make hold-tt``).
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -343,29 +350,18 @@ has no metal fill, because the flow inserts none.
 Open items
 ==========
 
-The first two items stand in ``signoff/pending`` with their figures, and
+The first item stands in ``signoff/pending`` with its figure, and
 the rest come from the comparison of the hand-off views with flat timing
 (``make handoff-compare``).
 
-* The flow's own timing of the routed top, with the flow's extraction, reads
-  -4.8 ps of setup at SS on the north row's DAC outputs, whose nets cross both
-  channel rows. Sign-off's slack check reads +11.6 ps on the same layout and
-  flat timing +24.0 ps, so the budget holds in sign-off's timer, with a thin
-  margin. The difference is where each timer takes the clock of the reference
-  register that stands for the mean arrival: at its early arrival with
-  reconvergence credit in the flow's timer, at its late arrival in sign-off's.
-  Against the mean arrival itself the worst north output reads -8.5 ps with
-  the channel's timing view (``make dac-reference``), so a chip that times the
-  DAC buses from the block's mean insertion should expect them up to about
-  9 ps later than the 310 ps budget at SS (``runs/route_wns.rst``).
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
-  stands in for the router there, and passes on release 1.3. The
+  stands in for the router there, and passes on release 1.4. The
   earlier fault of M7 straps below the die is fixed.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate. At SS, in the comparison of release 1.3 (``make handoff-compare``),
-  the DAC buses' latest output was 29.8 ps short of flat timing and the
+  derate. At SS, in the comparison of release 1.4 (``make handoff-compare``),
+  the DAC buses' latest output was 28.5 ps short of flat timing and the
   AXI4-Lite outputs' up to 35.5 ps, so the chip must derate the block's delay
   arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of

@@ -109,3 +109,37 @@ script so that no strap lies wholly under a pad:
 Not rerun on these layouts: sign-off timing, flat timing, the hold reports and the GDS. The M9 straps
 still sit 0.8 um west of their named offsets, inside their pads, and were left there to keep the top's
 routing unchanged.
+
+The load_clk roots in the west column (release 1.4)
+----------------------------------------------------
+
+Taking the channel's extra DAC hold away (commit 6c743c9) moved the top's own cells, and the own IR check
+(``make ir``, on a clean checkout of commit 997e714, run release-1.4-first) failed on the top's share:
+
+::
+
+   VSS   tegmine_awg         14.40      2.06       2.0
+   ir drop: FAIL (VSS tegmine_awg 2.06% over 2.0%)
+
+The worst VSS instances are six BUFx24 buffers side by side in two rows at x = 5 to 9.5 um,
+y = 89 to 90 um, in the west column: the roots (``clkbuf_0_*``) of the gated branches of the FIFO
+entries, which the tree builder gives the root buffer that the settings name for the trunk. The nearest
+VSS bump stands 30 um east, at (37.5, 87.5) um; the VDD bumps of that column are at x = 12.5 um, which is
+why VDD holds. The release 1.3 layout had the same cluster one row lower at 12.9 mV (1.84%).
+
+=========================================  ==========  ==========  ===========
+Run (top from its floorplan)               VSS top     VDD top     flow setup
+=========================================  ==========  ==========  ===========
+release-1.4-first (BUFx24 roots)           2.06%       1.40%       +14.4 ps
+ir-pad-4: tree buffers padded 4 sites      2.06%       not read    +5.5 (final)
+ir-pad-8: tree buffers padded 8 sites      2.03%       not read    +1.4 (final)
+ir-root-16f: load_clk roots BUFx16f        1.61%       1.32%       +17.9 ps
+ir-root-12f: load_clk roots BUFx12f        1.69%       1.32%       +21.5 ps
+=========================================  ==========  ==========  ===========
+
+Padding spreads the buffers along their rows only, and costs setup. A BUFx12f root drives one entry's
+branch (the builder's leaves below it), and draws less current at the cluster; with it flat timing passes
+(load_clk insertion 161.6 ps and skew 8.6 ps at SS, ``scan_clk`` skew 51.3 ps). The BUFx12f root was
+taken (``load_root_buffer``, commit 4ac06b5) for its better setup. The padding runs' setup is the flow's
+final report on the open extractor's parasitics; the others are the flow checks' reading. Release 1.4
+(``runs/release_1.4.rst``) gives the figures of the whole sign-off on that layout.

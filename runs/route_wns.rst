@@ -3,9 +3,9 @@ Setup of the north row's DAC outputs in the flow's own timing
 
 The flow checks of the routed top (``make flow-checks``) read -4.8 ps of setup at SS on the north row's
 DAC outputs, where sign-off's slack check reads +11.6 ps and flat timing +24.0 ps on the same layout
-(release 1.3, design of commit b96a0a1). This record traces the difference to its cause and records
-three attempts at closing it in the layout. The item stays in ``signoff/pending`` as
-``tegmine_awg-route-wns``.
+(release 1.3, design of commit b96a0a1). This record traces the difference to its cause, records three
+attempts in the top's layout that missed, and the fix inside the channel that closed it (commit 6c743c9,
+release 1.4): the row ``tegmine_awg-route-wns`` has left ``signoff/pending``.
 
 ::
 
@@ -76,6 +76,7 @@ wns-1   ``dac_repeater`` BUFx12f to BUFx16f             -15.5 (190)      -20.1
 wns-2   ``dac_port_buffer`` BUFx6f to BUFx10            -22.3 (136)      -20.8
 wns-3   ``top_tree_stages`` 1                           -14.8 (111)      -15.8
 wns-4   ``top_tree_stages`` 2                           +17.3 (190)      +2.9        see below
+wns-5   channel ``dac_hold_margin`` 35 to 0             +14.4 (134)      +9.8        sign-off +34.9, flat +55.5
 ======  ==============================================  ===============  ==========  ==========================
 
 The number in brackets is the worst DAC bit. wns-1 to wns-3 ran on working copies before the setting
@@ -111,12 +112,65 @@ The worst DAC output came out later in flat timing too (+16.9 ps against +24.0):
 mean over the registers of both levels, most of them the channels', so it hardly moved with the top's
 registers. The gain in the top's reading came from moving the reference, not the path.
 
-So the setting stays 0 (the release layout), and the item stays open with its best figure, -4.8 ps in
-the flow's reading and +11.6 ps in sign-off's. What limits it is the north row's DAC route, about 255 um
-from the north band to the south edge through three or four buffers, against a reference that the
-layout tool's timer takes at its early arrival; the top's registers cannot land later without taking
-scan_clk's shift-mode skew over 60 ps, since the channels' earliest registers do not move with them.
+So the setting stays 0. What limited the three attempts is the north row's DAC route, about 255 um from
+the north band to the south edge through three or four buffers, against a reference that the layout
+tool's timer takes at its early arrival; the top's registers cannot land later without taking scan_clk's
+shift-mode skew over 60 ps, since the channels' earliest registers do not move with them.
 ``make dac-reference`` ran on wns-4 as well, where the top's sign-off had not run: its first reading
 (flow's extraction, +17.27 ps) matches the flow checks, and the second stopped with "no sign-off
-parasitics", as a missing input should. Moving the north row's DAC pins to face the band would halve the route but turn its clock pins away from
-the trunk; it was not tried.
+parasitics", as a missing input should.
+
+The fix: hold buffers at the channel's DAC pins
+-----------------------------------------------
+
+Flat timing of the release 1.3 layout shows where the time goes inside the channel on the worst path
+(``dac_data[184]``, channel 5, at SS):
+
+.. code-block:: text
+
+   318.27 ^ g_channel[5].u_channel/u_dac_out.dac_data[24]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   384.15 ^ g_channel[5].u_channel/u_dac_out.dac_data[24]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+   399.08 v g_channel[5].u_channel/_14323_/Y (INVx1_ASAP7_75t_R)
+   439.82 v g_channel[5].u_channel/output1416/Y (BUFx4_ASAP7_75t_R)
+   470.07 v g_channel[5].u_channel/hold2492/Y (BUFx2_ASAP7_75t_R)
+   504.91 v g_channel[5].u_channel/hold2807/Y (BUFx2_ASAP7_75t_R)
+   525.87 v dac_repeater_263/Y (BUFx12f_ASAP7_75t_SL)
+
+Two hold buffers, 65 ps at SS, sit between the channel's output buffer and its pin. Alone, the channel's
+DAC outputs have 61.6 ps of hold at FF (its sign-off parasitics, one corner loaded), because the channel's
+flow held them to 35 ps more hold than the constraints ask (``dac_hold_margin``; the flow's own reading of
+the same path is +26.6 ps against that margin). The margin dates from the first routed top, which had no
+cell on the DAC buses and timed them against its own mean arrival, up to 30 ps after the channel's at FF.
+Since the port buffers and repeaters came in, every DAC net at the top has three or four cells after the
+channel's pin, and the top's DAC hold at FF no longer needs the channel's margin, while the top's DAC
+setup, the binding path of the top, paid for it.
+
+wns-5 sets the margin to 0, which leaves the constraints' own hold of 0 against the channel's mean arrival
+(commit 6c743c9), and runs both levels from their floorplans, which stay as they were (``make tegmine_awg-12_final``):
+
+=========================================  ============  ============
+Figure                                     base          wns-5
+=========================================  ============  ============
+hold buffers in the channel                786           709
+top DAC outputs, flow checks' reading      -4.8          +14.4
+top, ``make dac-reference`` (flow's)       -5.2          +14.6
+  against the mean arrival                 +0.8          +19.3
+top setup, sign-off's slack check          +11.6         +34.9
+top hold, sign-off's slack check           +4.8          +16.1
+channel setup / hold, sign-off             +16.3 / +9.5  +22.7 / +9.0
+flat: worst DAC output at SS               +24.0         +55.5
+flat: setup at SS, core_clk                +9.8          +18.6
+flat: hold at FF, functional / shift       +10.0 / +6.2  +9.7 / +9.7
+flat: core_clk skew at SS                  29.0          36.0
+flat: scan_clk skew, SS / TT / FF          52.8 / 37.8   53.8 / 45.9
+                                           / 28.9        / 42.1
+=========================================  ============  ============
+
+The sign-off figures of wns-5 are ``signoff run --only placement,slack,routing --record`` on that build,
+which wrote the record of commit a15317a. The flow checks pass at both levels with no row for the setup
+reading. ``make signoff`` on these layouts from a clean checkout of commit 997e714 (run release-1.4-first) gave
+SIGNOFF PASS at both levels, with the DAC outputs at +9.3 ps early with credit, +35.0 ps late and
++15.1 ps at the mean on sign-off's parasitics (``make dac-reference``), but the own IR check failed on
+the top's VSS share; release 1.4 adds the change that mends it (``runs/ir_drop.rst``), and
+``runs/release_1.4.rst`` gives its whole sign-off. The change costs the channel a different clock tree placement, which moved ``core_clk``
+skew from 29 to 36 ps and ``scan_clk``'s shift-mode skew at TT and FF up by 8 and 13 ps, all within 60.

@@ -68,6 +68,13 @@ wns-1                  12_final    -20.1        n/a       +16.1       none      
 wns-2                  12_final    -20.8        n/a       +16.1       none      not read   n/a
 wns-3                  12_final    -15.8        n/a       +16.1       none      66         n/a
 wns-4                  12_final    +2.9         n/a       +16.1       none      66         n/a
+wns-5                  12_final    +9.8         n/a       +16.1       none      66         n/a
+release-1.4-first      12_final    +34.9 (so)   0         +16.1 (so)  none      66         1,506
+ir-pad-4               12_final    +5.5         n/a       +16.1       none      not read   n/a
+ir-pad-8               12_final    +1.4         n/a       +16.0       none      not read   n/a
+ir-root-16f            12_final    +13.6        n/a       +16.1       none      66         n/a
+ir-root-12f            12_final    +15.7        n/a       +16.2       none      66         n/a
+release-1.4            12_final    +40.6 (so)   0         +16.2 (so)  none      66         1,497
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -111,10 +118,19 @@ the flow's setup reading of the north row's DAC outputs, each the top from its f
 changed; their slacks are the flow's final report on the open extractor's parasitics, and their record,
 with the flow checks' readings and flat timing of wns-4, is ``runs/route_wns.rst``.
 
+wns-5 drops the channel's extra hold at its DAC pins (commit 6c743c9) and is recorded in
+``runs/route_wns.rst``; release-1.4-first is ``make signoff`` on it from a clean checkout of commit
+997e714 (SIGNOFF PASS at both levels; the own IR check failed on the top's VSS share). The ir rows are
+the attempts at that share, each the top from its floorplan with one setting changed, recorded in the
+last part of ``runs/ir_drop.rst``; ir-root-12f became commit 4ac06b5. release-1.4 is the whole sign-off
+of release 1.4 from a clean checkout, recorded in ``runs/release_1.4.rst``; its hold is shift mode at FF.
+Their slacks without (so) are the flow's final report on the open extractor's parasitics.
+
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
-``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``, ``runs/route_wns.rst``.
+``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``, ``runs/route_wns.rst``,
+``runs/release_1.4.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
