@@ -119,3 +119,29 @@ the integration tables, the pictures and the comparison from a working build of 
 top ``final.def`` is the same file as the release build's (sha256 fab23fcc...). The comparison of the
 top's Liberty with flat timing finds, at SS, the DAC buses' latest output 28.5 ps and the AXI4-Lite
 outputs' up to 35.5 ps later in flat timing than in the views, which carry no derate.
+
+Hold report (``make hold-report``, release 1.4 build): its summary, and its table of classes at FF cut
+to the cell counts of both levels and the top's share and slack:
+
+.. code-block:: text
+
+   level                        hold  delay  fix (um2) cells (um2)   share    budget     WNS FF    WNS SS    WNS TT
+   awg_channel                   709      0      57.66      2942.2   1.96%    205.96        9.7      32.1      17.5
+   tegmine_awg (own cells)       683      2      55.45      1496.6   3.70%    104.76       16.2      41.1      24.5
+   design (6 channels)          4937      2     401.43     19150.1   2.10%   1340.50        9.7      32.1      17.5
+
+   class                   channel cells   top cells   top share   top slack (ps)
+   SRAM input                        430           0       0.00%                -
+   input port                        183         360       1.94%             35.7
+   scan hop between leaves            79          29       0.14%             20.6
+   scan input port                    14          57       0.32%             35.7
+   output port                         0          67       0.42%             32.6
+   clock crossing                      0          73       0.38%             32.9
+   register to register                0          41       0.22%             42.5
+   scan hop within a leaf              0          37       0.18%             23.9
+   scan enable                         3          12       0.06%            118.8
+   channel input                       0           5       0.03%             31.1
+   no timed path                       0           4       0.02%                -
+
+The top's input ports (AXI4-Lite, AXI4-Stream and the measurement bus, 0 ps of minimum input delay
+against the registers' mean arrival) carry most of its hold buffers, as in release 1.3 (269 there).
