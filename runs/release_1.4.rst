@@ -145,3 +145,7 @@ to the cell counts of both levels and the top's share and slack:
 
 The top's input ports (AXI4-Lite, AXI4-Stream and the measurement bus, 0 ps of minimum input delay
 against the registers' mean arrival) carry most of its hold buffers, as in release 1.3 (269 there).
+
+CI (``.ci/run``, the test command ``make ci``) passed 12 of 12 steps on a clean clone of commit 5f380fa
+(release 1.4 with its documents) with an empty HOME, in 13.5 minutes. The earlier clean clone of commit
+d5c7c3f (release 1.3 design with the DAC reference report) passed 12 of 12 in 13.3 minutes.
