@@ -54,7 +54,7 @@ flow-checks-awg_channel flow-checks-tegmine_awg: flow-checks-%: $(BUILD)/%/final
 .PHONY: route gds signoff own-checks
 route: awg_channel-route tegmine_awg-route
 gds: awg_channel-gds tegmine_awg-gds
-own-checks: flow-checks scan-shift xprop equiv flat-timing hold-report hold-tt utilization ir
+own-checks: flow-checks scan-shift xprop equiv flat-timing hold-report hold-tt utilization ir notch-drc
 signoff: gds
 	signoff run signoff/awg_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel
 	signoff run signoff/tegmine_awg.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg

@@ -111,3 +111,26 @@ dac-reference: $(TOP_ODB)
 	  || { $(call stopped,DAC reference on $$source parasitics,$(REPORT_DIR)/dac_reference_$$source.log); exit 1; }; \
 	  cat $(REPORT_DIR)/dac_reference_$$source.txt; \
 	done
+
+# The router takes the notch for an obstruction on every layer and marks each measurement pin against it,
+# so the kit's deck is run on a clip around those pins instead (runs/route_drc.rst). The probe puts an M4
+# shape beside one pin, and passes when the check fails there.
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+NOTCH_PINS := 33
+NOTCH_DRC_DIR ?= $(REPORT_DIR)/notch_drc
+
+.PHONY: notch-drc notch-drc-probe
+notch-drc: $(BUILD)/$(TOP_LEVEL)/final.gds
+	@rm -rf $(NOTCH_DRC_DIR)
+	@mkdir -p $(dir $(NOTCH_DRC_DIR))
+	klayout -zz -rd def=$(BUILD)/$(TOP_LEVEL)/final.def -rd gds=$(BUILD)/$(TOP_LEVEL)/final.gds -rd deck=$(DRC_DECK) \
+	  -rd out=$(NOTCH_DRC_DIR) -rd expected=$(NOTCH_PINS) $(if $(NOTCH_PROBE),-rd probe=$(NOTCH_PROBE)) \
+	  -r scripts/notch_drc.py 2>&1 | tee $(NOTCH_DRC_DIR).log
+
+notch-drc-probe: $(BUILD)/$(TOP_LEVEL)/final.gds
+	@if $(MAKE) --no-print-directory notch-drc NOTCH_PROBE=meas_valid NOTCH_DRC_DIR=$(BUILD)/notch_drc_probe; then \
+	  echo "notch DRC passed a clip with an M4 shape 12 nm from meas_valid"; exit 1; \
+	fi
+	@grep -q '^meas_valid  *M4' $(BUILD)/notch_drc_probe/notch_drc.txt \
+	  || { echo "notch DRC failed, but not at meas_valid on M4"; exit 1; }
+	@echo "notch DRC refused the clip with the probe shape"
