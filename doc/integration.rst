@@ -356,8 +356,9 @@ the rest come from the comparison of the hand-off views with flat timing
 
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
-  every layer. A pin on the die's outer edge gives none. The sign-off DRC deck
-  stands in for the router there, and passes on release 1.4. The
+  every layer. A pin on the die's outer edge gives none. ``make notch-drc``
+  runs the kit's deck on a clip around the 33 pins and stands in for the
+  router there. It finds no metal or via marker on release 1.4. The
   earlier fault of M7 straps below the die is fixed.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
   derate. At SS, in the comparison of release 1.4 (``make handoff-compare``),

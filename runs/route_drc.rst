@@ -116,3 +116,54 @@ a clock net below the second trunk stage (``clknet_1_0_0_clock_trunk_1``), which
 rounds did not mend. The shift hold stage, which routes the nets it touched again, now also rips up
 both nets of each short in the routing stage's marker report and routes them again (commit 0ae4e4a).
 After it the top has the 66 markers at the notch pins alone, as before.
+
+The kit's deck at the notch pins (release 1.4)
+----------------------------------------------
+
+The outline of release 1.3 moved the notch to the die's northeast corner (x 237.168 to 252.288 um,
+y 129.06 to 248.4 um). The 33 pins now sit within 4 um of its inner corner: ``meas_valid`` and
+``meas_result[31:16]`` on M4 along its west edge, ``meas_result[15:0]`` on M5 along its south edge. The
+router's 66 markers are the same two kinds as above at each of them.
+
+Sign-off's DRC check runs the kit's deck on windows that the command draws. In the release 1.4 run
+(``build/signoff/tegmine_awg/drc``) there were 130 windows of about 13 by 9 um, and only one of them
+holds pin shapes at the notch: five of the 33 south-edge pins (``meas_result[0]``, ``[1]`` and ``[3]`` to
+``[5]``). The other 28 pins were not checked by the deck, so the deck alone did not stand in for the
+router there.
+
+``make notch-drc`` (``scripts/notch_drc.py``) now does. It finds the notch as the outline's one inner
+corner in the routed DEF, takes the pins whose shapes touch its two edges (33 are required), clips the
+top's GDS to their bounding box and 2 um around it, runs the kit's KLayout deck on the clip and fails on
+any marker of a metal or via rule within 0.1 um of a pin. The clip cuts cells at its border, where the
+front-end rules break, so those rules are left to sign-off's deck over the whole die. It runs in CI and in
+``make own-checks``, in 15 seconds.
+
+On the release 1.4 build (clean clone of commit 934677b, top ``final.gds`` of the release run):
+
+.. code-block:: text
+
+   notch DRC: PASS, no metal or via marker at the 33 pins on the notch edges
+
+``make notch-drc-probe`` puts an M4 rectangle 12 nm above ``meas_valid`` into the clip, and passes only
+when the check fails at that pin:
+
+.. code-block:: text
+
+   notch DRC: meas_valid M4.S.1 at (236.884,130.056;237.168,130.056)
+   notch DRC: meas_valid M4.S.1 at (236.884,130.068;237.168,130.068)
+   notch DRC: FAIL, 2 markers at 1 of 33 pins
+   notch DRC refused the clip with the probe shape
+
+With 32 pins required in place of 33 it stops with ``33 pins on the notch edges, 32 expected``, and with
+a relative output folder (an earlier version) it stopped because the deck wrote no report.
+
+The clip has nothing beyond the outline, so the check says nothing about spacing to the shapes that the
+readout discriminator puts in the notch; ``doc/integration.rst`` gives what it must keep clear.
+
+==================================  ============================  ==============================
+Check at the 33 notch pins          release 1.4, before           release 1.4, with notch-drc
+==================================  ============================  ==============================
+router markers                      66 (listed)                   66 (listed)
+pins inside a sign-off DRC window   5                             5
+pins checked by the kit's deck      5                             33, no metal or via marker
+==================================  ============================  ==============================

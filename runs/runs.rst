@@ -75,6 +75,7 @@ ir-pad-8               12_final    +1.4         n/a       +16.0       none      
 ir-root-16f            12_final    +13.6        n/a       +16.1       none      66         n/a
 ir-root-12f            12_final    +15.7        n/a       +16.2       none      66         n/a
 release-1.4            12_final    +40.6 (so)   0         +16.2 (so)  none      66         1,497
+notch-drc              12_final    n/a          n/a       n/a         n/a       0 at pins  n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -124,6 +125,8 @@ wns-5 drops the channel's extra hold at its DAC pins (commit 6c743c9) and is rec
 the attempts at that share, each the top from its floorplan with one setting changed, recorded in the
 last part of ``runs/ir_drop.rst``; ir-root-12f became commit 4ac06b5. release-1.4 is the whole sign-off
 of release 1.4 from a clean checkout, recorded in ``runs/release_1.4.rst``; its hold is shift mode at FF.
+notch-drc is ``make notch-drc`` on that build: the kit's deck on a clip around the 33 notch pins
+(``runs/route_drc.rst``, last part).
 Their slacks without (so) are the flow's final report on the open extractor's parasitics.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
