@@ -47,14 +47,14 @@ notch.
 
 The block has no cell, wire or via in the notch, on any layer, and its
 abstract obstructs M1 to M9 over the L only. The outline layer of its GDS
-(DIEAREA, 235/0) is the bounding box, so it covers the notch (see *Open
-items*). Its shapes reach the outline, so the discriminator must keep every
-layer clear of the block's outline by its own spacing rules. The 33
-measurement pins sit on the notch's two inner edges, 17 on M4 on the west side
-of the notch and 16 on M5 on its south side, each run starting about 1 um from
-the corner at a pitch of 0.192 um. The discriminator's wires to them must
-arrive on those layers, and it must leave the pin spans of the table below
-open on M4 and M5. Pins are 0.084 um deep and lie on the outline.
+(DIEAREA, 235/0) is the L itself. Its shapes reach the outline, so the
+discriminator must keep every layer clear of the block's outline by its own
+spacing rules. The 33 measurement pins sit on the notch's two inner edges, 17
+on M4 on the west side of the notch and 16 on M5 on its south side, each run
+starting about 1 um from the corner at a pitch of 0.192 um. The
+discriminator's wires to them must arrive on those layers, and it must leave
+the pin spans of the table below open on M4 and M5. Pins are 0.084 um deep and
+lie on the outline.
 
 Pins
 ====
@@ -367,6 +367,3 @@ the rest come from the comparison of the hand-off views with flat timing
   arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of
   ``core_clk`` and has no arc for ``cfg_clk_out``.
-* The GDS outline layer is the bounding box, not the L, so a chip-level check
-  of the outline finds the block overlapping the discriminator. Only this
-  layer enters the notch.

@@ -82,9 +82,11 @@ Resets bounded tighter than needed
 Not checked
 -----------
 
-The GDS of the top has no shape in the notch but one, the outline layer (DIEAREA, 235/0), which the
-GDS merge writes as the bounding box of the L (a KLayout query of ``build/tegmine_awg/final.gds`` over
-the notch). The arcs were compared at zero slew only, not across their tables. No Liberty of shift mode was written.
+An earlier version of this record said that the GDS's outline layer (DIEAREA, 235/0) was the L's
+bounding box and entered the notch. That came from a KLayout query over the notch, which returns every
+shape whose bounding box meets it. The layer holds one polygon, the L. On the hand-off GDS of release
+1.4 (``build/handoff/tegmine_awg.gds`` of the release build), each layer merged and cut with the notch
+leaves no area, on every layer. The arcs were compared at zero slew only, not across their tables. No Liberty of shift mode was written.
 The abstract was not read back by a router, and the GDS of the hand-off was not checked again here
 (the sign-off runs cover the same GDS). The layout has filler and decap cells but no metal fill, since
 the flow inserts none. The kit has one set of extraction rules, so each level has one SPEF for every
