@@ -123,7 +123,9 @@ The kit's deck at the notch pins (release 1.4)
 The outline of release 1.3 moved the notch to the die's northeast corner (x 237.168 to 252.288 um,
 y 129.06 to 248.4 um). The 33 pins now sit within 4 um of its inner corner: ``meas_valid`` and
 ``meas_result[31:16]`` on M4 along its west edge, ``meas_result[15:0]`` on M5 along its south edge. The
-router's 66 markers are the same two kinds as above at each of them.
+router's 66 markers are the same two kinds as above at each of them, and the router's own warning at the
+end of detailed routing now names the notch as their cause and says that no wire mends them (the line
+is quoted in ``tools/README.rst``).
 
 Sign-off's DRC check runs the kit's deck on windows that the command draws. In the release 1.4 run
 (``build/signoff/tegmine_awg/drc``) there were 130 windows of about 13 by 9 um, and only one of them
