@@ -152,7 +152,7 @@ d5c7c3f (release 1.3 design with the DAC reference report) passed 12 of 12 in 13
 
 Weaknesses seen and left alone: the top's netlist still holds 611 logic cells of the ``*xp*`` kinds that
 the layout's do-not-use list names, added by the timing-driven global placement, whose stage loads the
-database without that list (recorded for release 1.3); mending it moves the layout and was left for the
-next layout change. Hold at FF inside the channel (+9.7 ps flat, +9.0 ps in the channel's sign-off) and
+database without that list (recorded for release 1.3). Mending it moves the layout: run xp-dont-use
+removed them and missed ``scan_clk``'s shift-mode skew and insertion (``runs/dont_use.rst``). Hold at FF inside the channel (+9.7 ps flat, +9.0 ps in the channel's sign-off) and
 ``scan_clk``'s shift-mode skew at SS (51.3 ps against 60) are the thinnest margins. The top's Liberty
 views carry no derate on their delay arcs (the comparison above), which the integration notes state.
