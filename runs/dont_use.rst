@@ -10,7 +10,7 @@ later stage sets the list, and sign-off passes with them.
 Run xp-dont-use gave ``6_gpl`` the list (``set_dont_use $dont_use_cells`` after loading, as ``8_place``
 does) and rebuilt the top from that stage on the release 1.4 build, with the channel unchanged. The top
 then has no such cell, setup and hold are still met and the router leaves the same 66 markers. The clock
-tree does not: the builder made the top's core tree one level deeper (9 levels against 8), so the channel
+tree changed: the builder made the top's core tree one level deeper (9 levels against 8), so the channel
 pins came 20 ps later and the top's own core registers 39 ps later at the clock stage:
 
 .. code-block:: text
