@@ -59,25 +59,34 @@ set tree {}
 foreach node [clock_tree_nodes $core_mux] {
   lappend tree [lrange $node 0 2]
 }
-set core_mean [mean_arrival [dict get $registers core_clk]]
-set scan_port_net [[$block findBTerm scan_clk] getNet]
 
-foreach {clock mux_name} [list cfg_clk $cfg_clock_mux load_clk $load_clock_mux divider $divider_clock_mux] {
-  set mux [$block findInst $mux_name]
-  set leg [$mux findITerm B1]
-  set names [dict get $registers $clock]
-  set aim [expr {$core_mean + [dict get $scan_leg_offset $clock]}]
-  lassign [iterm_centre $leg] mux_x mux_y
-
-  # The tap is the latest node of the tree, nearest the mux, at which the leg's registers still land no later
-  # than the core registers, found by trying the nodes from the latest down.
-  set before [mean_arrival $names]
+# The three scan inputs hang on the scan_clk port's net until their legs are built, and their wires slow the
+# whole core tree by about 40 ps at SS. Each leg therefore gets its tap buffer first, and the core registers'
+# arrival is read once none of them loads the port.
+set legs {cfg_clk load_clk divider}
+set before [dict create]
+foreach clock $legs mux_name [list $cfg_clock_mux $load_clock_mux $divider_clock_mux] {
+  set leg [[$block findInst $mux_name] findITerm B1]
+  dict set before $clock [mean_arrival [dict get $registers $clock]]
   $leg disconnect
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_leg_tap_buffer] scan_leg_${clock}_tap]
   set leg_net [odb::dbNet_create $block scan_leg_${clock}]
   $leg_net setSigType CLOCK
   [$buffer findITerm Y] connect $leg_net
   $leg connect $leg_net
+}
+time_again
+set core_mean [mean_arrival [dict get $registers core_clk]]
+
+foreach clock $legs mux_name [list $cfg_clock_mux $load_clock_mux $divider_clock_mux] {
+  set leg [[$block findInst $mux_name] findITerm B1]
+  set names [dict get $registers $clock]
+  set aim $core_mean
+  set buffer [$block findInst scan_leg_${clock}_tap]
+  lassign [iterm_centre $leg] mux_x mux_y
+
+  # The tap is the latest node of the tree, nearest the mux, at which the leg's registers still land no later
+  # than the core registers, found by trying the nodes from the latest down.
   set candidates {}
   foreach node $tree {
     lassign $node net driver arrival
@@ -141,7 +150,7 @@ foreach {clock mux_name} [list cfg_clk $cfg_clock_mux load_clk $load_clock_mux d
     incr added
   }
   puts [format "scan leg of %s: tap %s at %.1f ps (%.0f um from the mux), %d more stages, registers at %.1f ps (were %.1f), aim %.1f ps, core registers at %.1f ps" \
-    $clock [$tap_net getName] $tap_arrival [microns $best] $added [mean_arrival $names] $before $aim $core_mean]
+    $clock [$tap_net getName] $tap_arrival [microns $best] $added [mean_arrival $names] [dict get $before $clock] $aim $core_mean]
 }
 global_connect
 detailed_placement

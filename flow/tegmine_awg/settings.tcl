@@ -138,11 +138,6 @@ set scan_leg_tap_buffer BUFx12f_ASAP7_75t_SL
 set scan_leg_buffer BUFx2_ASAP7_75t_SL
 set scan_leg_limit 40
 set scan_leg_window 20.0
-# Aim of each leg against the core registers' mean arrival at SS, in ps. The estimate before routing misreads
-# each leg by its wire to the mux: with aims of +20 and +19 ps, flat timing on the routed top found the cfg
-# registers about 15 ps before the core registers and the load registers about 30 ps after them, so the aims
-# were moved by those amounts. The divider's leg is a few microns long and aims at the mean.
-set scan_leg_offset {cfg_clk 35.0 load_clk -10.0 divider 0.0}
 set cts_setup_margin 20
 set hold_margin 0
 set route_adjustment 0.25
