@@ -3,6 +3,7 @@ source flow/tegmine_awg/settings.tcl
 source flow/tegmine_awg/layout.tcl
 
 load_top_stage 5_scan_swap
+set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
