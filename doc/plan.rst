@@ -714,11 +714,12 @@ its gated FIFO branches are balanced with the rest.
 
 In shift mode the cfg, load and divider muxes take ``scan_clk`` from a node of the core tree, any node
 whose arrival lets the leg land its registers on the core registers' mean at SS with the fewest SLVT
-stages, so that the cfg, load and divider registers share the trunk's wire and cells and track it
-across corners. The legs are aimed before routing, on estimated wires, and each aim carries the offset
-that flat timing measured on the routed layout. The shift-mode port budgets count from the top's mean
-arrival, which moves with them, and the shift-mode hold stage repairs what is left on the routed
-layout, timed on the same parasitics as sign-off.
+stages, so that the cfg, load and divider registers share the trunk's wire and cells and track it across
+corners. The legs are aimed before routing, on estimated wires. The muxes' scan inputs are taken off the
+``scan_clk`` port's net before anything is timed, because their wires slow the whole core tree by about
+40 ps at SS, and each leg then aims at the core registers' mean itself. The shift-mode port budgets count
+from the top's mean arrival, which moves with them, and the shift-mode hold stage repairs what is left on
+the routed layout, timed on the same parasitics as sign-off.
 
 Power grid and IR drop
 ======================

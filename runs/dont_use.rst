@@ -18,8 +18,8 @@ pins came 20 ps later and the top's own core registers 39 ps later at the clock 
    release 1.4   top core registers: 968, mean 282.7 ps, earliest 278.1 ps, latest 285.8 ps
    xp-dont-use   top core registers: 968, mean 321.5 ps, earliest 318.4 ps, latest 325.3 ps
 
-The scan leg of the cfg registers aims at the core registers' mean at that stage plus the offset that the
-estimate has needed so far (35 ps), and so landed them at 388 ps. Flat after routing, the core registers
+The scan leg of the cfg registers aimed at the core registers' mean at that stage plus an offset of
+35 ps, and so landed them at 388 ps. Flat after routing, the core registers
 came in at 330 to 342 ps, close to the estimate this time, and the cfg registers at 385 to 392 ps, so
 ``scan_clk`` in shift mode missed both its targets:
 
@@ -45,6 +45,7 @@ The sign-off run of xp-dont-use also failed its ``levels`` and ``record`` checks
 sign-off in that build was a copy from another folder (its GDS judged elsewhere, its power not counted);
 these say nothing of the layout.
 
-The change was not taken, and release 1.4 keeps the 611 cells. Taking it needs the cfg scan leg to aim
-at a figure that holds after routing, not at the clock stage's estimate, whose error moved from about
-35 ps to almost none between two placements of the same design.
+The change was not taken as it stood. The scan leg's error was then traced to the stage itself: it timed
+the reference while the three legs' mux inputs still loaded the ``scan_clk`` port (``runs/scan_leg.rst``).
+With that fixed, the list at ``6_gpl`` was taken (commit 1166589, run xp-leg): no ``*xp*`` cell in the top,
+``scan_clk`` skew 34.7 ps at SS, and every own check passes.
