@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 4ac06b5
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 1166589
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 48.0
-     - 306.0
+     - 49.4
+     - 328.4
      - 29012
-     - 321.3
-     - 30.8
+     - 344.8
+     - 34.7
    * - cfg_clk
      - SS
-     - 302.2
-     - 332.0
+     - 311.4
+     - 337.2
      - 171
-     - 348.6
-     - 7.6
+     - 354.0
+     - 7.2
    * - load_clk
      - SS
-     - 113.1
-     - 139.6
+     - 117.7
+     - 141.1
      - 1134
-     - 146.6
-     - 8.6
+     - 148.2
+     - 8.0
    * - scan_clk (shift)
      - SS
      - none
      - none
      - 30318
-     - 345.0
-     - 51.3
+     - 349.0
+     - 34.7
    * - core_clk
      - TT
-     - 36.1
-     - 244.8
+     - 37.2
+     - 260.8
      - 29012
-     - 257.0
-     - 27.0
+     - 273.9
+     - 31.1
    * - cfg_clk
      - TT
-     - 218.7
-     - 241.1
+     - 225.1
+     - 244.6
      - 171
-     - 253.1
-     - 6.1
+     - 256.8
+     - 5.8
    * - load_clk
      - TT
-     - 86.8
-     - 107.2
+     - 90.5
+     - 108.5
      - 1134
-     - 112.5
-     - 7.1
+     - 113.9
+     - 6.9
    * - scan_clk (shift)
      - TT
      - none
      - none
      - 30318
-     - 270.3
-     - 39.7
+     - 275.1
+     - 31.1
    * - core_clk
      - FF
-     - 29.4
-     - 213.1
+     - 30.4
+     - 226.6
      - 29012
-     - 223.8
-     - 26.1
+     - 237.9
+     - 29.9
    * - cfg_clk
      - FF
-     - 170.3
-     - 188.7
+     - 175.2
+     - 191.7
      - 171
-     - 198.1
-     - 5.2
+     - 201.3
+     - 5.3
    * - load_clk
      - FF
-     - 72.7
-     - 90.1
+     - 76.0
+     - 91.3
      - 1134
-     - 94.6
-     - 6.8
+     - 95.9
+     - 6.7
    * - scan_clk (shift)
      - FF
      - none
      - none
      - 30318
-     - 231.6
-     - 34.3
+     - 238.3
+     - 29.9
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@
      - Earliest edge at cfg_clk_out (ps)
      - Latest edge at cfg_clk_out (ps)
    * - SS
-     - 383.4
-     - 418.1
+     - 386.9
+     - 420.4
    * - TT
-     - 273.3
-     - 306.1
+     - 275.4
+     - 307.4
    * - FF
-     - 211.3
-     - 240.7
+     - 212.7
+     - 241.3

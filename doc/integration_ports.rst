@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run 4ac06b5 (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run 1166589 (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 21.2
-     - 194.0
+     - 37.2
+     - 212.7
    * - AXI4-Lite inputs
      - SS
      - core_clk
-     - 39.1
-     - 207.8
+     - 88.1
+     - 254.8
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -126.4
-     - 11.2
+     - -112.3
+     - 23.9
    * - DAC buses
      - SS
      - core_clk
-     - 609.3
-     - 397.9
+     - 642.2
+     - 420.5
    * - AXI4-Lite outputs
      - SS
      - core_clk
-     - 649.0
-     - 483.6
+     - 626.0
+     - 457.2
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 244.0
-     - 203.4
+     - 284.6
+     - 233.1
    * - Measurement bus
      - TT
      - core_clk
-     - 43.3
-     - 158.7
+     - 61.1
+     - 178.2
    * - AXI4-Lite inputs
      - TT
      - core_clk
-     - 43.1
-     - 156.8
+     - 77.2
+     - 188.1
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -70.6
-     - 24.8
+     - -60.8
+     - 32.8
    * - DAC buses
      - TT
      - core_clk
-     - 469.7
-     - 304.7
+     - 501.9
+     - 322.7
    * - AXI4-Lite outputs
      - TT
      - core_clk
-     - 451.4
-     - 341.6
+     - 436.7
+     - 324.5
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 182.3
-     - 153.9
+     - 208.4
+     - 173.7
    * - Measurement bus
      - FF
      - core_clk
-     - 56.1
-     - 144.4
+     - 77.0
+     - 165.2
    * - AXI4-Lite inputs
      - FF
      - core_clk
-     - 41.7
-     - 125.2
+     - 65.6
+     - 150.9
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - -43.5
-     - 33.3
+     - -33.4
+     - 40.1
    * - DAC buses
      - FF
      - core_clk
-     - 397.8
-     - 254.7
+     - 426.7
+     - 270.6
    * - AXI4-Lite outputs
      - FF
      - core_clk
-     - 339.0
-     - 259.4
+     - 328.2
+     - 247.4
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 149.1
-     - 126.0
+     - 167.0
+     - 140.9

@@ -1,4 +1,4 @@
-.. Written by scripts/scan_table.tcl from the stitching reports of run 4ac06b5 (make scan-table).
+.. Written by scripts/scan_table.tcl from the stitching reports of run 1166589 (make scan-table).
    Do not edit.
 
 .. list-table::
