@@ -11,9 +11,9 @@ ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
-Both levels give SIGNOFF PASS in release 1.4, with the items listed under
+Both levels give SIGNOFF PASS in release 1.5, with the items listed under
 *Open items* still open. Figures come
-from the routed layouts of release 1.4 (the design of commit 4ac06b5), read by
+from the routed layouts of release 1.5 (the design of commit 1166589), read by
 the make target named with each figure, and each table names the run and make
 target that wrote it. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
@@ -99,8 +99,9 @@ scripted trunk buffer (BUFx24 SLVT) beside the mux, which drives the spine band
 to the middle of the two channel rows. Below the trunk the tree builder makes
 the branches to the six channel clock pins and the leaf trees of the top's own
 registers, balanced to the channels' registers. In the routed layout the top
-takes about 140 to 160 ps at SS from the pin to a channel's clock pin, and the
-rest of the insertion lies inside the channel.
+takes about 160 to 180 ps at SS from the pin to the root buffer behind a
+channel's clock pin (flat timing of release 1.5, latest rising arrival), and
+the rest of the insertion lies inside the channel.
 
 The divider's clock mux takes the output of the ``core_clk`` mux, ahead of the
 trunk buffer, and cfg_clk has a tree of its own below the cfg mux, balanced to
@@ -108,7 +109,7 @@ the core registers. ``load_clk`` has its own tree from its pin, with no
 padding, and a BUFx12f at the root of each gated branch. In shift mode the cfg, load and divider muxes take ``scan_clk`` from
 nodes of the core tree, each through a few SLVT stages, so that their
 registers share cells and wire with the core registers. ``scan_clk`` skew over
-all registers is 51, 40 and 34 ps at SS, TT and FF.
+all registers is 35, 31 and 30 ps at SS, TT and FF.
 
 Insertion at the pins
 ---------------------
@@ -126,14 +127,14 @@ SDC, which counts the driving cell at the pin.
 .. include:: integration_clocks.rst
 
 With the functional SDC's driving cell at the pin, flat timing
-(``make flat-timing``) reads 2 to 15 ps more at SS than the table:
+(``make flat-timing``) reads 3 to 18 ps more at SS than the table:
 
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  326.1                30.9        380
-cfg_clk       350.8                 7.6        450
-``load_clk``  161.6                 8.6        380
+``core_clk``  349.5                34.7        380
+cfg_clk       356.8                 7.2        450
+``load_clk``  166.0                 8.0        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
@@ -146,7 +147,7 @@ The forwarded cfg_clk_out
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above (383.4 to 418.1 ps at SS), so its rising edges fall on every other
+table above (386.9 to 420.4 ps at SS), so its rising edges fall on every other
 edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
 arrival is nearest the mean of all cfg registers, so it reaches its pin at
 about the time cfg_clk reaches the register file's registers (the cfg_clk
@@ -214,7 +215,7 @@ The SDC gives the timer the mean arrival as one reference register, whose
 clock the timers take at different points: sign-off's timer at its late
 arrival, the layout tool's at its early arrival with credit for the clock path
 it shares with the launch. At SS the worst DAC output meets its budget by
-+40.9 ps in the first reading, +15.2 ps in the second and +21.2 ps against the
++58.3 ps in the first reading, +29.4 ps in the second and +35.4 ps against the
 mean arrival itself, on sign-off's parasitics (``make dac-reference``).
 
 The same ports are given below as windows at the block's clock pins, from flat
@@ -267,13 +268,13 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of release 1.4) measured:
+script (``make ir`` on the routed layouts of release 1.5) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
 VDD    0.64%       1.32%        1.96%         3%
-VSS    0.64%       1.69%        2.33%         3%
+VSS    0.64%       1.79%        2.43%         3%
 =====  ==========  ===========  ============  ======
 
 These figures take 1.5 mW for each 256x64 SRAM and 0.8 mW for each 128x64
@@ -300,8 +301,8 @@ from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
 
 Shift mode meets setup and hold at every corner. Sign-off of the top gives
-+41.1, +24.5 and +16.2 ps of hold at SS, TT and FF, and flat timing of both
-levels +32.1, +17.5 and +9.7 ps (``make flat-timing``, ``make hold-tt``).
++42.8, +25.7 and +16.3 ps of hold at SS, TT and FF, and flat timing of both
+levels +32.1, +17.5 and +9.3 ps (``make flat-timing``, ``make hold-tt``).
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -358,12 +359,12 @@ the rest come from the comparison of the hand-off views with flat timing
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. ``make notch-drc``
   runs the kit's deck on a clip around the 33 pins and stands in for the
-  router there. It finds no metal or via marker on release 1.4. The
+  router there. It finds no metal or via marker on release 1.5. The
   earlier fault of M7 straps below the die is fixed.
 * The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate. At SS, in the comparison of release 1.4 (``make handoff-compare``),
-  the DAC buses' latest output was 28.5 ps short of flat timing and the
-  AXI4-Lite outputs' up to 35.5 ps, so the chip must derate the block's delay
+  derate. At SS, in the comparison of release 1.5 (``make handoff-compare``),
+  the DAC buses' latest output was 30.1 ps short of flat timing and the
+  AXI4-Lite outputs' up to 34.2 ps, so the chip must derate the block's delay
   arcs as it does its own cells.
 * The top's Liberty relates the AXI4-Lite arcs to the falling edge of
   ``core_clk`` and has no arc for ``cfg_clk_out``.

@@ -156,3 +156,4 @@ database without that list (recorded for release 1.3). Mending it moves the layo
 removed them and missed ``scan_clk``'s shift-mode skew and insertion (``runs/dont_use.rst``). Hold at FF inside the channel (+9.7 ps flat, +9.0 ps in the channel's sign-off) and
 ``scan_clk``'s shift-mode skew at SS (51.3 ps against 60) are the thinnest margins. The top's Liberty
 views carry no derate on their delay arcs (the comparison above), which the integration notes state.
+Both the do-not-use cells and the ``scan_clk`` skew were mended in release 1.5 (``runs/release_1.5.rst``).

@@ -79,6 +79,8 @@ notch-drc              12_final    n/a          n/a       n/a         n/a       
 xp-dont-use            12_final    +43.7 (so)   0         +16.1 (so)  none      66         1,523
 leg-order              12_final    +23.6        n/a       +16.1       none      66         n/a
 xp-leg                 12_final    +46.5 (so)   0         +16.3 (so)  none      66         1,506
+release-1.5-first      12_final    +46.5 (so)   0         +16.3 (so)  none      66         1,506
+release-1.5            12_final    +46.5 (so)   0         +16.3 (so)  none      66         1,506
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -134,13 +136,17 @@ xp-dont-use gives the top's placement stage the do-not-use list (``runs/dont_use
 because ``scan_clk``'s shift-mode skew and insertion missed in flat timing. leg-order times the scan legs
 with the ``scan_clk`` port unloaded on the release 1.4 layout, and xp-leg does both
 (``runs/scan_leg.rst``).
+release-1.5-first is ``make signoff`` from a clean checkout of commit 1166589 (SIGNOFF PASS at both
+levels; its machine was restarted before the later steps were read), and release-1.5 the whole sign-off
+of release 1.5 from a clean checkout of commit f6a0ef6, with the own checks, hand-off and tables after
+it, recorded in ``runs/release_1.5.rst``. Both give the same top layout as xp-leg.
 Their slacks without (so) are the flow's final report on the open extractor's parasitics.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
 ``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``, ``runs/route_wns.rst``,
-``runs/release_1.4.rst``, ``runs/dont_use.rst``, ``runs/scan_leg.rst``.
+``runs/release_1.4.rst``, ``runs/dont_use.rst``, ``runs/scan_leg.rst``, ``runs/release_1.5.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
