@@ -56,6 +56,10 @@ Sign-off summary
             wire_length_um=1.3784e+05 power_mw=162.83 setup_slack_ns=0.046519 hold_slack_ns=0.01627
             exceptions=18 excepted_endpoints=1303
 
+``signoff run --release`` (the release bars, with nothing open) then ran on the same build of each level,
+each into a folder of its own: SIGNOFF PASS for both (``awg_channel``: 27 passed; ``tegmine_awg``: 29
+passed), with the same figures and ``"release": true`` in each ``report.json``.
+
 The lock check reads "not applicable" in a clone outside the project's workspace, as in CI; in the
 working checkout ``signoff lock`` gives LOCK PASS. Mutants: channel 28 of 30 (control 19 of 20), top 26
 of 30 (control 18 of 20). Sign-off's static IR at the top is 1.36% on VDD and 1.38% on VSS. The top's
@@ -96,7 +100,8 @@ DAC reference              run      worst DAC output at SS on sign-off's parasit
                                     with credit, +58.3 ps late, +35.4 ps at the mean arrival
 =========================  =======  ==============================================================
 
-The floorplan check runs in CI (recorded below); the floorplans are those of release 1.4.
+The floorplan check ran in CI on the release design (recorded below); the floorplans are those of
+release 1.4.
 
 Flat timing (``make flat-timing``, OpenSTA), worst slack per group and clock figures:
 
@@ -155,9 +160,10 @@ Hand-off comparison (``make handoff``, part of the same run): at SS the DAC buse
 ps and the AXI4-Lite outputs' up to 34.2 ps later in flat timing than in the top's Liberty views, which
 carry no derate; ``cfg_clk_out`` leaves the top 386.9 to 420.4 ps after ``core_clk``'s pin at SS.
 
-CI (``.ci/run``, the test command ``make ci``) passed 13 of 13 steps on a clean clone of commit 6f9bf8c
-(the release 1.4 design with the notch DRC check) with an empty HOME, in 14.7 minutes. CI on the release
-commits is recorded in ``runs/runs.rst``.
+CI (``.ci/run``, the test command ``make ci``) passed 13 of 13 steps on a clean clone of commit f45e0a6
+(release 1.5 with its pictures and tables) with an empty HOME, in 13.7 minutes; its floorplan check read
+61.3% of the L at placement and 214 port buffers in place. The earlier clean clone of commit 6f9bf8c (the
+release 1.4 design with the notch DRC check) passed 13 of 13 in 14.7 minutes.
 
 Weaknesses seen and left alone: hold at FF inside the channel (+9.0 ps in its sign-off, +9.7 ps flat) and
 the top's hold in shift mode at FF (+9.3 ps flat, at ``u_regfile.write_data[21]``) are the thinnest
