@@ -13,6 +13,7 @@ include flow/awg_channel/level.mk
 include flow/common/reports.mk
 include flow/common/handoff.mk
 include ci.mk
+include eco/eco.mk
 
 .PHONY: place count clean-flow
 place: awg_channel-place tegmine_awg-place
