@@ -1,18 +1,20 @@
 #!/usr/bin/env bash
-# usage: prove.sh LEVEL NETLIST WORK_DIR, with EQUIV_LIBS, EQUIV_STAGES and, at the top, EQUIV_BOXES and EQUIV_CUT set
+# usage: prove.sh LEVEL NETLIST WORK_DIR, with EQUIV_LIBS, EQUIV_STAGES and, at the top, EQUIV_BOXES and EQUIV_CUT set;
+# EQUIV_RTL_DIR names another RTL folder than rtl/
 set -euo pipefail
 level=$1
 netlist=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 threads=4
+rtl=$(realpath "${EQUIV_RTL_DIR:-$root/rtl}")
 
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$3"
 work=$(realpath "$3")
 rm -rf "$work/in" "$work/out"
 mkdir -p "$work/in" "$work/out"
-echo "equivalence of $level: $netlist against rtl/$level.v"
+echo "equivalence of $level: $netlist against $rtl/$level.v"
 
 # reference from the RTL, without the scan outputs that only the netlist drives
 libraries=$(realpath $EQUIV_LIBS)
@@ -21,7 +23,7 @@ for lib in $libraries; do libs+=(--lib "$lib"); done
 boxes=()
 for box in ${EQUIV_BOXES:-}; do boxes+=(--blackbox "$box"); done
 gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" --remove-port scan_out --threads $threads \
-    --findings "$work/out/findings.txt" -o "$work/in/reference.v" -y "$root/rtl" "$root/rtl/$level.v" \
+    --findings "$work/out/findings.txt" -o "$work/in/reference.v" -y "$rtl" "$rtl/$level.v" \
     >"$work/out/reference.log" 2>&1 || { tail -n 20 "$work/out/reference.log"; exit 1; }
 
 # netlist copy without them
