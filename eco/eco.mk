@@ -22,3 +22,96 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/patched
+
+# the patched channel, synthesized for the sign-off's equivalence and the proof's hints
+ECO_CHANNEL := $(ECO_BUILD)/awg_channel
+
+$(ECO_CHANNEL)/1_synth.sha: FORCE $(ECO_SRC)/patched
+	$(call content_hash,$@,tools/synth.tcl $(wildcard $(ECO_SRC)/rtl/*.v) constraints/awg_channel.func.sdc $(MACRO_LIBS),$(LIBS_SS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+
+$(ECO_CHANNEL)/1_synth.v: $(ECO_CHANNEL)/1_synth.sha
+	@mkdir -p $(ECO_CHANNEL)/logs $(ECO_CHANNEL)/reports
+	@rm -f $@
+	@echo "synthesis of the patched awg_channel"
+	@SYNTH_TOP=awg_channel SYNTH_RTL=$(ECO_SRC)/rtl/awg_channel.v SYNTH_RTL_DIR=$(ECO_SRC)/rtl \
+	SYNTH_SDC=constraints/awg_channel.func.sdc SYNTH_SDC_DIR=/opt/signoff SYNTH_BLACKBOX= \
+	SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_CHANNEL)/reports SYNTH_STAGES=$(ECO_CHANNEL)/synth_stages \
+	$(call run_synth,$(ECO_CHANNEL)/logs/1_synth.log) >/dev/null
+	@test -f $@
+
+# the ECO on release 1.5's routed channel
+$(ECO_CHANNEL)/13_eco.sha: FORCE $(CHANNEL_BUILD)/final.odb
+	$(call content_hash,$@,flow/awg_channel/13_eco.tcl $(CHANNEL_BUILD)/final.odb $(CHANNEL_SETTINGS) $(STAGE_COMMON),$(PLATFORM_DIR) $(LAYOUT_DONT_USE))
+
+$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final.def $(ECO_CHANNEL)/final.v $(ECO_CHANNEL)/final.spef &: $(ECO_CHANNEL)/13_eco.sha
+	@mkdir -p $(ECO_CHANNEL)/logs $(ECO_CHANNEL)/reports
+	@rm -f $(ECO_CHANNEL)/final.odb
+	@cp $(CHANNEL_BUILD)/1_synth.sdc $(ECO_CHANNEL)/1_synth.sdc
+	@echo "awg_channel 13_eco"
+	@ECO_START=$(CHANNEL_BUILD)/final.odb BUILD_DIR=$(ECO_CHANNEL) \
+	$(call run_pnr,flow/awg_channel/13_eco.tcl,$(ECO_CHANNEL)/logs/13_eco.log) >/dev/null
+	@test -f $(ECO_CHANNEL)/final.odb
+
+.PHONY: awg_channel-eco
+awg_channel-eco: $(ECO_CHANNEL)/final.odb
+
+$(ECO_CHANNEL)/final.gds: $(ECO_CHANNEL)/final.odb flow/common/gds.py
+	@echo "awg_channel gds of the ECO"
+	@$(call run_gds,$(ECO_CHANNEL)/final.def,$@,awg_channel,$(ECO_CHANNEL)/logs/gds.log) >/dev/null
+
+# the changed channel's views, each corner in a session of its own
+ECO_CHANNEL_VIEW_DIR := $(ECO_CHANNEL)/views
+ECO_CHANNEL_VIEWS := $(ECO_CHANNEL_VIEW_DIR)/awg_channel.lef $(foreach corner,ss tt ff,$(ECO_CHANNEL_VIEW_DIR)/awg_channel_$(corner).lib)
+
+$(ECO_CHANNEL)/9_views.sha: FORCE $(ECO_CHANNEL)/final.odb
+	$(call content_hash,$@,flow/awg_channel/9_views.tcl $(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final.spef $(CHANNEL_SETTINGS) $(STAGE_COMMON),$(LIBS_TT) $(LIBS_FF))
+
+$(ECO_CHANNEL_VIEWS) &: $(ECO_CHANNEL)/9_views.sha
+	@rm -f $(ECO_CHANNEL_VIEWS)
+	@for corner in SS TT FF; do \
+	  echo "awg_channel views of the ECO, $$corner"; \
+	  CORNER=$$corner BUILD_DIR=$(ECO_CHANNEL) $(call run_pnr,flow/awg_channel/9_views.tcl,$(ECO_CHANNEL)/logs/9_views_$$corner.log) >/dev/null || exit 1; \
+	done
+	@cmp -s $(ECO_CHANNEL_VIEW_DIR)/awg_channel.lef $(CHANNEL_VIEW_DIR)/awg_channel.lef \
+	  || { echo "the ECO changed the channel's abstract"; exit 1; }
+
+.PHONY: awg_channel-eco-views awg_channel-eco-gds
+awg_channel-eco-views: $(ECO_CHANNEL_VIEWS)
+awg_channel-eco-gds: $(ECO_CHANNEL)/final.gds
+
+# release 1.5's routed top, timed again with the changed channel's views
+ECO_TOP := $(ECO_BUILD)/tegmine_awg
+ECO_CHANNEL_LIBS := CHANNEL_LEF=$(ECO_CHANNEL_VIEW_DIR)/awg_channel.lef CHANNEL_LIB_SS=$(ECO_CHANNEL_VIEW_DIR)/awg_channel_ss.lib \
+  CHANNEL_LIB_TT=$(ECO_CHANNEL_VIEW_DIR)/awg_channel_tt.lib CHANNEL_LIB_FF=$(ECO_CHANNEL_VIEW_DIR)/awg_channel_ff.lib
+
+$(ECO_TOP)/13_eco.sha: FORCE $(TOP_BUILD)/final.odb $(ECO_CHANNEL_VIEWS)
+	$(call content_hash,$@,flow/tegmine_awg/13_eco.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(ECO_CHANNEL_VIEWS) $(TOP_SETTINGS) constraints/tegmine_awg.shift.sdc $(STAGE_COMMON),$(PLATFORM_DIR) $(LAYOUT_DONT_USE))
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef &: $(ECO_TOP)/13_eco.sha
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	@rm -f $(ECO_TOP)/final.odb
+	@cp $(TOP_BUILD)/1_synth.sdc $(ECO_TOP)/1_synth.sdc
+	@cp $(TOP_BUILD)/final.spef $(ECO_TOP)/final.spef
+	@echo "tegmine_awg 13_eco"
+	@ECO_START=$(TOP_BUILD)/final.odb ECO_START_SPEF=$(TOP_BUILD)/final.spef BUILD_DIR=$(ECO_TOP) $(ECO_CHANNEL_LIBS) \
+	$(call run_pnr,flow/tegmine_awg/13_eco.tcl,$(ECO_TOP)/logs/13_eco.log) >/dev/null
+	@cat $(ECO_TOP)/reports/13_eco.modes.txt
+	@test -f $(ECO_TOP)/final.odb
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_CHANNEL)/final.gds flow/common/gds.py
+	@echo "tegmine_awg gds of the ECO"
+	@MACRO_LEFS="$(ECO_CHANNEL_VIEW_DIR)/awg_channel.lef" CELL_GDS="$(CELL_GDS) $(ECO_CHANNEL)/final.gds" \
+	$(call run_gds,$(ECO_TOP)/final.def,$@,tegmine_awg,$(ECO_TOP)/logs/gds.log) >/dev/null
+
+.PHONY: tegmine_awg-eco tegmine_awg-eco-gds eco
+tegmine_awg-eco: $(ECO_TOP)/final.odb
+tegmine_awg-eco-gds: $(ECO_TOP)/final.gds
+eco: $(ECO_CHANNEL)/final.gds $(ECO_TOP)/final.gds $(ECO_CHANNEL)/1_synth.v
+
+# the ECO's proofs against the patched RTL
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_eco_level,$(level))))
+
+.PHONY: equiv-eco
+equiv-eco: $(addprefix equiv-eco-,$(EQUIV_LEVELS))
+$(eval $(equiv_eco_probe))
