@@ -1,0 +1,171 @@
+Hold-fix classes of the top from release 1.4 to 1.5
+===================================================
+
+The hold report sorts every hold-fix cell by the class of the worst hold path through it, timed with the
+functional constraints and scan_en free. From release 1.4 to release 1.5 the top's own cells moved
+between classes at FF: input ports fell from 360 to 246 and clock crossings rose from 73 to 184, with
+683 and 638 hold buffers in all. The channel was not rebuilt, and its classes are the same in every
+build below. Release 1.6 keeps the top's database of release 1.5, so the 1.5 classes stand for it.
+
+Each of the two flow changes between the releases moved one class. The scan-leg change took the input
+ports down, and the do-not-use list at the top's placement took the clock crossings up. The class
+script is the same in both commits, and the moved cells were added by different repair stages, so the
+classes reflect a change in the repair and not in how cells are sorted.
+
+Builds
+------
+
+Each build ran in a checkout of its own commit, with the channel's routed build copied in, which no
+stage redid. The top was built with ``make tegmine_awg-gds THREADS=8`` and the classes were written by
+``make hold-classes``. Two hybrids separate the changes. hold-leg is commit eed86b5, which is release 1.5
+without the do-not-use list. hold-xp is commit 4ac06b5 with the one line of commit 1166589 added to the top's
+placement stage, left uncommitted, which is release 1.5 without the scan-leg change.
+
+=========  ====================  ===================  ==============================================
+Build      Commit                Top ``final.def``    Matches
+=========  ====================  ===================  ==============================================
+hold-14    4ac06b5               fab23fcc...          release 1.4, the same file
+hold-leg   eed86b5               2a1d4216...          run leg-order's flow setup (+23.6) and hold
+                                                      (+16.1)
+hold-xp    4ac06b5, list at gpl  f3a439ae...          run xp-dont-use's 877 hold buffers
+hold-15    1166589               0ca80e9b...          release 1.5, the same file
+=========  ====================  ===================  ==============================================
+
+hold-14 and hold-15 repeat the release builds exactly, and their classes at FF are the release records'
+figures.
+
+Classes at FF
+-------------
+
+Top's own hold-fix cells by class, from ``make hold-classes``:
+
+=========================  =======  ========  =======  =======
+Class                      hold-14  hold-leg  hold-xp  hold-15
+=========================  =======  ========  =======  =======
+input port                 360      206       418      246
+clock crossing             73       58        223      184
+register to register       41       13        73       52
+scan input port            57       42        56       45
+output port                67       67        34       34
+scan hop between leaves    29       27        21       24
+scan hop within a leaf     37       30        20       21
+scan enable                12       3         11       6
+channel output             0        0         5        12
+channel input              5        5         7        6
+no timed path              4        5         9        8
+all cells                  685      456       877      638
+area (um2)                 55.45    38.64     73.53    55.38
+=========================  =======  ========  =======  =======
+
+The cells that each stage added and that remain in the routed top, by the hold buffers' names in each
+stage's DEF (hold-14 and hold-leg also hold two delay cells):
+
+===================================  =======  ========  =======  =======
+Stage                                hold-14  hold-leg  hold-xp  hold-15
+===================================  =======  ========  =======  =======
+clock tree (``9_cts``)               155      155       199      199
+global routes (``10_grt``)           143      130       226      232
+detailed routes (``11_drt``)         0        2         27       0
+shift-mode hold (``11_shift_hold``)  385      167       425      207
+===================================  =======  ========  =======  =======
+
+Input ports and the scan legs
+-----------------------------
+
+In release 1.4, 236 of the 360 input-port cells came from the shift-mode hold repair: 113 on AXI4-Lite
+inputs into ``u_regfile`` and 123 on AXI4-Stream data into ``u_loader.fifo_data``. The other 124 are
+functional repairs, nearly all on AXI4-Stream inputs, and they hardly move between builds (124, 125, 129, 130). In
+shift mode those registers take ``scan_clk`` through the cfg and load legs, and the inputs count from
+the ``scan_clk`` register nearest the mean. The release 1.4 cfg leg carried four extra stages and landed
+its registers late, so each AXI4-Lite bit needed up to five buffers. The stage's own lines:
+
+.. code-block:: text
+
+   hold-14  scan leg of cfg_clk: ... 4 more stages, registers at 347.0 ps (were 149.2), aim 340.5 ps, core registers at 305.5 ps
+   hold-15  scan leg of cfg_clk: ... 0 more stages, registers at 297.1 ps (were 149.1), aim 301.8 ps, core registers at 301.8 ps
+
+The same input in shift mode at FF on each routed top (one-corner session, the flow's final parasitics):
+
+.. code-block:: text
+
+   hold-14   176.1   input external delay (reference u_fifo.g_entry[3].entry_data[12])
+             221.5 ^ u_regfile.write_addr[9]$_DFFE_PP_/CLK, after scan_leg_cfg_clk_stage_0 to _3
+             5 hold buffers on s_axil_awaddr[9], slack 25.1
+   hold-15   203.3   input external delay
+             227.8 ^ u_regfile.write_addr[9]$_DFFE_PP_/CLK
+             2 hold buffers, slack 26.2
+
+Mean ``scan_clk`` arrival of each register group against the reference register, at FF on the same
+parasitics (ps):
+
+=================================  =======  ========  =======  =======
+Shift mode, FF                     hold-14  hold-leg  hold-xp  hold-15
+=================================  =======  ========  =======  =======
+cfg registers minus reference      +16.8    -1.0      +26.0    -2.7
+load registers minus reference     +0.5     -5.0      -1.4     -3.6
+AXI4-Lite cells from the repair    113      42        161      43
+AXI4-Stream cells from the repair  123      39        128      73
+=================================  =======  ========  =======  =======
+
+With the reference read once no leg loads the port, the legs land at or before the reference, and the
+shift-mode repair adds 81 input-port cells on the release 1.4 layout and 116 on release 1.5's. On the hold-xp
+layout the old offsets put the cfg registers 26 ps late and the count rose to 289.
+
+Clock crossings and the do-not-use list
+---------------------------------------
+
+Every clock-crossing cell in every build lies on a path from ``cfg_clk`` to ``core_clk``, from the
+settings registers of ``u_regfile`` into ``u_start_ctl`` (start pointers, start and stop) and into the
+select indexes of ``u_cond_unit``. The only others are the shift-mode repair's cells from ``u_decoder``
+into ``u_regfile`` (4 in hold-14, 6 in hold-xp). The functional repairs at the clock tree and on the global routes add them. Under the
+do-not-use list the builder makes the top's core tree one level deeper (as the record "Sub-unit cells in
+the top" found), while the cfg tree hangs from the divider and does not follow. The capture clock of
+these paths comes about 35 ps later at FF and the launch clock stays where it was:
+
+.. code-block:: text
+
+   hold-14   858.6 ^ u_regfile.g_channel_settings[0].start_ptr_value[6]$_DFFE_PP_/CLK
+             890.4 ^ u_start_ctl.ctl_start_ptr[6]$_DFF_P_/CLK (9 tree buffers), 2 hold buffers, slack 34.6
+   hold-15   859.5 ^ u_regfile.g_channel_settings[0].start_ptr_value[6]$_DFFE_PP_/CLK
+             926.6 ^ u_start_ctl.ctl_start_ptr[6]$_DFF_P_/CLK (10 tree buffers), 5 hold buffers, slack 38.8
+
+Mean clock arrival at FF in functional mode, from the ``core_clk`` edge (ps):
+
+=====================================  =======  ========  =======  =======
+Functional mode, FF                    hold-14  hold-leg  hold-xp  hold-15
+=====================================  =======  ========  =======  =======
+cfg registers                          182.5    182.7     184.7    185.7
+``u_start_ctl`` and ``u_cond_unit``    188.2    186.2     213.1    220.8
+crossing cells at the clock tree       0        0         52       52
+crossing cells on the global routes    67       56        142      132
+crossing cells on the detailed routes  0        0         23       0
+=====================================  =======  ========  =======  =======
+
+At SS the same groups read 322.6 and 274.7 ps in hold-14, and 328.6 and 323.2 ps in hold-15. Note
+that the cfg registers land with the core registers at SS in release 1.5 but 35 ps before them at FF,
+although the clock tree stage places the divider's tap so that they land together at every corner. The
+placement change also halved the AXI4-Lite output-port cells (67 to 34) and added cells inside
+``u_regfile`` on the global routes (5 to 36 register to register), with 12 at the channel outputs.
+
+How the classes are assigned
+----------------------------
+
+``scripts/hold_classes.tcl`` is the same at commits 4ac06b5 and 1166589. A cell takes the class of the
+worst functional hold path through it, so a cell that the shift-mode repair added shows as the
+functional path on its net: 385 of release 1.4's cells and 207 of release 1.5's come from that repair,
+and most of them appear as input ports. The release 1.4 record's reading of its input-port cells, a port
+budget counted from the registers' mean, covers only the 124 functional ones. Among up to 50 paths
+through each cell, 116 cells in hold-14 and 105 in hold-15 see more than one class. None of them pair an
+input port with a clock crossing, and at most 38 (in hold-15) pair a crossing with another class,
+against moves of 114 and 111 cells, so a change of worst path cannot explain the moves.
+
+What failed or went unchecked
+-----------------------------
+
+Sign-off, flat timing, the census and the full hold report were not run on these builds; only the
+flow's reports and ``make hold-classes``. The per-cell paths, clock arrivals and stage of origin come
+from scratch sessions on each routed top with the flow's final parasitics at one corner, which are not
+part of the flow. The classes move with the corner by a few cells (hold-15 has 246, 256 and 252 input
+ports at FF, SS and TT). The cause of the crossing cells' 32 ps and more of hold slack at FF after a
+repair with 0 ps margin was not traced. A two-corner session on the routed top of hold-15 reads the same
+38.8 ps on the path above as a one-corner session.
