@@ -241,7 +241,8 @@ A table is loaded with one AXI4-Stream packet per contiguous range of words or
 descriptors, and the host must have seen the handshake of the packet's
 ``tlast`` before it writes a start to CTRL. Bus k of the DAC outputs consists
 of ``dac_valid[k]`` and ``dac_data[32k+31:32k]``, with Q in the upper 16 bits
-and I in the lower 16 bits, and ``dac_data`` is 0 whenever ``dac_valid`` is
+and I in the lower 16 bits, each in offset binary from release 1.6 on, and
+``dac_data`` is at mid-scale (0x8000 in each half) whenever ``dac_valid`` is
 low.
 
 Power

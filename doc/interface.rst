@@ -260,10 +260,27 @@ DAC ports
 
 ``dac_valid[k]`` is high in each cycle in which channel k delivers a sample on
 ``dac_data[32k+31:32k]``, with Q in the upper 16 bits and I in the lower 16
-bits, both signed. ``dac_data`` is 0 whenever ``dac_valid`` is low,
-including the idle cycles of a short pass and the cycles of reset. A
-playing channel delivers one sample per cycle for segments of 16 samples or
-more, at boundaries and cut-overs as well, taken or not.
+bits. A playing channel delivers one sample per cycle for segments of 16
+samples or more, at boundaries and cut-overs as well, taken or not.
+
+Each half is sent in offset binary, as the RF DAC takes it. A sample value v
+from the gain pipeline, a signed 16-bit number, is sent as v + 32768, so bit 15
+of each half is the inverse of the sign bit and bits 14:0 are those of v.
+
+==============  ===============
+Sample value    Code on the bus
+==============  ===============
+−32768          0x0000
+−1              0x7FFF
+0               0x8000
++32767          0xFFFF
+==============  ===============
+
+Whenever ``dac_valid`` is low, including the idle cycles of a short pass and
+the cycles of reset, ``dac_data`` is at mid-scale, 0x8000 in each half
+(0x80008000 for a channel), because an all-zero word would drive the DAC to
+full negative scale. Release 1.5 and earlier sent both halves in two's
+complement and 0 while ``dac_valid`` was low.
 
 Start, stop and status
 ======================
@@ -399,7 +416,7 @@ No port accepts a transfer while the logic behind it is in reset.
 AXI4-Lite ready and valid outputs are low while the register file is in reset,
 and they do not toggle while ``cfg_clk`` is stopped. The loader sends no
 write to a channel while its credits are being set up. ``dac_valid`` is low
-and ``dac_data`` 0 while the core domain is in reset. A transfer offered in
+and ``dac_data`` at mid-scale while the core domain is in reset. A transfer offered in
 the first cycle after a reset rises is held off and then accepted once, and
 each port accepts again within 16 cycles of its own clock after the last
 reset that reaches it has risen.

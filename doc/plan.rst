@@ -54,7 +54,8 @@ Units and their clocks
    * - DAC register
      - channel
      - core_clk
-     - 33-bit output register at the channel's south edge
+     - 33-bit output register at the channel's south edge, whose two sign
+       bits leave inverted (offset binary)
    * - Condition unit
      - top
      - core_clk
@@ -159,7 +160,7 @@ Segment passes
 
 A pass of a segment of L words lasts P = max(2L, 16) cycles. It plays the 2L
 samples in order, one per cycle, followed by P − 2L idle cycles in which the
-DAC port shows ``dac_valid`` low and ``dac_data`` 0. Segments of 8 words (16
+DAC port shows ``dac_valid`` low and ``dac_data`` at mid-scale. Segments of 8 words (16
 samples) or more therefore play without an idle cycle, taken or not.
 
 A segment becomes current in engine cycle *b* when its first sample (or its

@@ -115,3 +115,73 @@ $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_eco_level,$(level))))
 .PHONY: equiv-eco
 equiv-eco: $(addprefix equiv-eco-,$(EQUIV_LEVELS))
 $(eval $(equiv_eco_probe))
+
+# The project's own checks on the ECO's layouts: the release's targets, run in a make of the ECO's folder
+# with its databases taken as they are. The top was not routed again, so its stitching, supply points and
+# router report are the release's.
+ECO_FINAL := $(foreach level,awg_channel tegmine_awg,$(foreach kind,odb def v spef gds,$(ECO_BUILD)/$(level)/final.$(kind)))
+ECO_CHECKS := flow-checks scan-shift xprop flat-timing hold-report hold-tt utilization ir notch-drc
+
+.PHONY: eco-check-inputs eco-own-checks
+eco-check-inputs: eco
+	@mkdir -p $(ECO_CHANNEL)/reports $(ECO_TOP)/reports
+	@cp $(CHANNEL_BUILD)/reports/scan_chains.txt $(ECO_CHANNEL)/reports/
+	@cp $(TOP_BUILD)/reports/scan_chains.txt $(TOP_BUILD)/reports/power_sources.txt \
+	  $(TOP_BUILD)/reports/11_shift_hold.drc.rpt $(ECO_TOP)/reports/
+
+eco-own-checks: eco-check-inputs
+	FLOW_CHECK_DRC=$(ECO_CHANNEL)/reports/13_eco.drc.rpt $(MAKE) --no-print-directory -k $(ECO_CHECKS) \
+	  BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_FINAL))
+	$(MAKE) --no-print-directory equiv-eco
+
+# The top is left as release 1.5 built it. The sign-off's frozen check stops on a final layout equal to its
+# start, so at the top this comparison stands in for it: the DEF, netlist and parasitics must equal the
+# release's byte for byte. The probe holds the changed channel to the same rule and must fail.
+# $(call same_layout,RELEASE_FOLDER,ECO_FOLDER)
+same_layout = for kind in def v spef; do \
+  cmp -s $1/final.$$kind $2/final.$$kind || { echo "final.$$kind differs from release 1.5's"; exit 1; }; \
+done
+
+.PHONY: eco-unchanged eco-unchanged-probe
+eco-unchanged: $(ECO_TOP)/final.def
+	@$(call same_layout,$(TOP_BUILD),$(ECO_TOP))
+	@echo "the top's DEF, netlist and parasitics equal release 1.5's"
+
+eco-unchanged-probe: $(ECO_CHANNEL)/final.def
+	@if ( $(call same_layout,$(CHANNEL_BUILD),$(ECO_CHANNEL)) ) > $(ECO_BUILD)/unchanged_probe.log; then \
+	  echo "the comparison passed the changed channel"; exit 1; \
+	fi
+	@grep -q "final.def differs" $(ECO_BUILD)/unchanged_probe.log \
+	  || { echo "the comparison failed on the channel, but not on its DEF"; exit 1; }
+	@echo "the comparison refused the changed channel"
+
+# CI steps of the ECO
+ECO_CONFIGS := signoff/awg_channel_eco.toml signoff/tegmine_awg_eco.toml
+
+.PHONY: ci-eco ci-eco-function ci-eco-early ci-eco-checks ci-eco-equiv
+ci-eco: ci-route
+	$(MAKE) --no-print-directory eco
+
+ci-eco-function: eco-source
+	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/awg_channel-eco.function
+	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tegmine_awg-eco.function
+
+ci-eco-early: ci-eco
+	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --early $(ECO_CHANNEL)/final.def --out $(SIGNOFF_OUT)/awg_channel-eco.early
+	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --early $(ECO_TOP)/final.def --out $(SIGNOFF_OUT)/tegmine_awg-eco.early
+
+ci-eco-checks: ci-eco
+	$(MAKE) --no-print-directory eco-check-inputs
+	FLOW_CHECK_DRC=$(ECO_CHANNEL)/reports/13_eco.drc.rpt $(MAKE) --no-print-directory flow-checks \
+	  BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_FINAL))
+	$(MAKE) --no-print-directory eco-unchanged eco-unchanged-probe
+
+ci-eco-equiv: ci-eco
+	$(MAKE) --no-print-directory equiv-eco equiv-eco-probe
+
+# sign-off of the ECO at both levels, then the project's own checks on its layouts
+.PHONY: eco-signoff
+eco-signoff: eco eco-source
+	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel-eco
+	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg-eco
+	$(MAKE) -k eco-own-checks eco-unchanged eco-unchanged-probe equiv-eco-probe
