@@ -22,3 +22,5 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/patched
+
+include eco/bench.mk
