@@ -185,3 +185,5 @@ eco-signoff: eco eco-source
 	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel-eco
 	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg-eco
 	$(MAKE) -k eco-own-checks eco-unchanged eco-unchanged-probe equiv-eco-probe
+
+include eco/bench.mk
