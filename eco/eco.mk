@@ -163,6 +163,7 @@ ci-eco: ci-route
 	$(MAKE) --no-print-directory eco
 
 ci-eco-function: eco-source
+	$(MAKE) --no-print-directory eco-model-selftest eco-bench-probe
 	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/awg_channel-eco.function
 	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tegmine_awg-eco.function
 
@@ -184,6 +185,6 @@ ci-eco-equiv: ci-eco
 eco-signoff: eco eco-source
 	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel-eco
 	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg-eco
-	$(MAKE) -k eco-own-checks eco-unchanged eco-unchanged-probe equiv-eco-probe
+	$(MAKE) -k eco-own-checks eco-unchanged eco-unchanged-probe equiv-eco-probe eco-bench-probe eco-model-selftest
 
 include eco/bench.mk
