@@ -1,0 +1,128 @@
+ECO: offset-binary DAC samples (release 1.6)
+=============================================
+
+The RF DAC takes offset binary, and release 1.5 sent each half of ``dac_data`` in two's complement with
+0 while ``dac_valid`` was low. Release 1.6 inverts bit 15 of each half at the port, so that a sample v
+leaves as v + 32768 and an idle or reset cycle shows 0x8000 in each half (interface specification,
+section DAC ports). The change was made as an ECO on release 1.5's routed databases, whose RTL, bench,
+model, constraints and flow are left as they are.
+
+The change
+----------
+
+The RTL change is ``eco/rtl.patch``: the channel keeps its E7 register (``u_dac_out.dac_data``) in two's
+complement and drives its ports through ``{~q[31], q[30:16], ~q[15], q[14:0]}``. A cleared register
+therefore gives mid-scale, and no register changes its name, width, reset or clock. The model and the
+bench are patched alike (``eco/model.patch``, ``eco/tb.patch``); ``make eco-source`` applies every patch
+to a copy under ``build/eco/src``, which the ECO's design files (``designs/awg_channel_eco.json``,
+``designs/tegmine_awg_eco.json``) name.
+
+How it was made
+---------------
+
+In the routed channel each sign register's QN drove an ``INVx1`` and then the port buffer::
+
+   u_dac_out.dac_data[15]/QN -> _00016_ -> _14314_ (INVx1) -> net1406 -> output1406 (BUFx2) -> dac_data[15]
+   u_dac_out.dac_data[31]/QN -> _00032_ -> _14330_ (INVx1) -> net1424 -> output1424 (BUFx2) -> dac_data[31]
+
+QN holds the inverted bit, which is what offset binary needs, so a metal-only change serves: the stage
+``flow/awg_channel/13_eco.tcl`` finds each chain by query from the port, checks its shape, moves the port
+buffer's input from the inverter's output to QN, removes the wires of the two touched nets of each bit,
+and routes them again incrementally with every other wire kept. The inverter stays where it was, with
+its input on QN and no load, so that no cell is added, removed or moved. The router closed in its first
+pass with no marker; the whole stage takes 8 seconds. A comparison of the DEFs shows exactly the four
+nets ``_00016_``, ``_00032_``, ``net1406`` and ``net1424`` changed, and no component.
+
+The top's stage (``flow/tegmine_awg/13_eco.tcl``) reads release 1.5's routed top with the changed
+channel's views at SS, TT and FF, both modes, on the release's parasitics, and stops if any scene fails.
+None does, so the top is left as it is: its DEF, netlist and SPEF equal release 1.5's byte for byte
+(``make eco-unchanged``), and its GDS is merged again with the changed channel's.
+
+Flow timer, release 1.5's top with the release's channel views and with the ECO's, worst slack in ps:
+
+=========  ===============  ===============  ===============  ===============
+Scene      DAC setup        DAC hold         sign bits setup  sign bits hold
+=========  ===============  ===============  ===============  ===============
+func SS    +29.1 / +29.1    +87.7 / +87.7    +45.6 / +49.3    +99.5 / +94.9
+func TT    +104.3 / +104.3  +57.2 / +57.2    +120.0 / +123.2  +65.2 / +63.2
+func FF    +146.2 / +146.2  +39.7 / +39.7    +161.3 / +163.6  +45.4 / +44.4
+shift FF   n/a              +39.2 / +39.2    n/a              +44.9 / +43.9
+=========  ===============  ===============  ===============  ===============
+
+The sign bits gain 2 to 4 ps of setup and lose 1 to 5 ps of hold, one inverter's delay, and neither
+bounds the DAC buses: the worst DAC paths stay on other bits (``dac_data[115]`` for setup, ``dac_data[1]``
+for hold).
+
+Frozen figures
+--------------
+
+Each level has its own sign-off configuration (``signoff/awg_channel_eco.toml``,
+``signoff/tegmine_awg_eco.toml``) with the same locked limits and a [frozen] table against release 1.5's
+routed DEF. The channel keeps ports, pins, pin order, outline, clock tree, placement and base layers.
+The top keeps the same and its netlist.
+
+==================  =========  ====================  =================================================
+Figure              Goal       Channel               Top
+==================  =========  ====================  =================================================
+cells_added         0          0                     not measured (tool: row), 0 by ``eco-unchanged``
+cells_removed       0          0                     as above
+cells_moved         0          0                     as above
+cells_resized       0          0                     as above
+nets_rerouted       4 / 0      4                     as above
+base_layers         kept       0 changes             as above
+==================  =========  ====================  =================================================
+
+The frozen check stops at the top with "frozen.start is the final layout itself", since the top's DEF
+equals its start, and so gives no figures there. This stands in ``signoff/pending`` as a 'tool:' row,
+with ``make eco-unchanged`` (a byte comparison of the DEF, netlist and SPEF, which ``make
+eco-unchanged-probe`` sees fail on the changed channel) in its place.
+
+Proofs
+------
+
+``make equiv-eco`` proves both ECO'd netlists equal to the patched RTL (exit 0 at both levels, 16 s).
+``make equiv-eco-probe`` proves release 1.5's channel against the patched RTL and passes only on a
+counterexample at a DAC sign bit::
+
+   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+   [info] [eqcheck] Found difference for PO: dac_data[15] (index 0)
+
+Before and after
+----------------
+
+SRAM timing rests on the typical-only view of the macros, so every slack here is an estimate. Release
+1.5 figures are from its record; release 1.6 figures from the runs named in the last column.
+
+=====================================  ==============  ==============  ============================
+Target                                 Release 1.5     Release 1.6     Run
+=====================================  ==============  ==============  ============================
+Channel setup / hold (sign-off)        +22.7 / +9.0    +22.7 / +9.0    eco sign-off, channel
+Channel DAC output hold at FF          +52.2 ps        +51.3 ps        eco sign-off, channel
+                                       (bit 27)        (bit 31)
+Top setup / hold (sign-off)            +46.5 / +16.3   +46.5 / +16.3   eco sign-off, top
+DAC output budget (310 ps) at SS       +58.5 ps        +58.5 ps        eco sign-off, top
+Flat setup at SS                       +18.6 ps        +18.6 ps        make eco-own-checks
+Flat hold at FF, functional / shift    +9.7 / +9.3     +9.7 / +9.3     make eco-own-checks
+Hold at TT, flat                       +17.5 ps        +17.5 ps        make eco-own-checks
+Hold-fix share (channel/top/design)    1.96/3.68/2.09  1.96/3.68/2.09  make eco-own-checks
+Static IR, both levels, VDD / VSS      1.96% / 2.43%   1.96% / 2.43%   make eco-own-checks
+core_clk insertion / skew, SS          349.5 / 34.7    349.5 / 34.7    make eco-own-checks
+Scan chains                            16, 0.5% apart  16, 0.5% apart  make eco-own-checks
+Router DRC, channel / top              0 / 66 (notch)  0 / 66 (notch)  flow checks
+=====================================  ==============  ==============  ============================
+
+What failed on the way
+----------------------
+
+* The first stage script matched the register's name with ``string match``, which the escaped brackets
+  of the database's names defeat; the stage stopped with its own error and changed nothing. It now
+  compares the name without escapes.
+* The flow timer has no ``-to`` on ``worst_slack``, so the top's stage reads the DAC and sign-bit slacks
+  from end-point reports.
+* The top's [frozen] table first named release 1.5's DEF, then its 12_final.def (the same content); the
+  check stops on both, and release 1.5's .odb cannot be read by the sign-off's OpenROAD. Hence the
+  'tool:' row above.
+* A first form of ``eco-unchanged-probe`` overrode the release's build folder on make's command line, which
+  redirected the release's own rules and deleted release 1.5's channel netlist; ``make gds`` made it
+  again with the same content, and no layout stage was redone. The probe now compares the folders
+  without touching make's variables.
