@@ -65,9 +65,9 @@ foreach corner $corners {
     }
   }
   foreach line [read_result [file join $dir ports_$lower.txt]] {
-    if {[lrange $line 0 1] eq {output cfg_clk_out}} {
-      lassign $line - - - - early - - late
-      lappend forwarded [list $corner [format %.1f $early] [format %.1f $late]]
+    if {[lrange $line 0 1] eq {forwarded cfg_clk_out}} {
+      lassign $line - - - rise_early rise_late - fall_early fall_late
+      lappend forwarded [list $corner {*}[lmap value [list $rise_early $rise_late $fall_early $fall_late] { format %.1f $value }]]
     }
   }
 }
@@ -96,14 +96,16 @@ puts $out ""
 puts $out ".. list-table::"
 puts $out "   :header-rows: 1"
 puts $out ""
-foreach title {Corner "Earliest edge at cfg_clk_out (ps)" "Latest edge at cfg_clk_out (ps)"} {
+foreach title {Corner "Rising edge, earliest (ps)" "Rising edge, latest (ps)" "Falling edge, earliest (ps)"
+  "Falling edge, latest (ps)"} {
   puts $out "   [expr {$title eq "Corner" ? "* -" : "  -"}] $title"
 }
 foreach row $forwarded {
-  lassign $row corner early late
-  puts $out "   * - $corner"
-  puts $out "     - $early"
-  puts $out "     - $late"
+  set first 1
+  foreach value $row {
+    puts $out "   [expr {$first ? "* -" : "  -"}] $value"
+    set first 0
+  }
 }
 close $out
 puts "clock table written to $output"

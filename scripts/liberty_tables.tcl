@@ -101,3 +101,30 @@ proc lookup {table load} {
   }
   lookup1 $index1 $rows [lindex $point 0]
 }
+
+# the output loads of the views' constraints, by port pattern
+proc read_loads {sdc} {
+  set in [open $sdc]
+  set ::loads {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^set_load\s+(\S+)\s+\[all_outputs\]} $line -> load]} {
+      lappend ::loads * $load
+    } elseif {[regexp {^set_load\s+(\S+)\s+\[get_ports\s+([^\]]+)\]} $line -> load pattern]} {
+      lappend ::loads $pattern $load
+    }
+  }
+  close $in
+  if {[llength $::loads] == 0} {
+    error "no set_load in $sdc"
+  }
+}
+
+proc port_load {port} {
+  set found 0.0
+  foreach {pattern load} $::loads {
+    if {[string match $pattern $port]} {
+      set found $load
+    }
+  }
+  return $found
+}

@@ -20,10 +20,10 @@ proc read_result {file} {
 # interfaces by port pattern and direction, the clock at whose pin they are counted
 set interfaces {
   "Measurement bus" input {meas_*} core_clk
-  "AXI4-Lite inputs" input {s_axil_*} core_clk
+  "AXI4-Lite inputs" input {s_axil_*} cfg_clk_out
   "AXI4-Stream inputs" input {s_axis_*} load_clk
   "DAC buses" output {dac_*} core_clk
-  "AXI4-Lite outputs" output {s_axil_*} core_clk
+  "AXI4-Lite outputs" output {s_axil_*} cfg_clk_out
   "AXI4-Stream ready" output {s_axis_tready} load_clk
 }
 

@@ -55,47 +55,127 @@ $(TOP_VIEWS) &: $(TOP_BUILD)/9_views.sha
 .PHONY: tegmine_awg-9_views tegmine_awg-views
 tegmine_awg-9_views tegmine_awg-views: $(TOP_VIEWS)
 
-# hand-off views of both levels, copied into one folder from their own stages
+# The layouts that the hand-off takes, each with final.{odb,def,gds,v,spef}, and the channel's views under
+# views/. They default to this build's release flow; an ECO's layouts are given by folder.
+HANDOFF_TOP ?= $(TOP_BUILD)
+HANDOFF_CHANNEL ?= $(CHANNEL_BUILD)
+HANDOFF_CHANNEL_VIEWS := $(HANDOFF_CHANNEL)/views/$(CHANNEL_LEVEL).lef \
+  $(foreach corner,ss tt ff,$(HANDOFF_CHANNEL)/views/$(CHANNEL_LEVEL)_$(corner).lib)
+
+# The top's hand-off views. The writer's Liberty, one corner a session, is corrected by the block's own
+# timing at its ports in the sign-off timer: derated delay arcs, AXI4-Lite related to cfg_clk_out, the
+# arc of cfg_clk_out itself, and the resets' bound (the integration notes' Hand-off views).
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/$(TOP_LEVEL).lef $(VIEWS_DIR)/$(TOP_LEVEL).views.sdc \
+  $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP_LEVEL)_$(corner).lib)
+
+$(VIEWS_DIR)/views.sha: FORCE $(HANDOFF_TOP)/final.odb $(HANDOFF_CHANNEL_VIEWS)
+	$(call content_hash,$@,flow/tegmine_awg/9_views.tcl flow/tegmine_awg/views_ports.tcl flow/tegmine_awg/views_liberty.tcl \
+	  scripts/port_figures.tcl scripts/liberty_tables.tcl constraints/tegmine_awg.func.sdc flow/tegmine_awg/settings.tcl \
+	  $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_CHANNEL_VIEWS) $(STAGE_COMMON),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(VIEWS) &: $(VIEWS_DIR)/views.sha
+	@rm -rf $(VIEWS) $(VIEWS_DIR)/writer $(VIEWS_DIR)/timing
+	@mkdir -p $(VIEWS_DIR)/writer $(VIEWS_DIR)/timing
+	@for corner in SS TT FF; do \
+	  echo "tegmine_awg views, writer $$corner"; \
+	  CORNER=$$corner VIEW_DIR=$(VIEWS_DIR)/writer BUILD_DIR=$(HANDOFF_TOP) \
+	  env CHANNEL_LIB_$$corner=$(HANDOFF_CHANNEL)/views/$(CHANNEL_LEVEL)_$${corner,,}.lib \
+	  $(call run_pnr,flow/tegmine_awg/9_views.tcl,$(VIEWS_DIR)/writer/$$corner.log) >/dev/null \
+	  || { $(call stopped,view writer $$corner,$(VIEWS_DIR)/writer/$$corner.log); exit 1; }; \
+	done
+	@for corner in SS TT FF; do \
+	  echo "tegmine_awg views, port timing $$corner"; \
+	  run=$(VIEWS_DIR)/timing/ports_$${corner,,}; \
+	  { CORNER=$$corner VIEW_PORTS=$$run.txt VIEW_SDC=$(VIEWS_DIR)/writer/$(TOP_LEVEL).views.sdc \
+	    VIEW_CHANNEL_LIB=$(HANDOFF_CHANNEL)/views/$(CHANNEL_LEVEL)_$${corner,,}.lib \
+	    VIEW_TOP_NETLIST=$(HANDOFF_TOP)/final.v VIEW_TOP_SPEF=$(HANDOFF_TOP)/final.spef \
+	    $(call run_sta,flow/tegmine_awg/views_ports.tcl,$$run.log) >/dev/null \
+	    || $(call stopped,view port timing $$corner,$$run.log); } & \
+	done; \
+	wait
+	@for corner in ss tt ff; do \
+	  tclsh flow/tegmine_awg/views_liberty.tcl $(VIEWS_DIR)/writer/$(TOP_LEVEL)_$$corner.lib \
+	    $(VIEWS_DIR)/timing/ports_$$corner.txt $(VIEWS_DIR)/writer/$(TOP_LEVEL).views.sdc $(VIEWS_DIR)/$(TOP_LEVEL)_$$corner.lib || exit 1; \
+	done
+	@cp $(VIEWS_DIR)/writer/$(TOP_LEVEL).lef $(VIEWS_DIR)/writer/$(TOP_LEVEL).views.sdc $(VIEWS_DIR)/
+
+.PHONY: tegmine_awg-handoff-views
+tegmine_awg-handoff-views: $(VIEWS)
+
+# hand-off views of both levels, copied into one folder
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LEVELS := $(TOP_LEVEL) $(CHANNEL_LEVEL)
+HANDOFF_LEVELS := $(TOP_LEVEL):$(HANDOFF_TOP) $(CHANNEL_LEVEL):$(HANDOFF_CHANNEL)
 
 .PHONY: handoff
-handoff: $(TOP_BUILD)/final.gds $(CHANNEL_BUILD)/final.gds $(TOP_VIEWS) $(CHANNEL_VIEWS)
+handoff: $(HANDOFF_TOP)/final.gds $(HANDOFF_CHANNEL)/final.gds $(VIEWS) $(HANDOFF_CHANNEL_VIEWS)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@for level in $(HANDOFF_LEVELS); do \
+	@for entry in $(HANDOFF_LEVELS); do \
+	  level=$${entry%%:*}; layout=$${entry#*:}; \
 	  for kind in odb def gds spef v; do \
-	    cp $(BUILD)/$$level/final.$$kind $(HANDOFF_DIR)/$$level.$$kind || exit 1; \
+	    cp $$layout/final.$$kind $(HANDOFF_DIR)/$$level.$$kind || exit 1; \
 	  done; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_{ss,tt,ff}.lib $(HANDOFF_DIR)/ || exit 1; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/ || exit 1; \
-	  NETLIST_ODB=$(BUILD)/$$level/final.odb NETLIST=$(HANDOFF_DIR)/$$level.physical.v \
+	  NETLIST_ODB=$$layout/final.odb NETLIST=$(HANDOFF_DIR)/$$level.physical.v \
 	  $(call run_pnr,scripts/write_netlist.tcl,$(HANDOFF_DIR)/logs/$$level.netlist.log) >/dev/null \
 	  || { $(call stopped,physical netlist of $$level,$(HANDOFF_DIR)/logs/$$level.netlist.log); exit 1; }; \
 	done
+	@cp $(HANDOFF_CHANNEL_VIEWS) $(filter-out %.views.sdc,$(VIEWS)) $(HANDOFF_DIR)/
 	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v logs) > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF_DIR)"
 	@$(MAKE) --no-print-directory handoff-compare
 
-# The top's Liberty arcs at its ports against the flat timing at those ports, at each corner. Both are
-# timed from the views' constraints, without the ports' driving cells.
+# The top's Liberty arcs at its ports against flat timing of both levels at those ports, at each corner,
+# both timed from the views' constraints without the ports' driving cells. Each arc must agree within the
+# tolerance that the integration notes derive. scan_out's setup is false in the functional constraints,
+# so its latest arc has no flat figure.
+VIEW_TOLERANCE := 2.5
+VIEW_UNCHECKED := {scan_out max}
 COMPARE_DIR := $(REPORT_DIR)/handoff_compare
 
-.PHONY: handoff-compare
-handoff-compare: $(TOP_VIEWS)
+.PHONY: handoff-compare handoff-compare-runs
+handoff-compare-runs: $(VIEWS)
 	@mkdir -p $(COMPARE_DIR)
 	@rm -f $(COMPARE_DIR)/*
 	@for corner in $(TIMING_CORNERS); do \
 	  echo "port timing $$corner"; \
-	  run=$(COMPARE_DIR)/ports_$$(tr A-Z a-z <<< $$corner); \
-	  TIMING_MODE=func TIMING_CORNER=$$corner TIMING_SDC=$(TOP_VIEW_DIR)/$(TOP_LEVEL).views.sdc \
-	  TOP_NETLIST=$(TOP_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_CLOCKS=propagated \
-	  TOP_SPEF=$(TOP_SPEF) CHANNEL_SPEF=$(CHANNEL_SPEF) \
-	  TIMING_RESULT=$$run.flat.txt TIMING_REPORT=$$run.flat.paths PORT_RESULT=$$run.txt \
-	  $(call run_pnr,scripts/port_timing.tcl,$$run.log) >/dev/null \
-	  || { $(call stopped,port timing $$corner,$$run.log); exit 1; }; \
-	done
-	@tclsh scripts/compare_ports.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) "$(TIMING_CORNERS)" | tee $(REPORT_DIR)/handoff_compare.txt
+	  run=$(COMPARE_DIR)/ports_$${corner,,}; \
+	  { TIMING_MODE=func TIMING_CORNER=$$corner TIMING_SDC=$(VIEWS_DIR)/$(TOP_LEVEL).views.sdc \
+	    TOP_NETLIST=$(HANDOFF_TOP)/final.v CHANNEL_NETLIST=$(HANDOFF_CHANNEL)/final.v FLAT_CLOCKS=propagated \
+	    TOP_SPEF=$(HANDOFF_TOP)/final.spef CHANNEL_SPEF=$(HANDOFF_CHANNEL)/final.spef \
+	    TIMING_RESULT=$$run.flat.txt TIMING_REPORT=$$run.flat.paths PORT_RESULT=$$run.txt \
+	    $(call run_sta,scripts/port_timing.tcl,$$run.log) >/dev/null \
+	    || $(call stopped,port timing $$corner,$$run.log); } & \
+	done; \
+	wait
+
+handoff-compare: handoff-compare-runs
+	@tclsh scripts/compare_ports.tcl $(VIEWS_DIR) $(VIEWS_DIR)/$(TOP_LEVEL).views.sdc $(COMPARE_DIR) "$(TIMING_CORNERS)" \
+	  $(VIEW_TOLERANCE) "$(VIEW_UNCHECKED)" | tee $(REPORT_DIR)/handoff_compare.txt
+
+# The comparison must refuse a view with one arc made optimistic beyond the tolerance: a copy of the SS view
+# whose latest arc of one DAC output is 3 tolerances short. This passes when the comparison fails at that arc.
+PROBE_DIR := $(BUILD)/handoff_compare_probe
+PROBE_PORT := dac_data[37]
+
+.PHONY: handoff-compare-probe
+handoff-compare-probe: $(VIEWS)
+	@test -f $(COMPARE_DIR)/ports_ss.txt || { echo "no port timing in $(COMPARE_DIR): run make handoff-compare first"; exit 1; }
+	@rm -rf $(PROBE_DIR)
+	@mkdir -p $(PROBE_DIR)
+	@cp $(VIEWS_DIR)/$(TOP_LEVEL)_{ss,tt,ff}.lib $(VIEWS_DIR)/$(TOP_LEVEL).views.sdc $(PROBE_DIR)/
+	@tclsh scripts/view_probe.tcl $(VIEWS_DIR)/$(TOP_LEVEL)_ss.lib '$(PROBE_PORT)' max \
+	  $$(awk "BEGIN { print -3 * $(VIEW_TOLERANCE) }") $(PROBE_DIR)/$(TOP_LEVEL)_ss.lib
+	@if tclsh scripts/compare_ports.tcl $(PROBE_DIR) $(PROBE_DIR)/$(TOP_LEVEL).views.sdc $(COMPARE_DIR) "$(TIMING_CORNERS)" \
+	    $(VIEW_TOLERANCE) "$(VIEW_UNCHECKED)" > $(PROBE_DIR)/compare.txt; then \
+	  echo "the port comparison passed a view with $(PROBE_PORT) 3 tolerances short"; exit 1; \
+	fi
+	@grep -F -- 'SS: $(PROBE_PORT) max differs by' $(PROBE_DIR)/compare.txt \
+	  || { echo "the port comparison failed, but not at $(PROBE_PORT) max"; cat $(PROBE_DIR)/compare.txt; exit 1; }
+	@test $$(grep -c 'differs by' $(PROBE_DIR)/compare.txt) -eq 1 \
+	  || { echo "the port comparison failed at more than the damaged arc"; exit 1; }
+	@echo "the port comparison refused the view with $(PROBE_PORT) made optimistic"
 
 # the integration notes' pin and supply tables, from the top's routed DEF
 PIN_TABLE := doc/integration_pins.rst
@@ -113,7 +193,7 @@ CLOCK_TABLE := doc/integration_clocks.rst
 
 .PHONY: clock-table
 clock-table: handoff-compare flat-timing-runs
-	tclsh scripts/clock_table.tcl $(TOP_VIEW_DIR) $(COMPARE_DIR) $(REPORT_DIR)/flat "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(CLOCK_TABLE)
+	tclsh scripts/clock_table.tcl $(VIEWS_DIR) $(COMPARE_DIR) $(REPORT_DIR)/flat "$(TIMING_CORNERS)" "$(PIN_TABLE_RUN)" $(CLOCK_TABLE)
 
 # the integration notes' scan table, from both levels' stitching reports
 SCAN_TABLE := doc/integration_scan.rst
