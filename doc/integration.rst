@@ -116,8 +116,8 @@ Insertion at the pins
 
 The chip's tree is balanced against the insertion from each clock pin to the
 block's registers. The table gives it at SS, TT and FF. The first two figures
-are the Liberty's clock tree paths at zero slew, without the on-chip variation
-derate. The flat figures come from timing both levels together with the 5%
+are the Liberty's clock tree paths at zero slew, which carry the 5% on-chip
+variation derate (late for the maximum, early for the minimum). The flat figures come from timing both levels together with the 5%
 derate and zero slew at the pin (``make handoff-compare``), and give the
 latest arrival at any register and the skew between the registers of the
 domain. cfg_clk is reached through the ``core_clk`` pin. ``scan_clk`` has no
@@ -147,7 +147,7 @@ The forwarded cfg_clk_out
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above (386.9 to 420.4 ps at SS), so its rising edges fall on every other
+table above (363.2 to 450.0 ps at SS), so its rising edges fall on every other
 edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
 arrival is nearest the mean of all cfg registers, so it reaches its pin at
 about the time cfg_clk reaches the register file's registers (the cfg_clk
@@ -161,9 +161,11 @@ when it restarts. A transfer in progress is not lost, because the register file
 is not reset by ``core_rst_n``. The master should be reset together with
 ``cfg_rst_n``, which abandons any transfer in progress.
 
-The block's Liberty has no arc for ``cfg_clk_out`` and relates the AXI4-Lite
-arcs to the falling edge of ``core_clk`` (see *Open items*), so the AXI4-Lite
-ports must be timed with the block's SDC.
+The block's Liberty gives ``cfg_clk_out`` an arc from the rising edge of
+``core_clk``, and relates every AXI4-Lite arc to the rising edge of
+``cfg_clk_out``. Liberty cannot declare the divided clock in a form that the
+timer reads, so the chip's SDC must create it on the block's pin (*Chip
+constraints for the views*).
 
 Resets
 ======
@@ -190,8 +192,9 @@ for at least 8 core_clk cycles after ``core_rst_n`` rises, because ``cfg_clk``
 and ``cfg_clk_out`` do not run while the core domain is in reset. The resets
 are bounded inside the block to one core_clk period from the port to the
 first synchronizer stages and have no hold check, so the chip needs no timing
-for them beyond that bound. The block's Liberty gives them setup and hold arcs
-that its SDC does not have, which the chip may ignore.
+for them beyond that bound. In the block's Liberty each reset has one setup arc,
+related to the rising edge of its port's clock (``core_clk``, or ``load_clk``
+for ``load_rst_n``), which gives that bound as a setup time, and no hold arc.
 
 Port budgets
 ============
@@ -316,7 +319,13 @@ Hand-off views
 
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``, and then compares the top's Liberty arcs at its ports with
-flat timing (*Hand-off views and the top's port arcs* in the run records).
+flat timing (*Timing views of the top* in the run records). It takes the
+routed layouts from the folders ``HANDOFF_TOP`` and ``HANDOFF_CHANNEL``, each
+holding ``final.{odb,def,gds,v,spef}`` and, for the channel, its views under
+``views/``. They default to the release flow's ``build/tegmine_awg`` and
+``build/awg_channel``. An ECO's views are built by giving its folders, as in
+``make handoff HANDOFF_TOP=build/eco/tegmine_awg
+HANDOFF_CHANNEL=build/eco/awg_channel``.
 
 ===================================  ===============================================  ==========================
 View                                 Content                                          Target
@@ -326,10 +335,10 @@ View                                 Content                                    
 ``tegmine_awg.gds``                  full layout, the channel's, standard-cell and     ``tegmine_awg-gds``
                                      SRAM layouts merged, filler and decap cells
 ``awg_channel.gds``                  the channel's layout, merged likewise            ``awg_channel-gds``
-``tegmine_awg.lef``                  abstract of the L, pins, M9 supply pins,          ``tegmine_awg-views``
+``tegmine_awg.lef``                  abstract of the L, pins, M9 supply pins,          ``tegmine_awg-handoff-views``
                                      obstructions over the L
 ``awg_channel.lef``                  abstract of the channel                          ``awg_channel-views``
-``tegmine_awg_{ss,tt,ff}.lib``       timing views, one corner a session, functional   ``tegmine_awg-views``
+``tegmine_awg_{ss,tt,ff}.lib``       timing views, functional, derated, corrected     ``tegmine_awg-handoff-views``
 ``awg_channel_{ss,tt,ff}.lib``       timing views of the channel                      ``awg_channel-views``
 ``LEVEL.v``                          gate-level netlist, scan chains stitched         ``handoff``
 ``LEVEL.physical.v``                 the same with tap, filler and decap cells        ``handoff``
@@ -348,12 +357,103 @@ has no metal fill, because the flow inserts none.
 ``make pin-table``, ``make clock-table``, ``make port-table`` and
 ``make scan-table`` write the tables of these notes again from the reports.
 
+Timing views of the top
+-----------------------
+
+The top's Liberty at each corner comes from the router's model writer, one
+corner a session, on the views' SDC (the functional SDC without its
+``set_driving_cell`` line), and is then corrected by the block's own timing
+at its ports in the sign-off timer (``make tegmine_awg-handoff-views``). That
+session reads the top's routed netlist and SPEF, the channel's Liberty of the
+same corner and the views' SDC, and times every port at zero input slew and
+the SDC's loads. Each arc of the writer is then moved, table and all, so that
+it gives that session's figure at zero slew and the port's load. The writer
+leaves four faults, which the correction removes:
+
+* Its delay arcs (clock to output and clock tree paths) carry no derate. They
+  are scaled by 1.05 for late arcs and 0.95 for early ones before they are
+  moved, so their load slopes carry the derate too.
+* It relates the AXI4-Lite arcs to the falling edge of ``core_clk``. They are
+  related to the rising edge of ``cfg_clk_out``, the edge that the SDC times
+  them from, and lose their dependence on ``core_clk``'s slew, which the
+  divided clock and the register file's registers share.
+* It gives ``cfg_clk_out`` no arc. The corrected view has an early and a late
+  arc from the rising edge of ``core_clk``, with a rising and a falling table
+  each, timed at the seven loads of the view's output tables.
+* It gives the resets ordinary setup and hold arcs, because it leaves out
+  exceptions given with ``-to``. Each reset keeps one setup arc at its SDC
+  bound and no hold arc.
+
+Within the block, every view is timed as in sign-off, with the 5% derate on
+cells, nets and checks, so the chip must not derate the block's arcs again.
+
+Chip constraints for the views
+------------------------------
+
+The chip's SDC stands in for what the views cannot carry. ``u_awg`` is the
+block's instance and ``core_clk_root`` the chip's pin or port from which the
+block's ``core_clk`` is driven::
+
+   create_generated_clock -name awg_cfg_clk -source [get_pins core_clk_root] \
+     -divide_by 2 [get_pins u_awg/cfg_clk_out]
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_awg]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_awg]
+   set_timing_derate -cell_check -early 1.0 [get_cells u_awg]
+   set_timing_derate -cell_check -late 1.0 [get_cells u_awg]
+   set_false_path -setup -from [get_pins u_awg/scan_out*]
+
+The generated clock is the one that the block's SDC declares on its own pin.
+Its latency then runs through the view's ``core_clk`` to ``cfg_clk_out`` arc,
+and the timer removes the pessimism of that arc for the AXI4-Lite checks,
+whose clock passes the pin. The master must be given upstream of the block's
+``core_clk`` pin. With the block's own pin as ``-source``, the sign-off timer
+did not finish its first update on a test netlist holding the view, and with
+the chip's clock source it timed the AXI4-Lite arcs as expected. The derates
+are turned off on the block's instance because its arcs already carry them.
+``scan_out``'s setup is false in functional mode, as in the block's SDC. Its
+latest arc is the writer's, derated, and has no flat figure to be checked
+against.
+
+The views are functional only, so ``scan_en``, ``test_mode`` and ``scan_clk``
+have no arcs, and shift mode must be timed with the block's shift SDC.
+
+Accuracy of the views
+---------------------
+
+``make handoff-compare`` times both levels flat at SS, TT and FF in the sign-off
+timer (the three sessions side by side), on the views' SDC without clock
+uncertainty, and compares every arc of the corrected Liberty with it at zero
+slew and the views' loads: the setup and hold of every timed input, the
+earliest and latest output of every output, and both edges of
+``cfg_clk_out``. An arc must be related to the pin and edge that flat timing
+counts from, and must lie within 2.5 ps of the flat figure either way. An arc
+without a flat figure, or a flat figure without an arc, fails the comparison,
+as does a missing or unfinished session. ``make handoff-compare-probe`` damages
+a copy of the SS view (the latest arc of ``dac_data[37]`` made three
+tolerances short) and passes only if the comparison fails at that arc alone.
+
+The tolerance is 2.5 ps. It is under a third of the 8 ps hold uncertainty
+that the specification sets for every clock, so that an error within it is a
+small part of the margin that the chip keeps on each crossing of the block's
+boundary. It must cover three sources of error:
+
+* The tables hold two decimals, 0.005 ps.
+* On a path that stays in the top, the correcting session and flat timing
+  time the same cells and wires in the same timer, so they agree to rounding.
+* On a path through a channel (``dac_*``, ``scan_out``), the correcting
+  session sees the channel by its Liberty, written by the router's timer,
+  where flat timing sees its netlist and SPEF. The difference is that of the
+  channel's views against its own layout. On release 1.5 it was at most
+  0.4 ps on the DAC buses and 2.3 ps on ``scan_out``, whose path leaves the
+  channel through its exit lockup latch.
+
+A change that moves an arc further than this, such as a channel view with a
+new fault, fails ``make handoff-compare``.
+
 Open items
 ==========
 
-The first item stands in ``signoff/pending`` with its figure, and
-the rest come from the comparison of the hand-off views with flat timing
-(``make handoff-compare``).
+This item stands in ``signoff/pending`` with its figure.
 
 * The router reports 66 markers, a short and an end-of-line fault at each of
   the 33 measurement pins, because it models the notch as an obstruction on
@@ -361,10 +461,3 @@ the rest come from the comparison of the hand-off views with flat timing
   runs the kit's deck on a clip around the 33 pins and stands in for the
   router there. It finds no metal or via marker on release 1.5. The
   earlier fault of M7 straps below the die is fixed.
-* The top's Liberty gives clock-to-output and clock tree paths without the 5%
-  derate. At SS, in the comparison of release 1.5 (``make handoff-compare``),
-  the DAC buses' latest output was 30.1 ps short of flat timing and the
-  AXI4-Lite outputs' up to 34.2 ps, so the chip must derate the block's delay
-  arcs as it does its own cells.
-* The top's Liberty relates the AXI4-Lite arcs to the falling edge of
-  ``core_clk`` and has no arc for ``cfg_clk_out``.

@@ -181,7 +181,7 @@ handoff-compare-probe: $(VIEWS)
 PIN_TABLE := doc/integration_pins.rst
 SUPPLY_TABLE := doc/integration_m9.rst
 # the run is named by the last commit that changed the layout's inputs
-PIN_TABLE_RUN ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl tools/hooks ':!flow/common/handoff.mk' ':!flow/tegmine_awg/9_views.tcl' ':!flow/common/clock_picture.py')
+PIN_TABLE_RUN ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl tools/hooks ':!flow/common/handoff.mk' ':!flow/tegmine_awg/9_views.tcl' ':!flow/tegmine_awg/views_ports.tcl' ':!flow/tegmine_awg/views_liberty.tcl' ':!flow/common/clock_picture.py')
 
 .PHONY: pin-table
 pin-table: $(TOP_BUILD)/final.def
