@@ -13,24 +13,24 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 49.4
-     - 328.4
-     - 29012
+     - 46.9
      - 344.8
+     - 29012
+     - 345.2
      - 34.7
    * - cfg_clk
      - SS
-     - 311.4
-     - 337.2
-     - 171
+     - 295.8
      - 354.0
+     - 171
+     - 352.4
      - 7.2
    * - load_clk
      - SS
-     - 117.7
-     - 141.1
-     - 1134
+     - 111.8
      - 148.2
+     - 1134
+     - 148.6
      - 8.0
    * - scan_clk (shift)
      - SS
@@ -41,24 +41,24 @@
      - 34.7
    * - core_clk
      - TT
-     - 37.2
-     - 260.8
-     - 29012
+     - 35.4
      - 273.9
+     - 29012
+     - 274.0
      - 31.1
    * - cfg_clk
      - TT
-     - 225.1
-     - 244.6
-     - 171
+     - 213.9
      - 256.8
+     - 171
+     - 255.4
      - 5.8
    * - load_clk
      - TT
-     - 90.5
-     - 108.5
-     - 1134
+     - 86.0
      - 113.9
+     - 1134
+     - 114.1
      - 6.9
    * - scan_clk (shift)
      - TT
@@ -69,24 +69,24 @@
      - 31.1
    * - core_clk
      - FF
-     - 30.4
-     - 226.6
-     - 29012
+     - 28.9
      - 237.9
+     - 29012
+     - 238.0
      - 29.9
    * - cfg_clk
      - FF
-     - 175.2
-     - 191.7
-     - 171
+     - 166.4
      - 201.3
+     - 171
+     - 199.9
      - 5.3
    * - load_clk
      - FF
-     - 76.0
-     - 91.3
+     - 72.2
+     - 95.8
      - 1134
-     - 95.9
+     - 96.0
      - 6.7
    * - scan_clk (shift)
      - FF
@@ -100,14 +100,22 @@
    :header-rows: 1
 
    * - Corner
-     - Earliest edge at cfg_clk_out (ps)
-     - Latest edge at cfg_clk_out (ps)
+     - Rising edge, earliest (ps)
+     - Rising edge, latest (ps)
+     - Falling edge, earliest (ps)
+     - Falling edge, latest (ps)
    * - SS
-     - 386.9
-     - 420.4
+     - 363.2
+     - 418.8
+     - 387.1
+     - 450.0
    * - TT
-     - 275.4
-     - 307.4
+     - 265.7
+     - 305.9
+     - 275.6
+     - 320.4
    * - FF
-     - 212.7
-     - 241.3
+     - 208.3
+     - 239.9
+     - 212.9
+     - 247.7

@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 37.2
-     - 212.7
+     - 36.9
+     - 213.0
    * - AXI4-Lite inputs
      - SS
-     - core_clk
-     - 88.1
-     - 254.8
+     - cfg_clk_out
+     - -283.3
+     - -157.1
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -112.3
-     - 23.9
+     - -112.4
+     - 24.1
    * - DAC buses
      - SS
      - core_clk
-     - 642.2
-     - 420.5
+     - 642.6
+     - 420.3
    * - AXI4-Lite outputs
      - SS
-     - core_clk
-     - 626.0
-     - 457.2
+     - cfg_clk_out
+     - 214.1
+     - 79.0
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 284.6
-     - 233.1
+     - 285.1
+     - 233.0
    * - Measurement bus
      - TT
      - core_clk
-     - 61.1
-     - 178.2
+     - 60.9
+     - 178.3
    * - AXI4-Lite inputs
      - TT
-     - core_clk
-     - 77.2
-     - 188.1
+     - cfg_clk_out
+     - -194.6
+     - -112.8
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -60.8
-     - 32.8
+     - -60.9
+     - 33.0
    * - DAC buses
      - TT
      - core_clk
-     - 501.9
+     - 502.0
      - 322.7
    * - AXI4-Lite outputs
      - TT
-     - core_clk
-     - 436.7
-     - 324.5
+     - cfg_clk_out
+     - 135.8
+     - 47.2
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 208.4
+     - 208.7
      - 173.7
    * - Measurement bus
      - FF
      - core_clk
-     - 77.0
-     - 165.2
+     - 76.9
+     - 165.3
    * - AXI4-Lite inputs
      - FF
-     - core_clk
-     - 65.6
-     - 150.9
+     - cfg_clk_out
+     - -147.8
+     - -83.4
    * - AXI4-Stream inputs
      - FF
      - load_clk
      - -33.4
-     - 40.1
+     - 40.2
    * - DAC buses
      - FF
      - core_clk
-     - 426.7
-     - 270.6
+     - 426.8
+     - 270.5
    * - AXI4-Lite outputs
      - FF
-     - core_clk
-     - 328.2
-     - 247.4
+     - cfg_clk_out
+     - 92.1
+     - 29.3
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 167.0
+     - 167.2
      - 140.9
