@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run 1166589 (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run aaf9829 (make port-table).
    Do not edit.
 
 .. list-table::

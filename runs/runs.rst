@@ -81,6 +81,11 @@ leg-order              12_final    +23.6        n/a       +16.1       none      
 xp-leg                 12_final    +46.5 (so)   0         +16.3 (so)  none      66         1,506
 release-1.5-first      12_final    +46.5 (so)   0         +16.3 (so)  none      66         1,506
 release-1.5            12_final    +46.5 (so)   0         +16.3 (so)  none      66         1,506
+hold-trace-leg         12_final    +23.6        0         +16.1       not read  66         n/a
+hold-trace-xp          12_final    +34.9        0         +16.1       not read  66         n/a
+eco-channel            13_eco      +22.7 (so)   0         +9.0 (so)   n/a       0          2,942
+eco-top                13_eco      +46.5 (so)   0         +16.3 (so)  n/a       66         1,506
+drc-seeds              final       n/a          n/a       n/a         n/a       0 (deck)   n/a
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -141,12 +146,20 @@ levels; its machine was restarted before the later steps were read), and release
 of release 1.5 from a clean checkout of commit f6a0ef6, with the own checks, hand-off and tables after
 it, recorded in ``runs/release_1.5.rst``. Both give the same top layout as xp-leg.
 Their slacks without (so) are the flow's final report on the open extractor's parasitics.
+hold-trace-leg and hold-trace-xp are commit eed86b5, and commit 4ac06b5 with the do-not-use line at the
+top's placement, built to trace the top's hold-fix classes (``runs/hold_class_trace.rst``); the same
+record's hold-14 and hold-15 builds repeat release 1.4 and release 1.5 exactly.
+eco-channel and eco-top are the ECO of release 1.6 on release 1.5's routed databases, read by the ECO's
+sign-off configurations (channel SIGNOFF PASS; top SIGNOFF OPEN on the frozen check's 'tool:' row), and
+recorded in ``runs/eco_offset_binary.rst``; the top's layout is release 1.5's, unchanged. drc-seeds is
+sign-off's DRC with other seeds on that build (``runs/drc_windows.rst``).
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
 ``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``, ``runs/route_wns.rst``,
-``runs/release_1.4.rst``, ``runs/dont_use.rst``, ``runs/scan_leg.rst``, ``runs/release_1.5.rst``.
+``runs/release_1.4.rst``, ``runs/dont_use.rst``, ``runs/scan_leg.rst``, ``runs/release_1.5.rst``,
+``runs/hold_class_trace.rst``, ``runs/eco_offset_binary.rst``, ``runs/drc_windows.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
