@@ -82,10 +82,8 @@ Proofs
 
 ``make equiv-eco`` proves both ECO'd netlists equal to the patched RTL (exit 0 at both levels, 16 s).
 ``make equiv-eco-probe`` proves release 1.5's channel against the patched RTL and passes only on a
-counterexample at a DAC sign bit::
-
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-   [info] [eqcheck] Found difference for PO: dac_data[15] (index 0)
+counterexample at a DAC sign bit; on this build the proof gave one at ``dac_data[15]`` (its lines are
+quoted in ``tools/README.rst``).
 
 Before and after
 ----------------
