@@ -17,6 +17,20 @@ bench are patched alike (``eco/model.patch``, ``eco/tb.patch``); ``make eco-sour
 to a copy under ``build/eco/src``, which the ECO's design files (``designs/awg_channel_eco.json``,
 ``designs/tegmine_awg_eco.json``) name.
 
+The patched bench compares every valid sample with the patched model in offset binary, and a monitor of
+its own checks every DAC port of every channel in every cycle: mid-scale whenever ``dac_valid`` is low,
+and no sample with mid-scale from the fifth core clock edge of each core reset (the E7 register clears on
+the fourth, after the reset synchronizer and the spine stage), on ``scan_clk`` in test mode too. Samples
+that the tests read back are converted from offset binary first. ``make eco-bench-probe`` runs the patched
+bench on release 1.5's RTL and passes only when the bench stops on its own mid-scale check::
+
+   BENCH FAIL axil cycle 60: channel 0: dac_valid 0 dac_data 0x00000000 in core reset, expected no sample and mid-scale, in cycle 5
+
+The model's self-test is patched too (``eco/tests.patch``) and runs as ``make eco-model-selftest``. On the
+patched RTL the mutants are caught as in release 1.5 (channel 28 of 30, control 19 of 20; top 26 of 30,
+control 18 of 20), and coverage is 100% of lines and branches in the channel and 99.7% at the top. The
+draw put no mutant on the two inverted bits, which the probe and the monitor cover.
+
 How it was made
 ---------------
 
