@@ -91,6 +91,12 @@ equals its start, and so gives no figures there. This stands in ``signoff/pendin
 with ``make eco-unchanged`` (a byte comparison of the DEF, netlist and SPEF, which ``make
 eco-unchanged-probe`` sees fail on the changed channel) in its place.
 
+With release 1.5's netlist (``final.v``) as the start instead, the check runs and passes the three kinds
+that a netlist can give (ports, netlist and clock tree, 0 changes; cells added, removed and resized 0),
+but it cannot judge pins, pin order, outline, placement or base layers, nor give cells moved or nets
+rerouted. That form was not taken, because it would leave the layout's kinds out of sign-off's table
+without an open item; the table keeps every kind and the refusal stays listed.
+
 Proofs
 ------
 
@@ -98,6 +104,30 @@ Proofs
 ``make equiv-eco-probe`` proves release 1.5's channel against the patched RTL and passes only on a
 counterexample at a DAC sign bit; on this build the proof gave one at ``dac_data[15]`` (its lines are
 quoted in ``tools/README.rst``).
+
+Release run
+-----------
+
+Run release-1.6 is one ``make signoff`` in a clean checkout of commit 1cf7f63 with an empty HOME, 62.2
+minutes on this machine while other runs shared it. It built release 1.5 from synthesis to GDS, gave
+SIGNOFF PASS at both of its levels and passed every own check, then built the ECO and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS awg_channel-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN tegmine_awg-eco (not signed off): 28 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, faults
+
+``make eco-own-checks`` passed every check on the ECO's layouts (flow checks, scan shift, four-state
+simulation, flat timing, hold report, hold at TT, utilization, IR, the notch pins' DRC and both proofs
+against the patched RTL), and ``eco-unchanged``, its probe, ``equiv-eco-probe``, ``eco-bench-probe`` and
+the patched model's self-test passed. ``make handoff`` then built release 1.6's hand-off views from the
+ECO's layouts in the same checkout (9.3 minutes): the port comparison passed with every arc within 2.5 ps
+of flat timing (worst 2.3 ps, ``scan_out``'s earliest arc at SS; DAC arcs within 0.4 ps), and
+``make handoff-compare-probe`` refused the damaged view. The lock check reads "not applicable" in a checkout outside the
+project's workspace; in the working checkout it passes (``runs/signoff/*-eco.txt``). ``signoff run
+--release`` on the channel's ECO gave SIGNOFF PASS (30 passed) on the working build. CI (``.ci/run`` on a
+clean clone of commit f931117, empty HOME) passed 18 of 18 steps in 28.5 minutes while the release run
+shared the machine; the ECO's function checks took 522 s of it.
 
 Before and after
 ----------------

@@ -86,6 +86,7 @@ hold-trace-xp          12_final    +34.9        0         +16.1       not read  
 eco-channel            13_eco      +22.7 (so)   0         +9.0 (so)   n/a       0          2,942
 eco-top                13_eco      +46.5 (so)   0         +16.3 (so)  n/a       66         1,506
 drc-seeds              final       n/a          n/a       n/a         n/a       0 (deck)   n/a
+release-1.6            13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -152,7 +153,9 @@ record's hold-14 and hold-15 builds repeat release 1.4 and release 1.5 exactly.
 eco-channel and eco-top are the ECO of release 1.6 on release 1.5's routed databases, read by the ECO's
 sign-off configurations (channel SIGNOFF PASS; top SIGNOFF OPEN on the frozen check's 'tool:' row), and
 recorded in ``runs/eco_offset_binary.rst``; the top's layout is release 1.5's, unchanged. drc-seeds is
-sign-off's DRC with other seeds on that build (``runs/drc_windows.rst``).
+sign-off's DRC with other seeds on that build (``runs/drc_windows.rst``). release-1.6 is ``make signoff``
+from a clean checkout of commit 1cf7f63: release 1.5 rebuilt and signed off again, then the ECO (channel
+SIGNOFF PASS, top OPEN on the 'tool:' rows), with every own check passing on both.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
