@@ -128,7 +128,7 @@ project's workspace; in the working checkout it passes (``runs/signoff/*-eco.txt
 --release`` on the channel's ECO gave SIGNOFF PASS (30 passed) on the working build. CI (``.ci/run`` on a
 clean clone of commit f931117, empty HOME) passed 18 of 18 steps in 28.5 minutes while the release run
 shared the machine; the ECO's function checks took 522 s of it. On commit 6decb07, alone on the machine,
-it passed 18 of 18 in 22.0 minutes (the ECO's steps 9.3 minutes of it).
+it passed 18 of 18 in 22.0 minutes (the ECO's steps 10.1 minutes of it).
 
 Before and after
 ----------------
