@@ -238,3 +238,58 @@ area and pins against the LEF sizes, the channel's IR drop, the scan balance
 and the sign-off capacity at this size, and found that they close. These
 rest on hand estimates and are confirmed only by the first placed and routed
 runs.
+
+Release 1.6
+===========
+
+The change to offset binary at the DAC ports, made as a metal-only ECO on
+release 1.5, was reviewed in the same way after it had been made. The
+reviewers were given the requirements, the specification and the change as
+stated, and not the RTL, testbench or runs. They worked a one-word pass cycle
+by cycle, wait replays, cut-overs, stop and restart, each reset alone and
+during playback, the return from test mode, the DAC port budget at SS and FF
+and the mirrored north row, and found these three faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The DAC register has no asynchronous reset. With ``dac_valid`` at 0
+       and the register at 0x80008000 after power-up, the port shows
+       0x00000000, full negative scale, until the core reset reaches the
+       register, while the specification promised mid-scale in every cycle
+       of reset without saying from when.
+     - medium
+     - *DAC ports* of the interface specification states that mid-scale
+       holds from the fourth ``core_clk`` edge after ``core_rst_n`` falls and
+       that both outputs are unknown before that edge of the first reset.
+       The integration notes ask the chip to keep the DACs disabled until
+       then. No change to the design.
+     - The bench's port check in every reset cycle from the fifth edge on,
+       in ``test=reset_min`` from random start states; ``make xprop``
+       (``dac_data`` known after reset)
+   * - R2
+     - In shift mode the DAC register shifts chain data, so a pattern that
+       leaves ``dac_valid`` at 0 and bit 15 of a half at 1 shows 0x0000 in
+       that half. The rule was stated without a mode.
+     - low
+     - *DAC ports* limits the rule to ``func`` and to test mode with
+       ``scan_en`` at 0, and the integration notes ask the chip to keep the
+       DACs disabled during scan.
+     - The test mode phase of ``test=loads`` (``scan_en`` at 0) checks
+       mid-scale at every port
+   * - R3
+     - The rewiring leaves the two inverters of each channel's sign bits in
+       place with their input on QN and no load, 12 cells in the block that
+       no longer serve the function.
+     - low
+     - Kept, because a metal-only change may neither remove nor move a
+       cell. The ECO record lists them, and the stage checks that each
+       inverter's output had the port buffer as its only load.
+     - ``make equiv-eco``; sign-off's equiv, frozen and lvs of the channel

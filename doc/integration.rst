@@ -246,7 +246,9 @@ descriptors, and the host must have seen the handshake of the packet's
 of ``dac_valid[k]`` and ``dac_data[32k+31:32k]``, with Q in the upper 16 bits
 and I in the lower 16 bits, each in offset binary from release 1.6 on, and
 ``dac_data`` is at mid-scale (0x8000 in each half) whenever ``dac_valid`` is
-low.
+low. This holds from the fourth ``core_clk`` edge of the first core reset
+after power-up, and not in scan shift, where both carry chain data. The chip
+must keep the DACs disabled before that edge and during scan.
 
 Power
 =====

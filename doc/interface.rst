@@ -282,6 +282,15 @@ the cycles of reset, ``dac_data`` is at mid-scale, 0x8000 in each half
 full negative scale. Release 1.5 and earlier sent both halves in two's
 complement and 0 while ``dac_valid`` was low.
 
+The DAC register has no asynchronous reset. After ``core_rst_n`` falls,
+``dac_valid`` falls and ``dac_data`` reaches mid-scale on the fourth
+``core_clk`` edge, after the reset's two synchronizer stages and the spine
+stage (on the fifth where the fall meets an edge), and both stay so until the
+channel plays again. From power-up until that edge of the first reset, both
+are unknown. In ``shift`` mode the DAC register is part of the scan chains, so
+``dac_valid`` and ``dac_data`` carry chain data and the rule above does not
+hold. With ``scan_en`` at 0 in test mode it holds as in ``func``.
+
 Start, stop and status
 ======================
 
