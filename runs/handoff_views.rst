@@ -115,7 +115,9 @@ the view's clock tree path and pulse width arcs taken out, or with the chip's po
 Unchecked
 ---------
 
-The views were not built on release 1.6's layouts, which did not exist yet. The arcs are compared at zero
+The table above is from release 1.5's layouts. On release 1.6's layouts (run release-1.6 of the ECO record)
+the comparison passed with the same worst arcs, 2.3 ps for ``scan_out``'s earliest arc at SS and 0.4 ps on the
+DAC arcs, and its full table was not copied here. The arcs are compared at zero
 slew and the views' loads only, not across their tables. The latest arc of ``scan_out`` is the writer's,
 derated, because the functional SDC makes its setup false, so flat timing has nothing to check it against.
 No view of shift mode is written. ``make clock-table`` was not run through make: its flat shift sessions
