@@ -147,6 +147,84 @@ although the clock tree stage places the divider's tap so that they land togethe
 placement change also halved the AXI4-Lite output-port cells (67 to 34) and added cells inside
 ``u_regfile`` on the global routes (5 to 36 register to register), with 12 at the channel outputs.
 
+Why the cfg registers land early at FF
+--------------------------------------
+
+The cfg registers take their clock from the output of the ``core_clk`` mux, ahead of the single trunk
+buffer. The clock passes the divider's mux, the divider register from CLK to QN, an inverter, the cfg mux
+and the builder's cfg tree of two levels. The registers of ``u_start_ctl`` and ``u_cond_unit`` hang from the
+same mux output through ten buffers, the trunk buffer and nine levels of the builder's core tree. Each clock
+path was followed from the ``core_clk`` port to every register's clock pin, and the delays of its cells and
+wires were summed by stage. Means over the 171 cfg registers and the 146 core registers of the two units,
+with the derates set to 1.0 (ps):
+
+====================================  ======  ======  ========  ========
+Stage                                 cfg SS  cfg FF  core SS   core FF
+====================================  ======  ======  ========  ========
+port and ``core_clk`` mux             33.6    19.4    33.6      19.4
+divider's mux                         21.8    12.9
+divider register, CLK to QN           129.8   63.3
+inverter                              32.8    16.4
+cfg mux                               36.8    19.5
+tree buffers                          59.7    35.7    243.2     150.9
+wires after the mux                   20.8    22.1    53.3      54.4
+clock pin                             335.3   189.3   330.1     224.7
+cfg minus core                        +5.2    -35.4
+====================================  ======  ======  ========  ========
+
+The wires take the same time at both corners, because ASAP7 has one set of parasitics, while every cell
+is slower at SS. The core branch has 32 ps more wire than the cfg branch, and at SS the cfg branch makes up
+for it with 38 ps more cell delay. From FF to SS the SLVT tree buffers slow down by a factor of 1.61, but
+the divider register slows by 2.05 and the inverter after it by 2.00, so the cfg branch's surplus falls
+from 38 ps at SS to -3 ps at FF. If the divider's cells scaled like the tree buffers, the cfg registers
+would land only about 9 ps early at FF.
+
+The divider register scales this way because it drives a heavy net with a slow edge. Its QN is also the
+scan hop of chain 15 into ``scan_in[15]`` of ``g_channel[0].u_channel``, about 100 um to the south. The
+register stands at (23.0, 125.6) um, and the five hold buffers that the repair put on the hop
+(``hold2265`` onwards) stand by the channel pin at (14.5, 26.7) um. The net carries 16.3 fF of wire
+and 1.3 fF of pins, and QN falls in 95 ps at FF and 172 ps at SS. The hold path of the record above, in
+the same sessions with the SDC's derates:
+
+.. code-block:: text
+
+   FF     3   17.5   94.5   58.6  779.1 v u_clock_reset.u_divider.divided$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                                  859.7 ^ u_regfile.g_channel_settings[0].start_ptr_value[6]$_DFFE_PP_/CLK
+                                  926.6 ^ u_start_ctl.ctl_start_ptr[6]$_DFF_P_/CLK
+                                   38.9   slack (MET)
+   SS     3   17.3  171.5  120.3  861.0 v u_clock_reset.u_divider.divided$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                                  991.9 ^ u_regfile.g_channel_settings[0].start_ptr_value[6]$_DFFE_PP_/CLK
+                                 1037.7 ^ u_start_ctl.ctl_start_ptr[6]$_DFF_P_/CLK
+                                  195.0   slack (MET)
+
+To weigh the hop, the same sessions were run on a copy of ``final.spef`` in which the capacitance of the
+net's branch to the hold buffers (15.6 fF) was set to zero. The cfg registers then land at 253.7 ps at SS
+and 149.7 ps at FF, 76.4 and 75.0 ps before the core registers. The hop adds 81.6 ps to the cfg clock at SS
+and 39.6 ps at FF, and that difference of 42 ps is the whole of the swing between the corners (40.6 ps).
+Without it the two branches track each other within 1.4 ps, with the cfg registers about 75 ps early at
+both corners.
+
+The clock tree stage does not measure where the divider's mux is joined. It ties the mux to the trunk net
+ahead of the last trunk stage, which with one stage is the ``core_clk`` mux output, and the builder then
+makes the cfg tree (12 buffers, two levels) and the core tree (42 buffers, three to nine levels) as two
+nets, each balanced only within itself. Nothing balances one against the other at any corner. The tap was
+last moved by its flat insertion at SS (commit b96a0a1), and the match at SS in release 1.5 rests on the
+hop's load and on the extra level that the do-not-use list gave the core tree. The plan's Clock tree
+section, which says that the builder balances the cfg tree to the core registers, does not describe this
+layout.
+
+In release 1.5 the divided clock therefore lands 5 ps after ``core_clk`` at SS and 35 ps before it at FF.
+The specification expects it later, which would make the paths from ``core_clk`` into the cfg domain the
+hold-critical ones at FF. On this layout the critical direction is the other one, from ``cfg_clk`` into
+``core_clk``, and all 184 crossing cells of hold-15 lie on it.
+
+The figures come from OpenSTA sessions at commit 54ff3c5 on the routed top of release 1.5 (``final.v``
+and ``final.spef`` of the release-1.6 build) with the channel's release 1.5 views and
+``constraints/tegmine_awg.func.sdc``, clocks propagated and one corner per session. With the SDC's
+derates the means read 352.0 and 346.6 ps at SS and 198.8 and 236.0 ps at FF. Both groups read 3.6 ps
+later at FF and about 7 ps later at SS than in the table of mean arrivals above, in the port and the
+mux that both share, and the offset agrees within 0.3 ps. That common shift was not traced.
+
 How the classes are assigned
 ----------------------------
 
@@ -168,4 +246,9 @@ from scratch sessions on each routed top with the flow's final parasitics at one
 part of the flow. The classes move with the corner by a few cells (hold-15 has 246, 256 and 252 input
 ports at FF, SS and TT). The cause of the crossing cells' 32 ps and more of hold slack at FF after a
 repair with 0 ps margin was not traced. A two-corner session on the routed top of hold-15 reads the same
-38.8 ps on the path above as a one-corner session.
+38.8 ps on the path above as a one-corner session. The hop's weight was measured on a SPEF copy and not on a
+layout with the hop moved, TT was not timed, and the divider's place in the scan order of release 1.4
+was not checked. On the routed top ``all_registers -clock core_clk`` also returns the cfg and load
+registers, because the scan legs join the scan inputs of their muxes to the core tree. The timer blocks
+those arcs in functional mode and times no path through them, but the means above were taken on
+registers grouped by the clock that the timer propagates to them.
