@@ -36,14 +36,64 @@ top        4             130      42           378       104,239          660
 =========  ============  =======  ===========  ========  ===============  ============
 
 The channel's draws stop growing at 64 windows, where six independent draws of 36 from 96 would reach
-about 90. The draw probably leaves out windows that lie wholly over the five SRAMs, which have no drawn
-layout in the GDS; this was not checked. The top's draws still add windows at the fifth run (independent draws would reach about 437).
+about 90. Six draws of 36 from a fixed set of 64 would reach 63.6 on average, so each run draws from the
+same 64 windows and the other 32 are never drawn. The top's draws still add windows at the fifth run
+(independent draws would reach about 437, and a fixed set of about 470 windows would give 378).
+
+Where the channel's windows lie
+-------------------------------
+
+The windows form a grid of 8 columns of 9.585 um by 12 rows of 9.765 um over the channel's die of
+76.68 by 117.18 um, counted from its south-west corner. A clip holds every shape that overlaps its window
+grown by about 0.6 um, uncut, and the die's outline. Each of the 64 distinct clips was placed on the grid
+by its via and cell shapes. Four sparse clips over the east SRAMs, (7, 1), (7, 6), (7, 8) and (7, 11),
+also hold one tap cell from outside their window, and were placed by their V4 and V5 shapes.
+
+The 64 windows that were drawn are all 48 windows of columns 2 to 5 (x from 19.2 to 57.5 um), which hold
+the standard cells between the SRAM columns, the six windows of columns 0 and 1 south of the west SRAMs
+(rows 0 to 2), and ten windows over SRAMs: (1, 3), (1, 7), (1, 9), (1, 10), (6, 2), (6, 8), (7, 1),
+(7, 6), (7, 8) and (7, 11). Ten of the 64 hold no standard cell.
+
+The content of the 32 windows that no run drew, counted on the channel's GDS and DEF (standard cells by
+their centres, SRAM share of the window's area):
+
+==========  =====================  =======  ==============  ==========  ===================================
+Column      Rows                   Windows  Standard cells  SRAM share  Other layout
+==========  =====================  =======  ==============  ==========  ===================================
+0           3 to 11                9        0               62 to 94%   straps on M4 to M6
+1           4, 5, 6, 8, 11         5        0               66 to 80%   straps, wires to the SRAM pins
+                                                                        (M2 to M5)
+6           1, 3 to 7, 9 to 11     9        0               53 to 80%   straps, wires to the SRAM pins
+                                                                        (M2 to M5)
+7           2 to 5, 7, 9, 10       7        0               62 to 94%   straps on M4 to M6
+6 and 7     0                      2        138             45 and 53%  cells and wires under the
+                                                                        descriptor SRAM
+==========  =====================  =======  ==============  ==========  ===================================
+
+Thirty of the windows lie over the SRAMs, their halos and the die's edge, and hold no standard cell, but
+they are not empty. Those of columns 1 and 6 face the SRAM pins and hold the router's wires to them (for
+example 49 M2 and 87 M3 shapes in window (6, 5)). The other two, (6, 0) and (7, 0), lie in the strip of
+rows below the descriptor SRAM and hold 138 standard cells, 131 of which appear in no clip of any run.
+Among them are the 16 port buffers of ``scan_out`` (``output1433`` to ``output1448``), with decaps,
+fillers and tap cells. The shapes of the GDS that overlap the 32 windows number 602 on M1, 553 on M2, 945
+on M3, 2,846 on M4 and 2,452 on M5, against 339,760 on M1 and 257,110 on M2 for the 64 that were drawn.
+
+No window of the channel lies wholly over an SRAM (the largest share is 94%), and the set of 64 is not the
+windows that hold standard cells either, because ten drawn windows hold none and two that are never drawn
+hold 138. The run's report and log give only the count of windows ("the deck ran on 36 of the die's 96
+windows"), so the rule that leaves out the other 32 cannot be read from the outputs.
+
+The clips were read with KLayout's Python module at commit 54ff3c5, hashed as
+``scripts/drc_windows.py`` hashes them (the same 64 distinct clips), and their cell outlines (layer 100)
+were matched to the cells of ``build/eco/awg_channel/final.gds``. Thirteen ICGx8DC cells inside drawn
+windows have outlines that the match misses, and were counted by position.
 
 What went unchecked
 -------------------
 
-The deck ran on 64 of the channel's 96 windows and 378 of the top's 650, so a third of the channel's
-windows and two fifths of the top's were not judged in these runs. The top's windows hold the channels' layout too, so
-each channel copy is also sampled there. The router's own
+The deck ran on 64 of the channel's 96 windows and 378 of the top's 650. No run judged the 32 windows
+above, among them the 16 ``scan_out`` buffers and the SRAM pin wiring of columns 1 and 6. The top's
+windows were not placed on its grid, so which 272 of them were never judged is not known. The top's
+windows hold the channels' layout too, so each channel copy is also sampled there. The router's own
 check (no marker in the channel, 66 at the notch pins of the top) and ``make notch-drc`` cover the whole
 layout by their own rules.
