@@ -704,10 +704,14 @@ covers its own hold. Skew counts the registers of a domain, and the SRAM offsets
 at SS, TT and FF.
 
 The divider's mux takes the trunk ahead of its last stage (the mux output, with a single stage) in
-functional mode, because the builder balances the last stage's net with the registers, and the cfg tree
-starts at the cfg mux, balanced by the builder to the core registers, because a later arrival would make the
-core-to-cfg paths hold-critical at FF. The divider's output also feeds its own next state and stays
-one net without a tree. The lockup latches between the cfg and core parts of the chains run on
+functional mode, and the cfg tree starts at the cfg mux. The builder makes the cfg tree and the core tree
+as two nets, each balanced only within itself, so the two meet only where the tap is chosen, by the flat
+insertion at SS. The divider's output also feeds its own next state and stays one net without a tree.
+Its register's QN is also the scan hop of chain 15 into channel 0, about 100 um of wire, which slows the
+divider's edge more at SS than at FF. In release 1.5 the cfg registers therefore land 5 ps after the core
+registers at SS and 35 ps before them at FF, so the paths from ``cfg_clk`` into ``core_clk``, not the
+reverse, are the hold-critical crossings at FF and carry the crossing hold cells (see
+``runs/hold_class_trace.rst``). The lockup latches between the cfg and core parts of the chains run on
 cfg_clk and stand beside the last cfg flop of their chain, so the cfg tree stays in the west column
 with four levels. ``cfg_clk_out`` is taken from the cfg leaf whose registers' mean arrival is nearest
 that of all cfg registers. ``load_clk`` has its own tree from its pin, built first, with no padding, so
@@ -808,8 +812,8 @@ Clock insertion
 The insertion limit of 380 ps at SS is split as 220 ps from the pin to the
 channel clock pin (mux, trunk of about 256 um, three levels of tree) and
 150 ps inside the channel (about 116 um and the clock gate). The sum of 370 ps
-leaves 10 ps. ``cfg_clk`` is balanced to the core registers at about the same
-arrival, which stays about 80 ps under its 450 ps limit.
+leaves 10 ps. ``cfg_clk`` lands within about 5 ps of the core registers at SS,
+about 80 ps under its 450 ps limit, and 35 ps ahead of them at FF.
 
 Hold-fix budget
 ---------------
