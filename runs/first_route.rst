@@ -75,6 +75,6 @@ Sign-off
 --------
 
 ``signoff run signoff/awg_channel.toml`` gave SIGNOFF PASS (27 checks) on the routed channel of commit
-c89dd8c: setup +19.8 ps, hold +5.4 ps, 16,546 cells, 25.9 mW. The report's summary is in
-``runs/signoff/awg_channel.txt``. The top's run and its open items are in ``runs/signoff/tegmine_awg.txt``
-and ``signoff/pending``.
+c89dd8c: setup +19.8 ps, hold +5.4 ps, 16,546 cells, 25.9 mW. The top's open items of that run were
+listed in ``signoff/pending``. The summaries in ``runs/signoff/`` are those of the latest full sign-off run
+(``runs/runs.rst``), not of this one.

@@ -87,6 +87,7 @@ eco-channel            13_eco      +22.7 (so)   0         +9.0 (so)   n/a       
 eco-top                13_eco      +46.5 (so)   0         +16.3 (so)  n/a       66         1,506
 drc-seeds              final       n/a          n/a       n/a         n/a       0 (deck)   n/a
 release-1.6            13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
+release-1.6b           13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -155,7 +156,10 @@ sign-off configurations (channel SIGNOFF PASS; top SIGNOFF OPEN on the frozen ch
 recorded in ``runs/eco_offset_binary.rst``; the top's layout is release 1.5's, unchanged. drc-seeds is
 sign-off's DRC with other seeds on that build (``runs/drc_windows.rst``). release-1.6 is ``make signoff``
 from a clean checkout of commit 1cf7f63: release 1.5 rebuilt and signed off again, then the ECO (channel
-SIGNOFF PASS, top OPEN on the 'tool:' rows), with every own check passing on both.
+SIGNOFF PASS, top OPEN on the 'tool:' rows), with every own check passing on both. release-1.6b repeats it
+from a clean checkout of commit 54ff3c5 in the project's workspace, so that the lock check ran (PASS at all
+four configurations), in 55.3 minutes with ``make handoff`` after it (9.4 minutes); every figure equals
+release-1.6's, and its summaries are in ``runs/signoff/``.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
