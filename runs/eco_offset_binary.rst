@@ -130,6 +130,14 @@ clean clone of commit f931117, empty HOME) passed 18 of 18 steps in 28.5 minutes
 shared the machine; the ECO's function checks took 522 s of it. On commit 6decb07, alone on the machine,
 it passed 18 of 18 in 22.0 minutes (the ECO's steps 10.1 minutes of it).
 
+Run release-1.6b repeated the same ``make signoff`` and ``make handoff`` from a clean checkout of commit
+54ff3c5 in the project's workspace, where the lock check compares the locked limits (55.3 and 9.4
+minutes). Every figure and report equals release-1.6's, and the lock check passed at all four
+configurations::
+
+   SIGNOFF PASS awg_channel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN tegmine_awg-eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+
 Before and after
 ----------------
 
