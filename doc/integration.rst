@@ -12,10 +12,12 @@ interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
 Both levels give SIGNOFF PASS in release 1.5, with the items listed under
-*Open items* still open. Figures come
-from the routed layouts of release 1.5 (the design of commit 1166589), read by
-the make target named with each figure, and each table names the run and make
-target that wrote it. SRAM timing rests on the typical-only
+*Open items* still open. Release 1.6 changes only the DAC format, by a
+metal-only ECO inside the channel, and its hand-off views are built from the
+ECO's layouts. Figures come from the routed layouts of release 1.5 (the design
+of commit 1166589), read by the make target named with each figure, and each
+table names the run and make target that wrote it. The tables written again
+from release 1.6's layouts and views (run release-1.6b) were equal to these. SRAM timing rests on the typical-only
 view of the macros, so every timing figure is an estimate.
 
 Outline and notch
