@@ -266,3 +266,134 @@ is stopped, bring ``s_axis_tready`` forward within the bound that *Resets* of th
 specification gives, or cannot be reached, and none changes a port for inputs that the
 specification allows. The equivalence of mutant 29 rests on the argument above, because the
 command's proof did not finish.
+
+Release 1.6
+-----------
+
+The ECO's configurations draw their mutants from the patched RTL under ``build/eco/src`` and hold them
+to the same bars. The patched RTL differs from release 1.5 only in the inversion of the two DAC sign
+bits, and the draw put no mutant there. Both runs below gave the same draws and the same verdicts,
+mutant by mutant:
+
+* before, the ECO's full sign-off (``signoff run signoff/awg_channel_eco.toml`` and
+  ``signoff/tegmine_awg_eco.toml``) in the working build, whose excerpts were recorded in
+  ``runs/signoff`` at f931117. Its patched sources are byte for byte those of 54ff3c5, and the
+  patches, design files, RTL, bench and model have not changed since 7b09cba.
+* after, ``signoff run signoff/tegmine_awg_eco.toml --only design,bench,coverage,mutants -j 4`` and
+  the same for ``signoff/awg_channel_eco.toml`` at 54ff3c5, each with its own ``--out``.
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  Top, before     Top, after      Channel,        Channel,
+                                                                        before          after
+======================================  ==============  ==============  ==============  ==============
+design, bench, coverage                 pass            pass            pass            pass
+all modules, caught                     26 of 30        26 of 30        28 of 30        28 of 30
+all modules, equivalent / set aside     1 / 1           1 / 1           0 / 1           0 / 1
+control logic, caught                   18 of 20        18 of 20        19 of 20        19 of 20
+control logic, equivalent / set aside   1 / 1           1 / 1           2 / 0           2 / 0
+lines / branches covered                99.7% / 99.7%   99.7% / 99.7%   100% / 100%     100% / 100%
+======================================  ==============  ==============  ==============  ==============
+
+``signoff run ... --only design,bench`` at 54ff3c5 passed at both levels (top 17 of 17 bench items,
+channel 15 of 15). The mutants check took 441 s at the top and 181 s in the channel.
+
+Survivors in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =======  ===============================================================  ==========================
+Level  Number   Change                                                           Verdict
+=====  =======  ===============================================================  ==========================
+top    3, 26    ``drain[0]`` stuck at 1 and inverted (channels 0 and 5)          no port changes
+top    7        ``load_reset_seen`` set where the FIFO reset request clears it    within the tready bound
+top    29       ``desc_valid_next[5]`` inverted in the TN role's wait flag        equivalent
+top    91       reset lost on ``read_in_macro`` of channel 0's descriptor SRAM    no port changes
+top    100      ``load_length[9]`` inverted in ``load_offset``                    equivalent
+chan.  10       ``stream_select[0]`` inverted in ``contested``                    free in the specification
+chan.  30       ``drain[1]`` inverted                                            no port changes
+chan.  105      ``~contested`` stuck at 0 in ``stream_grant``                     free in the specification
+=====  =======  ===============================================================  ==========================
+
+None of them changes a DAC sample, ``dac_valid``, an AXI4-Lite or AXI4-Stream output or a status bit
+in a way that the specification rules out, so the bench has no new check. Each was traced through the
+RTL as follows. The bank arbiter mutants were also measured in a diagnostic build that is not kept,
+because the bench may not look inside the design.
+
+Mutants 3, 7, 26 and 29 are those of release 1.5's draw. ``awg_seq_engine.v``, ``awg_prefetch.v`` and
+the FIFO reset handshake of ``awg_clock_reset.v`` are as they were when *Survivors* above was written
+(the handshake moved from line 140 to 151 when the divider got its own clock mux), so that analysis
+stands.
+
+Drain counter bit 1 (30). The counter is read with bit 1 inverted, so after a stop it counts through
+six nonzero values instead of four, and after a reset through two. The datapath clock gate therefore
+stays open two cycles longer each time, the case of 3 and 26 with a shorter tail. E2 loads zeros
+while no sample is selected, E3 to E6 only carry words whose valid bit is 0, and E7 masks its data with
+the valid bit, so every DAC port keeps its value.
+
+Descriptor SRAM capture (91). Without its reset, ``read_in_macro`` takes ``chip_enable &
+~write_enable`` once more in the first reset cycle, and is 0 from the second on because
+``chip_enable`` is reset. A descriptor read that is in flight when ``rst_n`` falls is therefore
+captured into the wrapper's ``read_data`` one cycle after reset begins, where the RTL drops it. The
+only readers of ``desc_read_data`` are the prefetch buffers, through ``landing_q`` and the descriptor
+clock gate, both enabled by ``desc_tag_valid``, which is cleared by the same reset. After reset every
+use of the register follows a capture of its own read, which overwrites it. Only the content of an
+unread register changes.
+
+Stream queue offset (100). The inverted bit acts only for segments of four words or fewer (``short``),
+where ``load_length`` is below 5 and the mutant loads 512 + L into ``offset`` instead of L. For such a
+segment ``more`` is 0 either way: a wait segment sets ``replay``, and otherwise ``offset <
+segment_length`` is false for L and for 512 + L alike. Without ``more`` the stream makes no request,
+so ``stream_grant`` is 0 and the offset's address never reaches a bank. ``offset`` is loaded again at
+every later load. A start clears ``current_length`` to 0 and a stop or halt clears ``running``, so
+until that load no request can be made either. The mutant is equivalent.
+
+Bank arbiter (10 and 105). The stream yields its bank to a prefetch read while its queue holds four
+or more words, and always wins below that (``stream_urgent``). Mutant 10 makes the stream on bank 0
+ignore a prefetch request for bank 0, and makes the stream on banks 1 to 3 yield to a prefetch request
+for bank 0 as well as for its own bank. Mutant 105 lets the stream read only when its queue is low,
+and it then always wins. In both the urgent term is intact, so every stream word arrives in time and
+the queue never runs dry. What changes is which of the stream and a prefetch read takes a bank in a
+given cycle, and that reaches the ports in two ways only.
+
+* A prefetch word can land later. A sample would change only if a chosen buffer's word landed after its
+  use, that is after the advance for the first sample's word and after the following cycle for the other
+  three. The tightest case is a wait segment X entered by a cut-over that passed through another wait
+  segment in the same cycle, so that all six buffers are fetched from *b*\ :sub:`X` on. In the cycle *t* = *b*\ :sub:`X` + 16 in which
+  the bound first allows it, X cuts over through its taken successor, also a wait segment, to that
+  segment's taken successor (the TT buffer). The six descriptors become usable in *t* − 12, *t* − 11 and
+  *t* − 9 to *t* − 6, and each bank gets one word request from each of them in those cycles. Without a
+  conflict the TT word of the first sample lands 2 cycles before it is needed. Each cycle in which the
+  stream takes that bank while these requests wait delays it by up to one cycle, and in the RTL only an
+  urgent stream read can do so. Mutant 10 takes bank 0 at most twice in that window (two reads in a row,
+  when a wait segment of 4n + 1 words wraps to its word 0), because while bank 0 has a request it yields
+  on banks 1 to 3 and reads them only when its queue is low, once in two cycles. Mutant 105 reads once
+  in two cycles at most. The diagnostic build measured the margin at every advance of every channel: 1
+  cycle at least in the RTL and with mutant 105, and 0 with mutant 10, so no word was late.
+* A table write retires in a different cycle, because the write queue takes the first cycle in which
+  its bank carries no read. That moves ``wr_credit`` at the channel, LOAD_STATUS bit 0 and the release
+  of a start that waits for an empty write path, by a cycle or so. The interface specification
+  (*Table load*, *Conflicts*) says only that a write waits for a free cycle of its bank and is never
+  lost. It gives no stream read schedule, so the bench cannot tell the mutants' cycle from the RTL's.
+
+The margin was measured on copies of the patched RTL with each mutant written in by hand, with a
+monitor in a copy of the bench that reads the prefetch buffers' ``word_valid`` and the engine's
+``advance`` and ``chosen_select``. The stimulus was a test of random programs played for 1,500 cycles
+at a time on six channels: 287 runs of wait segments only, with a result in every cycle so that every
+wait cuts over at its earliest cycle and lengths of 5 to 14 words in seven mixes, and 64 runs with 40
+to 80% wait segments among codes 0 to 2, lengths of 5 to 16 words and a result every 1 to 3 cycles. A run
+has over a thousand advances. Every run passed the bench's own comparison with the model. The margins
+agree with the count above, but they rest on that search and not on a proof.
+
+*Arbitration* in the specification still says that the stream always wins, and *Buffers and queues*
+that the stream reads each word 8 cycles before its first sample. The RTL reads up to eight words
+ahead and yields until its queue runs low, as its comment says. No port shows the difference, and the
+documents were left as they are here.
+
+Open items of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check was added, and the patches in ``eco/`` and the ECO's design files are unchanged. The top
+meets its bar with no margin (26 of 30) and the channel with two (28 of 30), as in release 1.5. The
+channel's survivors 10 and 105 could only be caught by a check of when table writes retire, which
+would first need a read schedule in the specification that the RTL follows. The equivalence of mutants 29
+and 100 rests on the arguments above, because the command's proofs did not finish. The gate-level runs,
+the four-state simulator and the command's other checks were not run for this record.
