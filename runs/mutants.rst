@@ -357,17 +357,18 @@ given cycle, and that reaches the ports in two ways only.
 * A prefetch word can land later. A sample would change only if a chosen buffer's word landed after its
   use, that is after the advance for the first sample's word and after the following cycle for the other
   three. The tightest case is a wait segment X entered by a cut-over that passed through another wait
-  segment in the same cycle, so that all six buffers are fetched from *b*\ :sub:`X` on. In the cycle *t* = *b*\ :sub:`X` + 16 in which
-  the bound first allows it, X cuts over through its taken successor, also a wait segment, to that
-  segment's taken successor (the TT buffer). The six descriptors become usable in *t* − 12, *t* − 11 and
-  *t* − 9 to *t* − 6, and each bank gets one word request from each of them in those cycles. Without a
-  conflict the TT word of the first sample lands 2 cycles before it is needed. Each cycle in which the
-  stream takes that bank while these requests wait delays it by up to one cycle, and in the RTL only an
-  urgent stream read can do so. Mutant 10 takes bank 0 at most twice in that window (two reads in a row,
-  when a wait segment of 4n + 1 words wraps to its word 0), because while bank 0 has a request it yields
-  on banks 1 to 3 and reads them only when its queue is low, once in two cycles. Mutant 105 reads once
-  in two cycles at most. The diagnostic build measured the margin at every advance of every channel: 1
-  cycle at least in the RTL and with mutant 105, and 0 with mutant 10, so no word was late.
+  segment in the same cycle, so that all six buffers are fetched from *b*\ :sub:`X` on. In the cycle *t*
+  = *b*\ :sub:`X` + 16 in which the bound first allows it, X cuts over through its taken successor, also
+  a wait segment, to that segment's taken successor (the TT buffer). The six descriptors become usable
+  in *t* − 12, *t* − 11 and *t* − 9 to *t* − 6, and each bank gets one word request from each of them in
+  those cycles. Without a conflict the TT word of the first sample lands 2 cycles before it is needed.
+  Each cycle in which the stream takes that bank while these requests wait delays it by up to one cycle,
+  and in the RTL only an urgent stream read can do so. Mutant 10 takes bank 0 at most twice in that
+  window (two reads in a row, when a wait segment of 4n + 1 words wraps to its word 0), because while
+  bank 0 has a request it yields on banks 1 to 3 and reads them only when its queue is low, once in two
+  cycles. Mutant 105 reads once in two cycles at most. The diagnostic build measured the margin at every
+  advance of every channel: 1 cycle at least in the RTL and with mutant 105, and 0 with mutant 10, so no
+  word was late.
 * A table write retires in a different cycle, because the write queue takes the first cycle in which
   its bank carries no read. That moves ``wr_credit`` at the channel, LOAD_STATUS bit 0 and the release
   of a start that waits for an empty write path, by a cycle or so. The interface specification
