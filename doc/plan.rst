@@ -237,10 +237,15 @@ current, by a boundary or a cut-over, its four buffered words move into the
 stream queue in one cycle, the rest of the old segment's words are dropped,
 and the buffers are renamed. A second-level buffer of the chosen successor
 becomes first level, and the other buffers are freed. The stream then reads
-the remaining words of the segment from the banks, each word 8 cycles before
-its first sample is selected. Word *w* of a pass starting in *p* is read in
-*p* + 2\ *w* − 8. Replays of a wait segment re-read all of their words from
-the banks. A table write never updates a buffer or the stream queue.
+the remaining words of the segment from the banks, up to eight words ahead of
+play. While four or more of its words are queued or in flight it yields a
+contested bank to a prefetch read, and below four its read always wins, so
+word *w* of a pass starting in *p* is read in *p* + 2\ *w* − 8 at the latest.
+The schedules below place each stream read in that latest cycle, although it
+goes out earlier where its bank is free. Replays of a wait segment re-read all
+of their words from the banks, except that a wait segment of four words or
+fewer replays from the queue. A table write never updates a buffer or the
+stream queue.
 
 Read pipeline
 -------------
@@ -256,12 +261,14 @@ same way.
 Arbitration
 -----------
 
-Each bank and the descriptor SRAM serve one access per cycle. The stream
-always wins. Prefetch reads come next, in buffer order N, T, NN, NT, TN, TT,
-and a read that loses waits for the next free cycle of its bank. A buffer's
-descriptor read is decided as soon as its pointer is known, and its four word
-reads, one per bank, as soon as its descriptor is usable. Table writes take
-only cycles that are left free (see *Table writes* below).
+Each bank and the descriptor SRAM serve one access per cycle. A stream read
+that must go out (fewer than four words queued or in flight) always wins, and
+an earlier one yields to a prefetch read of the same bank. Prefetch reads come
+in buffer order N, T, NN, NT, TN, TT, and a read that loses waits for the next
+free cycle of its bank. A buffer's descriptor read is decided as soon as its
+pointer is known, and its four word reads, one per bank, as soon as its
+descriptor is usable. Table writes take only cycles that are left free (see
+*Table writes* below).
 
 Schedule (a), conditional segment with two wait successors
 ----------------------------------------------------------
