@@ -188,3 +188,14 @@ eco-signoff: eco eco-source
 	$(MAKE) -k eco-own-checks eco-unchanged eco-unchanged-probe equiv-eco-probe eco-bench-probe eco-model-selftest
 
 include eco/bench.mk
+
+# The kit's deck on the 32 windows of the ECO'd channel that sign-off's DRC never draws, on its grid of
+# 8 by 12 windows (runs/drc_windows.rst). Markers are counted by rule inside each window.
+PYTHON_EXE ?= python3
+DRC_UNDRAWN_WINDOWS := 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,10 0,11 1,4 1,5 1,6 1,8 1,11 6,0 6,1 6,3 6,4 6,5 6,6 \
+  6,7 6,9 6,10 6,11 7,0 7,2 7,3 7,4 7,5 7,7 7,9 7,10
+
+.PHONY: eco-drc-undrawn
+eco-drc-undrawn: $(ECO_CHANNEL)/final.gds
+	$(PYTHON_EXE) scripts/drc_undrawn.py $(ECO_CHANNEL)/final.gds $(ECO_CHANNEL)/final.def 8 12 \
+	  "$(DRC_UNDRAWN_WINDOWS)" $(DRC_DECK) $(ECO_BUILD)/drc_undrawn 4

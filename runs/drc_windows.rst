@@ -88,11 +88,32 @@ The clips were read with KLayout's Python module at commit 54ff3c5, hashed as
 were matched to the cells of ``build/eco/awg_channel/final.gds``. Thirteen ICGx8DC cells inside drawn
 windows have outlines that the match misses, and were counted by position.
 
+The undrawn windows with the kit's deck
+---------------------------------------
+
+``make eco-drc-undrawn`` runs the kit's deck (the flow's KLayout deck, which sign-off runs too) on the 32
+windows of the ECO'd channel that no run drew, each clipped from the channel's GDS with 0.6 um on every
+side, and counts the markers whose centre lies inside the window (``scripts/drc_undrawn.py``, 4 decks side
+by side, one minute in all)::
+
+   window 6,6: M4.S.5 2
+   all: M4.S.5 2
+
+The other 31 windows have no marker, among them (6, 0) and (7, 0) with the ``scan_out`` buffers. M4.S.5
+is one of the nine rules whose markers sign-off counts in every stock block and does not judge (1,296 of
+the 17,621 markers in the drawn windows of the release-1.6 sign-off). The same script on the drawn window
+(3, 5) found 110 M4.S.5 markers and 2 of ACTIVE.LUP.1, the latch-up rule, whose reach of 30 um a clip
+of 10 um cannot judge, so those two are artefacts of the clip. A whole-die run of the deck on the channel
+was stopped after 16 minutes in its front-end rules (7.5 GB). The first make run wrote no report, since the
+deck took the report's relative path from the clip's folder, and the script failed on it as it should.
+
 What went unchecked
 -------------------
 
-The deck ran on 64 of the channel's 96 windows and 378 of the top's 650. No run judged the 32 windows
-above, among them the 16 ``scan_out`` buffers and the SRAM pin wiring of columns 1 and 6. The top's
+The deck ran on 64 of the channel's 96 windows and 378 of the top's 650. No sign-off run judged the 32
+windows above, among them the 16 ``scan_out`` buffers and the SRAM pin wiring of columns 1 and 6, and
+``make eco-drc-undrawn`` covers them only by marker counts, with the latch-up rule not judged on its
+clips. The top's
 windows were not placed on its grid, so which 272 of them were never judged is not known. The top's
 windows hold the channels' layout too, so each channel copy is also sampled there. The router's own
 check (no marker in the channel, 66 at the notch pins of the top) and ``make notch-drc`` cover the whole
