@@ -101,7 +101,7 @@ by side, one minute in all)::
 
 The other 31 windows have no marker, among them (6, 0) and (7, 0) with the ``scan_out`` buffers. M4.S.5
 is one of the nine rules whose markers sign-off counts in every stock block and does not judge (1,296 of
-the 17,621 markers in the drawn windows of the release-1.6 sign-off). The same script on the drawn window
+the 17,621 markers in the 36 windows of the ECO'd channel's sign-off with the default seed). The same script on the drawn window
 (3, 5) found 110 M4.S.5 markers and 2 of ACTIVE.LUP.1, the latch-up rule, whose reach of 30 um a clip
 of 10 um cannot judge, so those two are artefacts of the clip. A whole-die run of the deck on the channel
 was stopped after 16 minutes in its front-end rules (7.5 GB). The first make run wrote no report, since the
