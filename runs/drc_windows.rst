@@ -93,19 +93,26 @@ The undrawn windows with the kit's deck
 
 ``make eco-drc-undrawn`` runs the kit's deck (the flow's KLayout deck, which sign-off runs too) on the 32
 windows of the ECO'd channel that no run drew, each clipped from the channel's GDS with 0.6 um on every
-side, and counts the markers whose centre lies inside the window (``scripts/drc_undrawn.py``, 4 decks side
-by side, one minute in all)::
+side and flattened, and counts the markers whose centre lies inside the window (``scripts/drc_undrawn.py``,
+4 decks side by side, one minute in all). Its last lines read::
 
-   window 6,6: M4.S.5 2
-   all: M4.S.5 2
+   window 7,9: V4.M5.AUX.2 100, V5.M6.AUX.2 8
+   window 7,10: V4.M5.AUX.2 104, V5.M6.AUX.2 16
+   all: M4.S.5 2, V2.M3.AUX.2 35, V4.M5.AUX.2 3162, V5.M6.AUX.2 452
 
-The other 31 windows have no marker, among them (6, 0) and (7, 0) with the ``scan_out`` buffers. M4.S.5
-is one of the nine rules whose markers sign-off counts in every stock block and does not judge (1,296 of
-the 17,621 markers in the 36 windows of the ECO'd channel's sign-off with the default seed). The same script on the drawn window
-(3, 5) found 110 M4.S.5 markers and 2 of ACTIVE.LUP.1, the latch-up rule, whose reach of 30 um a clip
-of 10 um cannot judge, so those two are artefacts of the clip. A whole-die run of the deck on the channel
-was stopped after 16 minutes in its front-end rules (7.5 GB). The first make run wrote no report, since the
-deck took the report's relative path from the clip's folder, and the script failed on it as it should.
+Every window has markers of V4.M5.AUX.2 and V5.M6.AUX.2, (6, 0) and (7, 0) with the ``scan_out`` buffers
+also have V2.M3.AUX.2, and (6, 6) has the only two of M4.S.5. All four rules are among the nine whose
+markers sign-off counts in every stock block and does not judge (1,296 of the 17,621 markers in the 36
+windows of the ECO'd channel's sign-off with the default seed are M4.S.5), and no window has a marker of
+another rule.
+
+The script's earlier version counted only the markers that the deck reports in the clip's own cell, and
+gave "all: M4.S.5 2". The deck reports a marker that lies in a child cell (a via array, for example) in
+that cell's own coordinates, and once for all its placements, so the 3,649 markers of the three via rules
+were missed. Each clip is now flattened before the deck runs, and the M4.S.5 count is unchanged. A
+whole-die run of the deck on the channel was stopped after 16 minutes in its front-end rules (7.5 GB).
+The first make run wrote no report, since the deck took the report's relative path from the clip's
+folder, and the script failed on it as it should.
 
 What went unchecked
 -------------------

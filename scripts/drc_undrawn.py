@@ -56,6 +56,10 @@ for column, row in windows:
     name = f"window_{column}_{row}"
     clip = layout.cell(layout.clip(top_cell.cell_index(), window_box(column, row).enlarged(GROWTH, GROWTH)))
     clip.name = name
+
+    # The clip is flattened because the deck reports a marker in a child cell in that cell's own
+    # coordinates, and only once for all its placements.
+    clip.flatten(True)
     options = db.SaveLayoutOptions()
     options.select_all_layers()
     options.select_cell(clip.cell_index())
@@ -84,7 +88,9 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
             continue
         database = rdb.ReportDatabase("")
         database.load(report)
-        names = {category.rdb_id(): category.name().strip("'") for category in database.each_category()}
+        # the deck outputs M1.S.2 under a blank name, with the rule only in its description
+        names = {category.rdb_id(): category.name().strip("' ") or category.description.split(" :")[0]
+                 for category in database.each_category()}
         inside = window_box(*window)
         found = collections.Counter()
         for item in database.each_item():
