@@ -199,3 +199,25 @@ DRC_UNDRAWN_WINDOWS := 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,10 0,11 1,4 1,5 1,6 1,8 1,1
 eco-drc-undrawn: $(ECO_CHANNEL)/final.gds
 	$(PYTHON_EXE) scripts/drc_undrawn.py $(ECO_CHANNEL)/final.gds $(ECO_CHANNEL)/final.def 8 12 \
 	  "$(DRC_UNDRAWN_WINDOWS)" $(DRC_DECK) $(ECO_BUILD)/drc_undrawn 4
+
+# The same on the top's grid of 26 by 25 windows, for the 265 that no run drew and that overlap the die.
+# Column 25 above row 13 lies beyond the notch and holds no layout, so it is not listed.
+DRC_UNDRAWN_TOP_WINDOWS := 0,5 0,14 0,18 0,21 0,23 1,1 1,2 1,3 1,13 1,15 1,18 1,19 1,22 1,24 2,3 2,6 2,14 2,15 2,16 2,18 2,20 3,3 \
+  3,4 3,5 3,6 3,7 3,8 3,10 3,17 3,19 3,20 3,22 3,23 3,24 4,4 4,5 4,7 4,9 4,11 4,13 4,15 4,16 4,19 4,20 \
+  4,22 4,23 5,2 5,3 5,5 5,16 5,17 5,18 5,24 6,1 6,2 6,4 6,8 6,9 6,10 6,11 6,16 6,18 6,20 6,21 6,23 7,2 \
+  7,3 7,5 7,8 7,9 7,10 7,13 7,14 7,16 7,19 7,21 7,22 7,24 8,1 8,2 8,6 8,7 8,9 8,10 8,11 8,16 8,19 8,20 \
+  8,21 8,22 8,23 9,0 9,1 9,2 9,6 9,10 9,14 9,17 9,19 9,22 9,23 10,4 10,9 10,16 10,18 10,19 10,21 10,23 \
+  10,24 11,2 11,7 11,8 11,13 11,14 11,19 11,21 12,7 12,8 12,13 12,14 12,17 12,18 12,19 12,22 12,24 13,1 \
+  13,3 13,4 13,9 13,14 13,15 13,18 13,19 13,20 13,21 13,22 13,24 14,1 14,2 14,6 14,8 14,16 14,20 14,23 \
+  14,24 15,1 15,4 15,6 15,7 15,9 15,11 15,13 15,14 15,15 15,17 15,18 15,19 15,20 16,4 16,5 16,8 16,10 \
+  16,14 16,15 16,16 16,18 16,21 16,23 16,24 17,4 17,5 17,8 17,11 17,14 17,15 17,18 17,22 18,1 18,4 18,5 \
+  18,8 18,9 18,16 18,17 18,18 18,19 18,23 19,2 19,3 19,4 19,6 19,7 19,9 19,10 19,13 19,14 19,15 19,16 \
+  19,17 19,18 19,19 19,21 19,23 20,2 20,9 20,13 20,15 20,16 20,18 20,19 20,21 20,23 21,1 21,3 21,4 21,5 \
+  21,6 21,9 21,10 21,13 21,14 21,15 21,17 21,18 21,20 21,21 21,23 22,4 22,6 22,10 22,16 22,18 22,19 22,20 \
+  23,0 23,2 23,6 23,7 23,14 23,17 23,19 23,21 23,22 23,23 23,24 24,0 24,1 24,2 24,10 24,11 24,12 24,14 \
+  24,16 24,17 24,19 24,22 24,23 24,24 25,1 25,4 25,5 25,6 25,7 25,9 25,11
+
+.PHONY: eco-drc-undrawn-top
+eco-drc-undrawn-top: $(ECO_TOP)/final.gds
+	$(PYTHON_EXE) scripts/drc_undrawn.py $(ECO_TOP)/final.gds $(ECO_TOP)/final.def 26 25 \
+	  "$(DRC_UNDRAWN_TOP_WINDOWS)" $(DRC_DECK) $(ECO_BUILD)/drc_undrawn_top 6

@@ -114,14 +114,110 @@ whole-die run of the deck on the channel was stopped after 16 minutes in its fro
 The first make run wrote no report, since the deck took the report's relative path from the clip's
 folder, and the script failed on it as it should.
 
+Where the top's windows lie
+---------------------------
+
+The top's windows form a grid of 26 columns of 9.703 um by 25 rows of 9.936 um over the bounding box of
+the L-shaped die (252.288 by 248.4 um), counted from its south-west corner. The notch takes the die's
+north-east corner east of x = 237.168 um and north of y = 129.06 um. The twelve windows of column 25 from
+row 13 up lie wholly beyond it, and its inner edges cross column 24 from row 12 up and window (25, 12).
+A top clip is flat, in the die's coordinates, and holds every shape that touches the window grown by
+0.6 um, with each cell that it touches whole.
+
+Each of the 378 distinct clips (hashed as ``scripts/drc_windows.py`` hashes them) was placed by its
+wiring, M2 to M9 and V1 to V8:
+
+=================================================  =====  ===========================================
+Clips                                              Count  Window
+=================================================  =====  ===========================================
+wiring touches the grown box of one window only    373    that window
+wiring touches (25, 12) and (25, 13)               1      (25, 13), since (25, 12) has its own clip;
+                                                          it holds 17 cells of the row below the notch
+no wiring, only the die outline and one tap cell   4      beyond the notch (column 25, rows 14 to 24),
+from elsewhere                                            which four is not known
+=================================================  =====  ===========================================
+
+The same placement on the channel's clips gives exactly the 32 undrawn windows listed above. The 374
+placed windows and the four beyond the notch leave 272 windows that no run drew: 265 that overlap the die
+and 7 beyond the notch, which hold no layout.
+
+The content of the 265, counted on the top's GDS and DEF (top standard cells by their centres, logic
+meaning cells other than decaps, fillers and tap cells):
+
+=====================  =======  =========  =====  ===================================================
+Place                  Windows  Top cells  Logic  What lies there
+=====================  =======  =========  =====  ===================================================
+over a channel copy    236      0          0      the channel's layout (129 windows over an SRAM),
+                                                  the top's grid straps and wires
+west edge              8        1,477      31     15 flops of the load FIFO (``u_fifo``) and slew
+                                                  buffers in (0, 5), hold and slew buffers in
+                                                  (1, 2) and (1, 3), decaps and tap cells
+north edge (row 24)    10       174        39     DAC bus repeaters (BUFx12f) above the north
+                                                  channels
+south edge (row 0)     3        90         5      DAC drivers (BUFx12f), decaps
+notch corner (24, 12)  1        296        13     16 of the 33 measurement pins (on the notch's
+                                                  south edge), slew buffers, the port buffer of
+                                                  ``scan_out[15]`` (``output1684``)
+notch west edge        7        6          0      column 24, rows 14, 16, 17, 19, 22 to 24: channel
+                                                  5's east SRAMs, grid straps, the die's edge
+=====================  =======  =========  =====  ===================================================
+
+The other 17 measurement pins, on the notch's west edge, lie in window (24, 13), which was drawn. The
+undrawn windows hold 2,043 of the top's 25,895 standard cells, 88 of them logic. As on the channel, the
+drawn set is not the set of windows that hold standard cells: 287 drawn windows hold no top standard cell
+and the 23 above hold some.
+
+The top's undrawn windows with the kit's deck
+---------------------------------------------
+
+``make eco-drc-undrawn-top`` runs the same script on the 265 windows that overlap the die, on the top's
+GDS with the ECO'd channel merged (6 decks side by side, 24 minutes in all). The script takes the DEF's
+die polygon, lays the grid over its bounding box, and reports a window that lies wholly outside the die
+as not run, and stops when no named window overlaps the die (both seen with (25, 13) and (25, 20)). The
+last line of its report::
+
+   all: ACTIVE.LUP.1 128, LIG.S.4-5 12677, M1.S.2 12783, M4.S.3 95, M4.S.4 37, M4.S.5 4799, V0.S.1 156,
+   V2.M3.AUX.2 13377, V4.M5.AUX.2 37082, V5.M6.AUX.2 4494, V6.M7.AUX.2 47547, V7.M8.AUX.2 69426
+
+The deck outputs M1.S.2 under a blank name, with the rule only in its description, and the script takes
+the name from there.
+
+=====================  =======  ==================  ============  ============  ============
+Place                  Windows  The nine rules      ACTIVE.LUP.1  V6.M7.AUX.2   V7.M8.AUX.2
+=====================  =======  ==================  ============  ============  ============
+over a channel copy    236      79,535              120           42,938        62,286
+west edge              8        2,098               0             1,162         2,352
+north edge (row 24)    10       3,048               6             2,042         2,604
+south edge (row 0)     3        666                 0             600           861
+notch corner (24, 12)  1        124                 2             105           294
+notch west edge        7        29                  0             700           1,029
+all                    265      85,500              128           47,547        69,426
+=====================  =======  ==================  ============  ============  ============
+
+No marker of a rule outside these twelve lies inside an undrawn window. The ACTIVE.LUP.1 markers come in
+pairs, one pair in each of 64 windows, and each covers the whole clip, whose 10.9 um square holds no tap
+of the kind that the rule looks for. A clip cannot judge a reach of 30 um, so these are artefacts of the
+clip.
+
+V6.M7.AUX.2 and V7.M8.AUX.2 are not among the nine rules. They are the via width rule of V4.M5.AUX.2 and
+V5.M6.AUX.2 on the next two via layers (a via must be exactly as wide as the metal above it, across that
+metal's length). Every one of their markers lies on a via array of the top's power grid, the M6 to M7
+arrays (``via6_7_544_288_4_7_78_78``, 28 cuts) and the M7 to M8 arrays (``via7_8_544_1600_21_7_78_78``,
+147 cuts) of the special nets, and none on a signal via (``VIA67``). Every undrawn window has them (147 to
+294 V7.M8.AUX.2 markers each). In the drawn windows sign-off finds the same two rules at a similar rate
+(33,264 V7.M8.AUX.2 and 20,064 V6.M7.AUX.2 markers in the 130 windows of seed 1) and counts them, with
+V3.M4.AUX.2, M5.S.5 and GATE.S.1, among 14 rules "that stock blocks break too" at the top, where the
+channel's runs name nine.
+
 What went unchecked
 -------------------
 
-The deck ran on 64 of the channel's 96 windows and 378 of the top's 650. No sign-off run judged the 32
-windows above, among them the 16 ``scan_out`` buffers and the SRAM pin wiring of columns 1 and 6, and
-``make eco-drc-undrawn`` covers them only by marker counts, with the latch-up rule not judged on its
-clips. The top's
-windows were not placed on its grid, so which 272 of them were never judged is not known. The top's
-windows hold the channels' layout too, so each channel copy is also sampled there. The router's own
-check (no marker in the channel, 66 at the notch pins of the top) and ``make notch-drc`` cover the whole
-layout by their own rules.
+Sign-off's deck ran on 64 of the channel's 96 windows and 378 of the top's 650. ``make eco-drc-undrawn``
+and ``make eco-drc-undrawn-top`` cover the other 32 and the 265 of the top's that overlap the die, among
+them the ``scan_out`` buffers, the SRAM pin wiring of the channel, the top's DAC repeaters and the
+measurement pins on the notch's south edge. They give marker counts on clips that are cut 0.6 um outside
+the window, as sign-off's are grown, so a rule that reaches farther than that is not judged at a window's
+edge, and the latch-up rule is not judged at all. The seven windows beyond the notch that no run drew
+hold no layout and were not run. The SRAM macros have no layout in the merged GDS (their views are
+abstracts), so no window checks their insides. The router's own check (no marker in the channel, 66 at
+the notch pins of the top) and ``make notch-drc`` cover the whole layout by their own rules.

@@ -22,33 +22,47 @@ GROWTH = 0.6
 
 text = open(def_file).read()
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-if not (units and die):
-    sys.exit(f"{def_file}: no units or rectangular die area")
+die_area = re.search(r"^DIEAREA ((?:\( -?\d+ -?\d+ \) )+);", text, re.M)
+if not (units and die_area):
+    sys.exit(f"{def_file}: no units or die area")
 dbu = float(units.group(1))
-left, bottom, right, top = (int(value) / dbu for value in die.groups())
+corners = [db.DPoint(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die_area.group(1))]
+if len(corners) == 2:
+    die = db.DPolygon(db.DBox(corners[0], corners[1]))
+elif len(corners) >= 4:
+    die = db.DPolygon(corners)
+else:
+    sys.exit(f"{def_file}: a die area of {len(corners)} points")
+
+# the grid spans the die's bounding box, so an L-shaped die has windows beyond its notch
+left, bottom, right, top = die.bbox().left, die.bbox().bottom, die.bbox().right, die.bbox().top
 width = (right - left) / columns
 height = (top - bottom) / rows
-
-windows = []
-for item in window_list.split():
-    column, row = (int(value) for value in item.split(","))
-    if not (0 <= column < columns and 0 <= row < rows):
-        sys.exit(f"window {item} lies outside the {columns} x {rows} grid")
-    windows.append((column, row))
-if not windows:
-    sys.exit("no windows named")
-
-os.makedirs(out_dir, exist_ok=True)
-layout = db.Layout()
-layout.read(gds)
-top_cell = layout.top_cell()
 
 
 def window_box(column, row):
     return db.DBox(left + column * width, bottom + row * height, left + (column + 1) * width,
                    bottom + (row + 1) * height)
 
+
+die_region = db.Region(die.to_itype(1 / dbu))
+windows = []
+outside = []
+for item in window_list.split():
+    column, row = (int(value) for value in item.split(","))
+    if not (0 <= column < columns and 0 <= row < rows):
+        sys.exit(f"window {item} lies outside the {columns} x {rows} grid")
+    if (die_region & db.Region(window_box(column, row).to_itype(1 / dbu))).is_empty():
+        outside.append((column, row))
+    else:
+        windows.append((column, row))
+if not windows:
+    sys.exit("no windows named on the die")
+
+os.makedirs(out_dir, exist_ok=True)
+layout = db.Layout()
+layout.read(gds)
+top_cell = layout.top_cell()
 
 # clips first, in this process, since the layout is not shared with the deck runs
 clips = {}
@@ -120,6 +134,8 @@ with open(os.path.join(out_dir, "markers.txt"), "w") as result:
     for found in counts.values():
         total.update(found)
     result.write("all: " + (", ".join(f"{rule} {total[rule]}" for rule in rules) or "none") + "\n")
+    for column, row in outside:
+        result.write(f"window {column},{row}: outside the die, not run\n")
     for line in failed:
         result.write(line + "\n")
 print(open(os.path.join(out_dir, "markers.txt")).read(), end="")
