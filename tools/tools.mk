@@ -32,6 +32,11 @@ run_pnr = /usr/bin/time -f '$1: %e s, peak %M kB' $(PNR) $1 2>&1 | tee $2
 EXTRACT := openroad -threads $(THREADS) -no_splash -exit
 export EXTRACT
 
+# Sign-off reads databases of OpenROAD's own schema, and the router writes a newer one, so a database that
+# sign-off is given is written by OpenROAD from the layout's DEF.
+DATABASE := openroad -threads $(THREADS) -no_splash -exit
+run_database = $(DATABASE) $1 > $2 2>&1
+
 # Flat timing runs in OpenSTA, the timer that sign-off uses. On the same routed top, Liberty and SPEF the
 # router's timer reads the OA222 arcs about 10% slower, and so missed setup where sign-off met it.
 STA := sta -no_splash -exit
