@@ -109,6 +109,34 @@ tegmine_awg-eco: $(ECO_TOP)/final.odb
 tegmine_awg-eco-gds: $(ECO_TOP)/final.gds
 eco: $(ECO_CHANNEL)/final.gds $(ECO_TOP)/final.gds $(ECO_CHANNEL)/1_synth.v
 
+# Release 1.5's routed layouts as the frozen check's start. Sign-off can't read the router's databases, so
+# each release DEF is written again as an OpenROAD database. Given the DEF itself, the check stops at the
+# top, whose final DEF is the same file's content, with "frozen.start is the final layout itself".
+ECO_START := $(ECO_BUILD)/start
+
+$(ECO_START)/awg_channel.sha: FORCE $(CHANNEL_BUILD)/final.def
+	$(call content_hash,$@,flow/common/release_db.tcl $(CHANNEL_BUILD)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),)
+
+$(ECO_START)/tegmine_awg.sha: FORCE $(TOP_BUILD)/final.def $(CHANNEL_VIEWS)
+	$(call content_hash,$@,flow/common/release_db.tcl $(TOP_BUILD)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CHANNEL_LEF),)
+
+$(ECO_START)/awg_channel.odb: $(ECO_START)/awg_channel.sha
+	@rm -f $@
+	@echo "awg_channel release database for the frozen check"
+	@RELEASE_DEF=$(CHANNEL_BUILD)/final.def RELEASE_LEFS= RELEASE_DB=$@ \
+	$(call run_database,flow/common/release_db.tcl,$(ECO_START)/awg_channel.log)
+	@test -f $@
+
+$(ECO_START)/tegmine_awg.odb: $(ECO_START)/tegmine_awg.sha
+	@rm -f $@
+	@echo "tegmine_awg release database for the frozen check"
+	@RELEASE_DEF=$(TOP_BUILD)/final.def RELEASE_LEFS=$(CHANNEL_LEF) RELEASE_DB=$@ \
+	$(call run_database,flow/common/release_db.tcl,$(ECO_START)/tegmine_awg.log)
+	@test -f $@
+
+.PHONY: eco-start
+eco-start: $(ECO_START)/awg_channel.odb $(ECO_START)/tegmine_awg.odb
+
 # the ECO's proofs against the patched RTL
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_eco_level,$(level))))
 
@@ -134,9 +162,8 @@ eco-own-checks: eco-check-inputs
 	  BUILD=$(ECO_BUILD) $(addprefix -o ,$(ECO_FINAL))
 	$(MAKE) --no-print-directory equiv-eco
 
-# The top is left as release 1.5 built it. The sign-off's frozen check stops on a final layout equal to its
-# start, so at the top this comparison stands in for it: the DEF, netlist and parasitics must equal the
-# release's byte for byte. The probe holds the changed channel to the same rule and must fail.
+# The top is left as release 1.5 built it: its DEF, netlist and parasitics must equal the release's byte for
+# byte. The probe holds the changed channel to the same rule and must fail.
 # $(call same_layout,RELEASE_FOLDER,ECO_FOLDER)
 same_layout = for kind in def v spef; do \
   cmp -s $1/final.$$kind $2/final.$$kind || { echo "final.$$kind differs from release 1.5's"; exit 1; }; \
@@ -182,7 +209,7 @@ ci-eco-equiv: ci-eco
 
 # sign-off of the ECO at both levels, then the project's own checks on its layouts
 .PHONY: eco-signoff
-eco-signoff: eco eco-source
+eco-signoff: eco eco-source eco-start
 	signoff run signoff/awg_channel_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel-eco
 	signoff run signoff/tegmine_awg_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg-eco
 	$(MAKE) -k eco-own-checks eco-unchanged eco-unchanged-probe equiv-eco-probe eco-bench-probe eco-model-selftest

@@ -69,9 +69,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the channel has no clock mux of its own; test_mode is a port for the common scan interface and the top reads it"
 
-# release 1.5's routed layout is the start of the ECO
+# release 1.5's routed layout, written again as a database that sign-off reads, is the start of the ECO
 [frozen]
-start = "build/awg_channel/final.def"
+start = "build/eco/start/awg_channel.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # a metal-only change of the two sign bits: no cell is added, removed, moved or resized

@@ -92,9 +92,9 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# release 1.5's routed layout is the start of the ECO
+# release 1.5's routed layout, written again as a database that sign-off reads, is the start of the ECO
 [frozen]
-start = "build/tegmine_awg/final.def"
+start = "build/eco/start/tegmine_awg.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers", "netlist"]
 
 # the top is timed again with the changed channel's views and left as it is
