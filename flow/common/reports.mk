@@ -134,3 +134,32 @@ notch-drc-probe: $(BUILD)/$(TOP_LEVEL)/final.gds
 	@grep -q '^meas_valid  *M4' $(BUILD)/notch_drc_probe/notch_drc.txt \
 	  || { echo "notch DRC failed, but not at meas_valid on M4"; exit 1; }
 	@echo "notch DRC refused the clip with the probe shape"
+
+# The clock path of every cfg register and of the core registers of the units that cfg_clk feeds, by
+# stage at SS and FF, then again on a copy of the top's SPEF without the branch of the divider's scan hop.
+CFG_TRACE_DIR := $(REPORT_DIR)/cfg_clock_trace
+CFG_TRACE_UNITS ?= u_start_ctl u_cond_unit
+CFG_TRACE_CORNERS := SS FF
+
+.PHONY: cfg-clock-trace
+cfg-clock-trace: $(TOP_NETLIST) $(TOP_SPEF) $(CHANNEL_LIB_SS) $(CHANNEL_LIB_FF)
+	@mkdir -p $(CFG_TRACE_DIR)
+	@rm -f $(CFG_TRACE_DIR)/*
+	@TRACE_CORNER=FF CHANNEL_LIB=$(CHANNEL_LIB_FF) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	  TRACE_SDC=constraints/$(TOP_LEVEL).func.sdc HOP_SPEF=$(CFG_TRACE_DIR)/final_without_hop.spef \
+	  HOP_RESULT=$(CFG_TRACE_DIR)/hop.txt \
+	  $(call run_sta,scripts/cfg_hop_spef.tcl,$(CFG_TRACE_DIR)/hop.log) >/dev/null \
+	  || { $(call stopped,copy of the SPEF without the scan hop,$(CFG_TRACE_DIR)/hop.log); exit 1; }
+	@for corner in $(CFG_TRACE_CORNERS); do \
+	  run=$${corner,,}; \
+	  echo "cfg clock trace $$corner"; \
+	  { TRACE_CORNER=$$corner CHANNEL_LIB=$(CHANNEL_VIEW_DIR)/$(CHANNEL_LEVEL)_$$run.lib \
+	    TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) HOP_SPEF=$(CFG_TRACE_DIR)/final_without_hop.spef \
+	    TRACE_SDC=constraints/$(TOP_LEVEL).func.sdc TRACE_UNITS="$(CFG_TRACE_UNITS)" \
+	    TRACE_RESULT=$(CFG_TRACE_DIR)/$$run.txt TRACE_REPORT=$(CFG_TRACE_DIR)/$$run.paths \
+	    $(call run_sta,scripts/cfg_clock_trace.tcl,$(CFG_TRACE_DIR)/$$run.log) >/dev/null \
+	    || $(call stopped,cfg clock trace at $$corner,$(CFG_TRACE_DIR)/$$run.log); } & \
+	done; \
+	wait
+	@tclsh scripts/cfg_clock_trace_summary.tcl $(CFG_TRACE_DIR) "$(CFG_TRACE_CORNERS)" \
+	  | tee $(REPORT_DIR)/cfg_clock_trace.txt
