@@ -181,8 +181,8 @@ would land only about 9 ps early at FF.
 
 The divider register scales this way because it drives a heavy net with a slow edge. Its QN is also the
 scan hop of chain 15 into ``scan_in[15]`` of ``g_channel[0].u_channel``, about 100 um to the south. The
-register stands at (23.0, 125.6) um, and the five hold buffers that the repair put on the hop
-(``hold2265`` onwards) stand by the channel pin at (14.5, 26.7) um. The net carries 16.3 fF of wire
+register stands at (23.0, 125.6) um, and the six hold buffers that the repair put on the hop
+(``hold2265`` to ``hold3916``) stand by the channel pin at (14.5, 26.7) um. The net carries 16.3 fF of wire
 and 1.3 fF of pins, and QN falls in 95 ps at FF and 172 ps at SS. The hold path of the record above, in
 the same sessions with the SDC's derates:
 
@@ -197,9 +197,13 @@ the same sessions with the SDC's derates:
                                  1037.7 ^ u_start_ctl.ctl_start_ptr[6]$_DFF_P_/CLK
                                   195.0   slack (MET)
 
-To weigh the hop, the same sessions were run on a copy of ``final.spef`` in which the capacitance of the
-net's branch to the hold buffers (15.6 fF) was set to zero. The cfg registers then land at 253.7 ps at SS
-and 149.7 ps at FF, 76.4 and 75.0 ps before the core registers. The hop adds 81.6 ps to the cfg clock at SS
+To weigh the hop, each session then reads a copy of ``final.spef`` in which the capacitance of the net's
+branch to the hold buffers (15.6 fF) is set to zero. ``scripts/cfg_hop_spef.tcl`` writes the copy. It takes
+the net on the output of the register that is the source of ``cfg_clk``, follows each load through its
+chain of buffers, and keeps the one that ends at a channel's scan input (``hold2265/A``, ending at
+``g_channel[0].u_channel/scan_in[15]``). In the net's resistor tree it walks from that pin back to the
+first fork, and zeroes the ground and coupling capacitance of the five nodes in between. The cfg
+registers then land at 253.7 ps at SS and 149.7 ps at FF, 76.4 and 75.0 ps before the core registers. The hop adds 81.6 ps to the cfg clock at SS
 and 39.6 ps at FF, and that difference of 42 ps is the whole of the swing between the corners (40.6 ps).
 Without it the two branches track each other within 1.4 ps, with the cfg registers about 75 ps early at
 both corners.
@@ -218,12 +222,60 @@ The specification expects it later, which would make the paths from ``core_clk``
 hold-critical ones at FF. On this layout the critical direction is the other one, from ``cfg_clk`` into
 ``core_clk``, and all 184 crossing cells of hold-15 lie on it.
 
-The figures come from OpenSTA sessions at commit 54ff3c5 on the routed top of release 1.5 (``final.v``
-and ``final.spef`` of the release-1.6 build) with the channel's release 1.5 views and
-``constraints/tegmine_awg.func.sdc``, clocks propagated and one corner per session. With the SDC's
-derates the means read 352.0 and 346.6 ps at SS and 198.8 and 236.0 ps at FF. Both groups read 3.6 ps
-later at FF and about 7 ps later at SS than in the table of mean arrivals above, in the port and the
-mux that both share, and the offset agrees within 0.3 ps. That common shift was not traced.
+The figures of this section are printed by ``make cfg-clock-trace``, which runs
+``scripts/cfg_clock_trace.tcl`` once per corner, each corner in a session of its own, on the routed top of
+release 1.5 (``final.v`` and ``final.spef``) with the channel's release 1.5 views and
+``constraints/tegmine_awg.func.sdc``, clocks propagated. The script walks back from every register's clock
+pin to the ``core_clk`` port, through the input of each cell that carries a clock on an arc that no
+constant blocks, and takes the delay of each wire and cell as the difference of the latest arrivals at its
+two ends. The cfg registers are those that ``cfg_clk`` clocks, and the core registers are those of
+``u_start_ctl`` and ``u_cond_unit`` that ``core_clk`` clocks. The hold paths above are in the sessions'
+``ss.paths`` and ``ff.paths``. With the SDC's derates the means read 352.0 and 346.6 ps at SS and 198.8
+and 236.0 ps at FF. Both groups read 3.6 ps later at FF and about 7 ps later at SS than in the table of
+mean arrivals above, in the port and the mux that both share, and the offset agrees within 0.3 ps. That
+common shift was not traced.
+
+Run cfg-trace made them at commit 491c37a, on the top of release 1.5, which release 1.6 keeps. The top's
+``final.v``, ``final.spef``, ``final.def``, ``final.odb`` and ``1_synth.sdc`` and the channel's views were
+copied from the release build into the build folder, read-only, and given to make as old files
+(``make cfg-clock-trace THREADS=2 -o build/tegmine_awg/final.v -o build/tegmine_awg/final.spef -o
+build/awg_channel/views/awg_channel_ss.lib -o build/awg_channel/views/awg_channel_ff.lib``). No
+synthesis or layout stage ran, and the build folder of the top holds only the copied files. The run
+repeats the earlier hand sessions within 0.1 ps in every figure. The sessions' results carry two decimals,
+and some figures round differently from the record's:
+
+===================================  =============  ========================
+Figure (ps)                          Hand sessions  ``make cfg-clock-trace``
+===================================  =============  ========================
+cfg minus core, SS                   +5.2           +5.1 (335.28 - 330.14)
+cfg registers with SDC derates, SS   352.0          352.05
+core registers with SDC derates, FF  236.0          235.95
+cfg registers without the hop, SS    253.7          253.62
+cfg registers without the hop, FF    149.7          149.61
+hop, SS                              81.6           81.66
+hop, FF                              39.6           39.69
+===================================  =============  ========================
+
+The earlier copy of the SPEF, edited by hand, also set the six resistors of the branch (1,420 ohm in all)
+to 0.1 ohm, which joined the hold buffer's pin to the fork with almost no resistance. The scripted copy
+keeps them, as the description of the weighing above says. Run on the earlier copy in place of its own, the
+same script gives 253.66 and 149.69 ps, the hand sessions' figures, so the 0.04 and 0.08 ps come from
+that edit alone. The only correction made to this section is the count of hold buffers on the hop, six
+as the script finds them in the netlist, where five had been written.
+
+The target fails when a session stops or a figure is missing. Given a unit that does not exist
+(``make cfg-clock-trace CFG_TRACE_UNITS="u_start_ctl u_cond_select"`` with the same old files), both
+sessions stopped and the target failed:
+
+.. code-block:: text
+
+   cfg clock trace at FF stopped: Error: cfg_clock_trace.tcl, 51 no core_clk register in u_cond_select
+   cfg clock trace at SS stopped: Error: cfg_clock_trace.tcl, 51 no core_clk register in u_cond_select
+   cfg clock trace: FAIL (the session at SS stopped early; the session at FF stopped early)
+
+The script does not print the placement of the divider register and the hold buffers, the tree buffer
+counts of the two nets, or the slow-down factors from FF to SS, which are worked from the table. These
+were not checked again. TT was not traced.
 
 How the classes are assigned
 ----------------------------
