@@ -248,3 +248,42 @@ DRC_UNDRAWN_TOP_WINDOWS := 0,5 0,14 0,18 0,21 0,23 1,1 1,2 1,3 1,13 1,15 1,18 1,
 eco-drc-undrawn-top: $(ECO_TOP)/final.gds
 	$(PYTHON_EXE) scripts/drc_undrawn.py $(ECO_TOP)/final.gds $(ECO_TOP)/final.def 26 25 \
 	  "$(DRC_UNDRAWN_TOP_WINDOWS)" $(DRC_DECK) $(ECO_BUILD)/drc_undrawn_top 6
+
+# Sign-off's DRC on several seeds of each level, each run into a folder of its own, then the distinct clips
+# and their places on the level's grid (runs/drc_windows.rst). The runs take about 1.5 hours in all.
+DRC_SEEDS := $(ECO_BUILD)/drc_seeds
+DRC_CHANNEL_SEEDS := default 1 2 3 4 5
+DRC_TOP_SEEDS := default 1 2 3 4
+DRC_CHANNEL_RUNS := $(foreach seed,$(DRC_CHANNEL_SEEDS),$(DRC_SEEDS)/awg_channel_seed$(seed))
+DRC_TOP_RUNS := $(foreach seed,$(DRC_TOP_SEEDS),$(DRC_SEEDS)/tegmine_awg_seed$(seed))
+
+.PHONY: eco-drc-seeds eco-drc-place
+eco-drc-seeds: eco
+	for seed in $(DRC_CHANNEL_SEEDS); do \
+	  signoff run signoff/awg_channel_eco.toml -j 3 --only drc $$(test $$seed = default || echo --seed $$seed) \
+	    --out $(DRC_SEEDS)/awg_channel_seed$$seed || exit 1; \
+	done
+	for seed in $(DRC_TOP_SEEDS); do \
+	  signoff run signoff/tegmine_awg_eco.toml -j 5 --only drc $$(test $$seed = default || echo --seed $$seed) \
+	    --out $(DRC_SEEDS)/tegmine_awg_seed$$seed || exit 1; \
+	done
+	$(MAKE) --no-print-directory eco-drc-place
+
+# The placement alone, on the runs that eco-drc-seeds left. The GDS and DEF are taken as they are, since the
+# clips were cut from them. The undrawn windows must equal the list named.
+# $(call drc_place,LEVEL_FOLDER,COLUMNS,ROWS,RUNS,LIST_NAME)
+define drc_place
+	@for folder in $4; do \
+	  test -d $$folder/drc || { echo "$$folder: no sign-off DRC run, make eco-drc-seeds writes it"; exit 1; }; \
+	done
+	@test -f $1/final.gds -a -f $1/final.def || { echo "$1: no final GDS or DEF"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_windows.py $(addsuffix /drc,$4)
+	$(PYTHON_EXE) scripts/drc_window_place.py $1/final.gds $1/final.def $2 $3 $4 | tee $(DRC_SEEDS)/$(notdir $1)_windows.txt
+	@test "$$(sed -n 's/^undrawn: //p' $(DRC_SEEDS)/$(notdir $1)_windows.txt)" = "$(strip $($5))" \
+	  || { echo "the undrawn windows of $(notdir $1) differ from $5"; exit 1; }
+	@echo "the undrawn windows of $(notdir $1) equal $5"
+endef
+
+eco-drc-place:
+	$(call drc_place,$(ECO_CHANNEL),8,12,$(DRC_CHANNEL_RUNS),DRC_UNDRAWN_WINDOWS)
+	$(call drc_place,$(ECO_TOP),26,25,$(DRC_TOP_RUNS),DRC_UNDRAWN_TOP_WINDOWS)
