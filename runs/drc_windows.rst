@@ -12,7 +12,8 @@ build (the ECO's GDS of both levels), each into a folder of its own::
 
 ``scripts/drc_windows.py`` counts the distinct windows over the runs. A window's clip is the same GDS in
 every run but for the dates in its headers, which the script zeroes before it hashes the clip. Every run
-judged 36 or 130 distinct clips, so no two windows of a level have equal clips.
+judged 36 or 130 distinct clips. Two pairs of windows beyond the top's notch have equal clips (see Placing
+the clips), and every other clip fits exactly one window.
 
 Results
 -------
@@ -40,14 +41,67 @@ about 90. Six draws of 36 from a fixed set of 64 would reach 63.6 on average, so
 same 64 windows and the other 32 are never drawn. The top's draws still add windows at the fifth run
 (independent draws would reach about 437, and a fixed set of about 470 windows would give 378).
 
+Placing the clips
+-----------------
+
+``scripts/drc_window_place.py`` places the distinct clips of several runs on the level's grid and prints
+the windows that were drawn and those on the die that no run drew. It takes the level's GDS and DEF (for
+the die area, a rectangle or the top's polygon), the grid's columns and rows, and the runs' output
+folders, and hashes the clips as ``scripts/drc_windows.py`` does.
+
+A clip holds every shape that touches its window grown by 0.6 um, whole, so the grown box of its own
+window touches every wiring shape of the clip (M2 to M9, V1 to V8), and the GDS has exactly as many vias
+on each layer in that box as the clip. The script keeps the windows that pass both tests. Metal counts are
+not compared, because the clips and the GDS do not hold the same pin shapes (window (3, 8) of the channel
+has 150 M2 pin shapes in the GDS and none in its clip). Every clip also holds the tap cell whose origin
+lies nearest to the window's centre, for the latch-up rule. Over an SRAM or beyond the notch that tap lies
+outside the window, and where more than one window is left, the script keeps those whose nearest tap is
+in the clip. A clip that fits no window, or several of which one overlaps the die, stops the script with
+an error, as does a run folder without clips or an input that cannot be read.
+
+==================  ========================================================================================
+Target              What it runs
+==================  ========================================================================================
+make eco-drc-seeds  sign-off's DRC on the ECO's GDS with the default seed and seeds 1 to 5 for the channel
+                    (``-j 3``) and the default and 1 to 4 for the top (``-j 5``), each into its own folder
+                    under ``build/eco/drc_seeds``, then make eco-drc-place
+make eco-drc-place  ``scripts/drc_windows.py`` and ``scripts/drc_window_place.py`` on those folders. It
+                    fails when a folder is missing, or when a level's undrawn windows differ from
+                    ``DRC_UNDRAWN_WINDOWS`` or ``DRC_UNDRAWN_TOP_WINDOWS``
+==================  ========================================================================================
+
+No seed was run again for this. The script ran on the saved outputs of the seed runs above, with the
+release 1.6 build's ECO GDS and DEF of each level, in 49 s for the channel and 114 s for the top::
+
+   distinct clips: 64 from 6 runs
+   drawn windows: 64, of which 0 beyond the die and placed only to a group
+   undrawn windows on the die: 32
+
+   distinct clips: 378 from 5 runs
+   drawn windows: 378, of which 2 beyond the die and placed only to a group
+   undrawn windows on the die: 265
+   drawn beyond the die, one of: 25,22 25,23
+   drawn beyond the die, one of: 25,14 25,15
+
+Both undrawn lists equal ``DRC_UNDRAWN_WINDOWS`` and ``DRC_UNDRAWN_TOP_WINDOWS``. make eco-drc-place gave
+the same lines with the saved runs and both levels' GDS and DEF placed in its build folder. It stopped as
+it should before they were there, and with a list of two windows given for ``DRC_UNDRAWN_WINDOWS``
+("the undrawn windows of awg_channel differ from DRC_UNDRAWN_WINDOWS"). Given the channel's default run
+and a folder with one clip of the top, the script stopped with::
+
+   .../foreign/drc/window0.gds: fits no window of the 8 x 12 grid
+   1 of 37 distinct clips not placed on one window
+
+A folder without clips, a missing DEF and a DEF given as the GDS stopped it too.
+
 Where the channel's windows lie
 -------------------------------
 
 The windows form a grid of 8 columns of 9.585 um by 12 rows of 9.765 um over the channel's die of
-76.68 by 117.18 um, counted from its south-west corner. A clip holds every shape that overlaps its window
-grown by about 0.6 um, uncut, and the die's outline. Each of the 64 distinct clips was placed on the grid
-by its via and cell shapes. Four sparse clips over the east SRAMs, (7, 1), (7, 6), (7, 8) and (7, 11),
-also hold one tap cell from outside their window, and were placed by their V4 and V5 shapes.
+76.68 by 117.18 um, counted from its south-west corner. A clip holds every shape that touches its window
+grown by 0.6 um, uncut, the die's outline and one tap cell. Every one of the 64 distinct clips fits the
+grown box of one window only. Four sparse clips over the east SRAMs, (7, 1), (7, 6), (7, 8) and (7, 11),
+hold only M4 to M6, V4 and V5 and a tap cell from outside their window.
 
 The 64 windows that were drawn are all 48 windows of columns 2 to 5 (x from 19.2 to 57.5 um), which hold
 the standard cells between the SRAM columns, the six windows of columns 0 and 1 south of the west SRAMs
@@ -83,10 +137,10 @@ windows that hold standard cells either, because ten drawn windows hold none and
 hold 138. The run's report and log give only the count of windows ("the deck ran on 36 of the die's 96
 windows"), so the rule that leaves out the other 32 cannot be read from the outputs.
 
-The clips were read with KLayout's Python module at commit 54ff3c5, hashed as
-``scripts/drc_windows.py`` hashes them (the same 64 distinct clips), and their cell outlines (layer 100)
-were matched to the cells of ``build/eco/awg_channel/final.gds``. Thirteen ICGx8DC cells inside drawn
-windows have outlines that the match misses, and were counted by position.
+The windows' content and the cells in no clip were counted with KLayout's Python module at commit
+54ff3c5, by matching the clips' cell outlines (layer 100) to the cells of the channel's GDS. No make
+target rebuilds these counts. Thirteen ICGx8DC cells inside drawn windows have outlines that the match
+misses, and were counted by position.
 
 The undrawn windows with the kit's deck
 ---------------------------------------
@@ -124,22 +178,22 @@ row 13 up lie wholly beyond it, and its inner edges cross column 24 from row 12 
 A top clip is flat, in the die's coordinates, and holds every shape that touches the window grown by
 0.6 um, with each cell that it touches whole.
 
-Each of the 378 distinct clips (hashed as ``scripts/drc_windows.py`` hashes them) was placed by its
-wiring, M2 to M9 and V1 to V8:
+``scripts/drc_window_place.py`` placed the 378 distinct clips as follows:
 
 =================================================  =====  ===========================================
 Clips                                              Count  Window
 =================================================  =====  ===========================================
 wiring touches the grown box of one window only    373    that window
-wiring touches (25, 12) and (25, 13)               1      (25, 13), since (25, 12) has its own clip;
-                                                          it holds 17 cells of the row below the notch
-no wiring, only the die outline and one tap cell   4      beyond the notch (column 25, rows 14 to 24),
-from elsewhere                                            which four is not known
+wiring touches (25, 12) and (25, 13)               1      (25, 13) by its via counts, since it holds
+                                                          only 17 cells of the row below the notch
+no wiring, only the die outline and one tap cell   4      by the tap: (25, 17), (25, 18), (25, 14) or
+from elsewhere                                            (25, 15), and (25, 22) or (25, 23)
 =================================================  =====  ===========================================
 
-The same placement on the channel's clips gives exactly the 32 undrawn windows listed above. The 374
-placed windows and the four beyond the notch leave 272 windows that no run drew: 265 that overlap the die
-and 7 beyond the notch, which hold no layout.
+Windows (25, 14) and (25, 15) have the same nearest tap and so equal clips, as have (25, 22) and
+(25, 23), and a clip of either pair stands for one of its windows or both. The 376 placed windows and the
+two pairs leave 265 windows that overlap the die and that no run drew, and 7 beyond the notch (5 if both
+windows of each pair were drawn), which hold no layout.
 
 The content of the 265, counted on the top's GDS and DEF (top standard cells by their centres, logic
 meaning cells other than decaps, fillers and tap cells):
@@ -221,3 +275,6 @@ edge, and the latch-up rule is not judged at all. The seven windows beyond the n
 hold no layout and were not run. The SRAM macros have no layout in the merged GDS (their views are
 abstracts), so no window checks their insides. The router's own check (no marker in the channel, 66 at
 the notch pins of the top) and ``make notch-drc`` cover the whole layout by their own rules.
+
+make eco-drc-seeds was not run here, since its runs take about 1.5 hours. Its commands were only listed
+with ``make -n``, and the seed runs that the record counts are the saved ones above.
