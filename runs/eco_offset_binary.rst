@@ -72,30 +72,32 @@ Frozen figures
 
 Each level has its own sign-off configuration (``signoff/awg_channel_eco.toml``,
 ``signoff/tegmine_awg_eco.toml``) with the same locked limits and a [frozen] table against release 1.5's
-routed DEF. The channel keeps ports, pins, pin order, outline, clock tree, placement and base layers.
-The top keeps the same and its netlist.
+routed layout. The channel keeps ports, pins, pin order, outline, clock tree, placement and base layers.
+The top keeps the same and its netlist. Sign-off's database reader cannot read the router's ``.odb``
+(schema revision 0.139 against its 0.129), so ``make eco-start`` reads each level's routed release DEF
+into OpenROAD and writes it as the database that the check starts from
+(``flow/common/release_db.tcl``). Figures of run release-1.6c:
 
-==================  =========  ====================  =================================================
+==================  =========  ====================  ====================
 Figure              Goal       Channel               Top
-==================  =========  ====================  =================================================
-cells_added         0          0                     not measured (tool: row), 0 by ``eco-unchanged``
-cells_removed       0          0                     as above
-cells_moved         0          0                     as above
-cells_resized       0          0                     as above
-nets_rerouted       4 / 0      4                     as above
-base_layers         kept       0 changes             as above
-==================  =========  ====================  =================================================
+==================  =========  ====================  ====================
+cells_added         0          0                     0
+cells_removed       0          0                     0
+cells_moved         0          0                     0
+cells_resized       0          0                     0
+nets_rerouted       4 / 0      4                     0
+kept kinds          all        7 of 7 unchanged      8 of 8 unchanged
+==================  =========  ====================  ====================
 
-The frozen check stops at the top with "frozen.start is the final layout itself", since the top's DEF
-equals its start, and so gives no figures there. This stands in ``signoff/pending`` as a 'tool:' row,
-with ``make eco-unchanged`` (a byte comparison of the DEF, netlist and SPEF, which ``make
-eco-unchanged-probe`` sees fail on the changed channel) in its place.
+``make eco-unchanged`` also compares the top's DEF, netlist and SPEF with release 1.5's byte for byte, and
+``make eco-unchanged-probe`` sees that comparison fail on the changed channel.
 
-With release 1.5's netlist (``final.v``) as the start instead, the check runs and passes the three kinds
-that a netlist can give (ports, netlist and clock tree, 0 changes; cells added, removed and resized 0),
-but it cannot judge pins, pin order, outline, placement or base layers, nor give cells moved or nets
-rerouted. That form was not taken, because it would leave the layout's kinds out of sign-off's table
-without an open item; the table keeps every kind and the refusal stays listed.
+Runs release-1.6 and release-1.6b named release 1.5's DEF itself as the start. At the top the check then
+stops with "frozen.start is the final layout itself", because the ECO leaves the top's DEF with the same
+content as its start, and gives no figure, so both runs ended SIGNOFF OPEN on 'tool:' rows for the frozen
+check and the goals on its figures. Release 1.5's netlist (``final.v``) as the start gave only the three
+kinds that a netlist holds, and was not taken. With the database start the channel gives the same figures
+as from its DEF.
 
 Proofs
 ------
@@ -138,6 +140,18 @@ configurations::
    SIGNOFF PASS awg_channel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF OPEN tegmine_awg-eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
 
+Run release-1.6c is the same ``make signoff`` and ``make handoff`` from a clean checkout of commit ee81499 in
+the project's workspace (65.3 and 10.5 minutes), with each level's frozen check starting from release
+1.5's layout as an OpenROAD database (``make eco-start``). Release 1.5 was rebuilt to the same layouts
+and signed off again at both levels, and both ECO configurations passed::
+
+   SIGNOFF PASS awg_channel-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tegmine_awg-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's frozen check passed 8 of 8 kinds and its goals 7 of 7. Every other figure, own check and probe
+equals release-1.6's, and the port comparison of ``make handoff`` passed again with every arc within
+2.5 ps of flat timing. The summaries in ``runs/signoff/`` are this run's.
+
 Before and after
 ----------------
 
@@ -171,8 +185,9 @@ What failed on the way
 * The flow timer has no ``-to`` on ``worst_slack``, so the top's stage reads the DAC and sign-bit slacks
   from end-point reports.
 * The top's [frozen] table first named release 1.5's DEF, then its 12_final.def (the same content); the
-  check stops on both, and release 1.5's .odb cannot be read by the sign-off's OpenROAD. Hence the
-  'tool:' row above.
+  check stops on both, and release 1.5's .odb cannot be read by the sign-off's OpenROAD. The top stayed
+  OPEN on 'tool:' rows through runs release-1.6 and release-1.6b, until the start became the release DEF
+  written again as an OpenROAD database (release-1.6c).
 * A first form of ``eco-unchanged-probe`` overrode the release's build folder on make's command line, which
   redirected the release's own rules and deleted release 1.5's channel netlist; ``make gds`` made it
   again with the same content, and no layout stage was redone. The probe now compares the folders

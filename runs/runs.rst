@@ -88,6 +88,7 @@ eco-top                13_eco      +46.5 (so)   0         +16.3 (so)  n/a       
 drc-seeds              final       n/a          n/a       n/a         n/a       0 (deck)   n/a
 release-1.6            13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
 release-1.6b           13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
+release-1.6c           13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -159,7 +160,10 @@ from a clean checkout of commit 1cf7f63: release 1.5 rebuilt and signed off agai
 SIGNOFF PASS, top OPEN on the 'tool:' rows), with every own check passing on both. release-1.6b repeats it
 from a clean checkout of commit 54ff3c5 in the project's workspace, so that the lock check ran (PASS at all
 four configurations), in 55.3 minutes with ``make handoff`` after it (9.4 minutes); every figure equals
-release-1.6's, and its summaries are in ``runs/signoff/``.
+release-1.6's. release-1.6c is the same from a clean checkout of commit ee81499, whose frozen checks start
+from release 1.5's layouts written again as OpenROAD databases: SIGNOFF PASS at all four configurations
+(the top's ECO with 0 cells added, removed, moved or resized and 0 nets rerouted), every own check passing,
+in 65.3 minutes with ``make handoff`` after it (10.5 minutes). Its summaries are in ``runs/signoff/``.
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
