@@ -150,7 +150,9 @@ and signed off again at both levels, and both ECO configurations passed::
 
 The top's frozen check passed 8 of 8 kinds and its goals 7 of 7. Every other figure, own check and probe
 equals release-1.6's, and the port comparison of ``make handoff`` passed again with every arc within
-2.5 ps of flat timing. The summaries in ``runs/signoff/`` are this run's.
+2.5 ps of flat timing. The summaries in ``runs/signoff/`` are this run's. ``signoff run --release`` on the
+top's ECO configuration of that build also gave SIGNOFF PASS (31 passed), and CI on a clean clone of commit
+05afb3e with an empty HOME passed 18 of 18 steps in 23.7 minutes.
 
 Before and after
 ----------------
