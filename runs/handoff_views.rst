@@ -120,9 +120,11 @@ the comparison passed with the same worst arcs, 2.3 ps for ``scan_out``'s earlie
 DAC arcs, and its full table was not copied here. The arcs are compared at zero
 slew and the views' loads only, not across their tables. The latest arc of ``scan_out`` is the writer's,
 derated, because the functional SDC makes its setup false, so flat timing has nothing to check it against.
-No view of shift mode is written. ``make clock-table`` was not run through make: its flat shift sessions
-(``make flat-timing-runs TIMING_MODES=shift``) and the comparison above fed ``scripts/clock_table.tcl``
-directly. The views' correcting session and the flat sessions use the same SDC, so an error in the SDC is
+No view of shift mode is written. ``make clock-table`` was first not run through make: its flat shift
+sessions (``make flat-timing-runs TIMING_MODES=shift``) and the comparison above fed
+``scripts/clock_table.tcl`` directly. On the build of run release-1.6c it ran through make (12 minutes,
+with the flat sessions of both modes again) and wrote the committed table unchanged but for the run named
+in its first line. The views' correcting session and the flat sessions use the same SDC, so an error in the SDC is
 not found by the comparison. No port path passes an SRAM, so the port figures do not rest on the SRAMs' typical-only views. The flat
 sessions derate those views by 10%, and the clock figures of the integration tables that come from them are
 estimates.
