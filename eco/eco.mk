@@ -287,3 +287,18 @@ endef
 eco-drc-place:
 	$(call drc_place,$(ECO_CHANNEL),8,12,$(DRC_CHANNEL_RUNS),DRC_UNDRAWN_WINDOWS)
 	$(call drc_place,$(ECO_TOP),26,25,$(DRC_TOP_RUNS),DRC_UNDRAWN_TOP_WINDOWS)
+
+# What lies in the undrawn windows of both levels, counted on the ECO's DEF and GDS (runs/drc_windows.rst).
+# The cells in no clip are counted only for the seed runs that eco-drc-seeds has left.
+DRC_CONTENT := $(ECO_BUILD)/drc_content
+
+.PHONY: eco-drc-content
+eco-drc-content: $(ECO_CHANNEL)/final.gds $(ECO_TOP)/final.gds
+	@mkdir -p $(DRC_CONTENT)
+	$(PYTHON_EXE) scripts/drc_window_content.py $(ECO_CHANNEL)/final.def $(ECO_CHANNEL)/final.gds 8 12 \
+	  "$(DRC_UNDRAWN_WINDOWS)" --lef $(CELL_LEFS) $(MACRO_LEFS) --clips $(wildcard $(DRC_CHANNEL_RUNS)) \
+	  > $(DRC_CONTENT)/awg_channel.txt
+	$(PYTHON_EXE) scripts/drc_window_content.py $(ECO_TOP)/final.def $(ECO_TOP)/final.gds 26 25 \
+	  "$(DRC_UNDRAWN_TOP_WINDOWS)" --lef $(CELL_LEFS) $(MACRO_LEFS) $(ECO_CHANNEL_VIEW_DIR)/awg_channel.lef \
+	  --clips $(wildcard $(DRC_TOP_RUNS)) > $(DRC_CONTENT)/tegmine_awg.txt
+	@sed -n '/^grid:/,$$p' $(DRC_CONTENT)/awg_channel.txt $(DRC_CONTENT)/tegmine_awg.txt
