@@ -137,10 +137,39 @@ windows that hold standard cells either, because ten drawn windows hold none and
 hold 138. The run's report and log give only the count of windows ("the deck ran on 36 of the die's 96
 windows"), so the rule that leaves out the other 32 cannot be read from the outputs.
 
-The windows' content and the cells in no clip were counted with KLayout's Python module at commit
-54ff3c5, by matching the clips' cell outlines (layer 100) to the cells of the channel's GDS. No make
-target rebuilds these counts. Thirteen ICGx8DC cells inside drawn windows have outlines that the match
-misses, and were counted by position.
+These counts were first made with KLayout's Python module at commit 54ff3c5, by scripts that were not
+kept. ``scripts/drc_window_content.py`` now makes them. It takes a level's DEF (components and die area),
+the LEF files of its masters, its GDS and the list of undrawn windows, and prints a line for each window
+(standard cells by their centres, logic cells, SRAM share, the macros under it, its port buffers and its
+shapes on M1 to M9), then the totals. Given the output folders of sign-off's DRC runs, it also counts the
+cells whose outline (layer 100) lies in no clip, since a clip keeps every cell that it touches whole.
+``make eco-drc-content`` runs it on both levels of the ECO into ``build/eco/drc_content``, with the clips
+of whichever seed runs ``make eco-drc-seeds`` has left.
+
+The script was run directly on the release-1.6c build's ECO DEF and GDS of the channel, with the saved
+clips of the six seed runs above, in 8 s. Its last lines read::
+
+   standard cells in undrawn windows: 138 of 35328, 16 logic, 16 port buffers
+   standard cells of undrawn windows in no clip: 131 of 138 (216 clips from 6 folders)
+   drawn windows on the die: 64, 10 without a standard cell
+   shapes touching undrawn windows: M1 602 M2 553 M3 945 M4 2847 M5 2452 M6 350 M7 0 M8 0 M9 0
+     of which only abut the edge: M1 0 M2 0 M3 0 M4 1 M5 0 M6 0 M7 0 M8 0 M9 0
+   shapes touching drawn windows: M1 340204 M2 257588 M3 193629 M4 85683 M5 31690 M6 827 M7 0 M8 0 M9 0
+     of which only abut the edge: M1 444 M2 478 M3 345 M4 34 M5 3 M6 0 M7 0 M8 0 M9 0
+
+Every figure of the table and of the text above agrees with its lines, among them the SRAM shares, the
+49 M2 and 87 M3 shapes of window (6, 5) and the 16 buffers ``output1433`` to ``output1448`` in (7, 0).
+The script counts every shape that touches a window, and so also those that only abut its edge, which
+two windows share. Those that overlap the window are the difference, and they give the figures above
+(2,847 less 1 on M4, 340,204 less 444 on M1 and 257,588 less 478 on M2). Run over all 96 windows, the
+outline match misses 13 cells inside drawn windows, all of them ICGx8DC cells, which the first count
+placed by position. No cell of that kind lies in an undrawn window.
+
+Given the channel's DEF as its GDS, the script stopped with "final.def: not a GDS stream", and it stopped
+as well on a window given as ``8,3`` ("window 8,3 lies outside the 8 x 12 grid"), on a DEF without its
+components ("no placed components") and on the top's DEF without the channel's abstract ("no LEF given
+defines awg_channel"). The make target was not run, because this build folder holds no ECO build and make
+would build the flow first. Its commands were only listed with ``make -n``.
 
 The undrawn windows with the kit's deck
 ---------------------------------------
@@ -195,8 +224,23 @@ Windows (25, 14) and (25, 15) have the same nearest tap and so equal clips, as h
 two pairs leave 265 windows that overlap the die and that no run drew, and 7 beyond the notch (5 if both
 windows of each pair were drawn), which hold no layout.
 
-The content of the 265, counted on the top's GDS and DEF (top standard cells by their centres, logic
-meaning cells other than decaps, fillers and tap cells):
+``scripts/drc_window_content.py`` counts the content of the 265 on the top's DEF and GDS, with the
+channel's abstract for the size of its copies (top standard cells by their centres, logic meaning cells
+other than decaps, fillers and tap cells). It finds the SRAMs inside the channel copies in the GDS and
+takes their size from the kit's LEF, since they have no layout there. Run directly on the release-1.6c
+build's ECO DEF and GDS of the top, with the saved clips of the five seed runs, it took 22 s and
+printed, among its lines::
+
+   window 24,12: cells 296 logic 13 sram 0.0% block 0.0% in no clip 214
+     port buffers: output1684 (scan_out[15])
+   undrawn windows: 265 on the die, 0 beyond it, 147 over an SRAM
+   standard cells in undrawn windows: 2043 of 25895, 88 logic, 1 port buffers
+   standard cells of undrawn windows in no clip: 1616 of 2043 (650 clips from 5 folders)
+   drawn windows on the die: 373, 286 without a standard cell
+
+The windows of each place below, summed from its lines, give the table's counts of windows, top cells and
+logic cells, and 129 of the 236 windows over a channel copy overlap an SRAM. The other 18 of the 147 lie
+at the die's edges and the notch, and (23, 0) only by a strip 9 nm wide of channel 2's descriptor SRAM.
 
 =====================  =======  =========  =====  ===================================================
 Place                  Windows  Top cells  Logic  What lies there
@@ -218,8 +262,11 @@ notch west edge        7        6          0      column 24, rows 14, 16, 17, 19
 
 The other 17 measurement pins, on the notch's west edge, lie in window (24, 13), which was drawn. The
 undrawn windows hold 2,043 of the top's 25,895 standard cells, 88 of them logic. As on the channel, the
-drawn set is not the set of windows that hold standard cells: 287 drawn windows hold no top standard cell
-and the 23 above hold some.
+drawn set is not the set of windows that hold standard cells: 286 of the 373 drawn windows on the die
+hold no top standard cell, and the 23 above hold some. The first count gave 287, because it took
+(25, 13), which lies wholly beyond the notch, as a drawn window. The five drawn windows beyond the die
+hold no cell either. Of the 2,043 cells, 1,616 lie in no clip of the five runs, and every top cell of a
+drawn window lies in a clip.
 
 The top's undrawn windows with the kit's deck
 ---------------------------------------------
