@@ -168,8 +168,8 @@ placed by position. No cell of that kind lies in an undrawn window.
 Given the channel's DEF as its GDS, the script stopped with "final.def: not a GDS stream", and it stopped
 as well on a window given as ``8,3`` ("window 8,3 lies outside the 8 x 12 grid"), on a DEF without its
 components ("no placed components") and on the top's DEF without the channel's abstract ("no LEF given
-defines awg_channel"). The make target was not run, because this build folder holds no ECO build and make
-would build the flow first. Its commands were only listed with ``make -n``.
+defines awg_channel"). ``make eco-drc-content`` was later run in the checkout of run release-1.6c, after
+``make eco-drc-seeds`` there, and printed the same totals at both levels (41 s).
 
 The undrawn windows with the kit's deck
 ---------------------------------------
@@ -323,5 +323,10 @@ hold no layout and were not run. The SRAM macros have no layout in the merged GD
 abstracts), so no window checks their insides. The router's own check (no marker in the channel, 66 at
 the notch pins of the top) and ``make notch-drc`` cover the whole layout by their own rules.
 
-make eco-drc-seeds was not run here, since its runs take about 1.5 hours. Its commands were only listed
-with ``make -n``, and the seed runs that the record counts are the saved ones above.
+``make eco-drc-seeds`` was run once in the checkout of run release-1.6c, on that build's ECO GDS (97.8
+minutes, the eleven runs one after another). Every run passed, each gave the same count of new windows
+and the same count of stock markers as the table of results above (17,621 to 104,239), and ``make
+eco-drc-place`` then ended with::
+
+   the undrawn windows of awg_channel equal DRC_UNDRAWN_WINDOWS
+   the undrawn windows of tegmine_awg equal DRC_UNDRAWN_TOP_WINDOWS
