@@ -13,7 +13,6 @@ include flow/awg_channel/level.mk
 include flow/common/reports.mk
 include flow/common/handoff.mk
 include ci.mk
-include eco/eco.mk
 
 .PHONY: place count clean-flow
 place: awg_channel-place tegmine_awg-place
@@ -51,7 +50,7 @@ flow-checks-awg_channel flow-checks-tegmine_awg: flow-checks-%: $(BUILD)/%/final
 	FLOW_CHECK_LEVEL=$* FLOW_CHECK_MODE=shift BUILD_DIR=$(BUILD)/$* $(PNR) scripts/flow_checks.tcl 2>&1 | tee $(BUILD)/$*/reports/flow_checks_shift.log
 	FLOW_CHECK_LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR) scripts/flow_checks.tcl 2>&1 | tee $(BUILD)/$*/reports/flow_checks.log
 
-# both levels to GDS, then the sign-off command and the project's own checks, for release 1.5 and then its ECO
+# both levels to GDS, then the sign-off command and the project's own checks
 .PHONY: route gds signoff own-checks
 route: awg_channel-route tegmine_awg-route
 gds: awg_channel-gds tegmine_awg-gds
@@ -60,4 +59,3 @@ signoff: gds
 	signoff run signoff/awg_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/awg_channel
 	signoff run signoff/tegmine_awg.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tegmine_awg
 	$(MAKE) -k own-checks
-	$(MAKE) eco-signoff

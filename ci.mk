@@ -1,6 +1,5 @@
 # CI: every check that runs on each landing, as make targets that scripts/ci.sh strings together
-CI_STEPS := model channel-function top-function place channel-early top-early floorplan route flow-checks notch-drc equiv scan xprop \
-  eco eco-function eco-early eco-checks eco-equiv
+CI_STEPS := model channel-function top-function place channel-early top-early floorplan route flow-checks notch-drc equiv scan xprop
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage

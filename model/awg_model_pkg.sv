@@ -11,6 +11,9 @@ package awg_model_pkg;
 
   localparam longint NEVER = 64'sh7fff_ffff_ffff_ffff;
 
+  // DAC port word while dac_valid is low
+  localparam bit [31:0] DAC_MID_SCALE = 32'h8000_8000;
+
   // decoder states
   localparam int DEC_HEADER = 0;
   localparam int DEC_DATA = 1;
@@ -79,7 +82,7 @@ package awg_model_pkg;
     bit clear_fresh;
     longint latest;
 
-    // last output
+    // last output, in two's complement as the gain stage gives it
     longint out_cycle;
     bit out_valid;
     bit [31:0] out_data;
@@ -223,6 +226,15 @@ package awg_model_pkg;
       if (i < -32768) i = -32768;
       if (q > 32767) q = 32767;
       if (q < -32768) q = -32768;
+      return {q[15:0], i[15:0]};
+    endfunction
+
+    // offset binary at the DAC port, each half sent as v + 32768
+    static function bit [31:0] port_word(bit [31:0] sample);
+      int i;
+      int q;
+      i = int'($signed(sample[15:0])) + 32768;
+      q = int'($signed(sample[31:16])) + 32768;
       return {q[15:0], i[15:0]};
     endfunction
 
@@ -770,15 +782,15 @@ package awg_model_pkg;
       if (c < state.out_cycle) begin
         api_errors.push_back($sformatf("step: channel %0d asked for DAC cycle %0d after %0d", ch, c, state.out_cycle));
         valid = 0;
-        data = 0;
-        data_old = 0;
+        data = DAC_MID_SCALE;
+        data_old = DAC_MID_SCALE;
         unsure = 1;
         return;
       end
       advance(ch, c);
       valid = state.out_valid;
-      data = state.out_data;
-      data_old = state.out_alt;
+      data = port_word(state.out_data);
+      data_old = port_word(state.out_alt);
       unsure = state.unsure;
     endfunction
 

@@ -1016,7 +1016,7 @@ task automatic test_mode_load();
     @(negedge scan_clk);
     waited++;
     word = shadow_wave[ch][500 + samples / 2];
-    expected = apply_gain(samples % 2 ? word[63:32] : word[31:0], desc[32:21], desc[44:33]);
+    expected = awg_model::port_word(apply_gain(samples % 2 ? word[63:32] : word[31:0], desc[32:21], desc[44:33]));
     if (dac_valid[ch] === 1'b1) begin
       if (dac_data[32 * ch +: 32] !== expected)
         fail($sformatf("test mode: channel %0d sample %0d is 0x%08h, expected 0x%08h",
@@ -1025,8 +1025,9 @@ task automatic test_mode_load();
     end else if (samples > 0) begin
       fail($sformatf("test mode: channel %0d paused after %0d of 16 samples", ch, samples));
       break;
-    end else if (dac_data[32 * ch +: 32] !== 32'h0) begin
-      fail($sformatf("test mode: channel %0d dac_data 0x%08h while dac_valid is low", ch, dac_data[32 * ch +: 32]));
+    end else if (dac_data[32 * ch +: 32] !== DAC_MID_SCALE) begin
+      fail($sformatf("test mode: channel %0d dac_data 0x%08h while dac_valid is low, not mid-scale",
+                     ch, dac_data[32 * ch +: 32]));
     end
   end
   repeat (8) begin

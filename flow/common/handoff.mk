@@ -56,10 +56,9 @@ $(TOP_VIEWS) &: $(TOP_BUILD)/9_views.sha
 tegmine_awg-9_views tegmine_awg-views: $(TOP_VIEWS)
 
 # The layouts that the hand-off takes, each with final.{odb,def,gds,v,spef}, and the channel's views under
-# views/. Release 1.6 hands off the ECO's layouts (eco/eco.mk); release 1.5's are HANDOFF_TOP=$(TOP_BUILD)
-# and HANDOFF_CHANNEL=$(CHANNEL_BUILD).
-HANDOFF_TOP ?= $(BUILD)/eco/$(TOP_LEVEL)
-HANDOFF_CHANNEL ?= $(BUILD)/eco/$(CHANNEL_LEVEL)
+# views/.
+HANDOFF_TOP ?= $(TOP_BUILD)
+HANDOFF_CHANNEL ?= $(CHANNEL_BUILD)
 HANDOFF_CHANNEL_VIEWS := $(HANDOFF_CHANNEL)/views/$(CHANNEL_LEVEL).lef \
   $(foreach corner,ss tt ff,$(HANDOFF_CHANNEL)/views/$(CHANNEL_LEVEL)_$(corner).lib)
 
