@@ -99,11 +99,24 @@ module awg_clock_reset (
     );
 
     // the core side ignores cfg requests until the register file has been reset
+    //
+    // the register file's own synchronizer takes two cfg edges, up to four core edges. the
+    // core copy is held two core edges longer, so that it never asserts before the register
+    // file does and a request made before cfg_rst_n fell is still taken.
+    wire cfg_reset_synced_n;
+    reg  [1:0] cfg_reset_delay;
+
     reset_sync u_cfg_core_reset (
         .clk       (core_clk_root),
         .rst_in_n  (cfg_rst_n),
-        .rst_out_n (cfg_reset_core_n)
+        .rst_out_n (cfg_reset_synced_n)
     );
+
+    always @(posedge core_clk_root) begin
+        cfg_reset_delay <= {cfg_reset_delay[0], cfg_reset_synced_n};
+    end
+
+    assign cfg_reset_core_n = cfg_reset_delay[1];
 
     reset_sync u_load_port_reset (
         .clk       (load_clk_root),

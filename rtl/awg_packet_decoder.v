@@ -18,14 +18,13 @@ module awg_packet_decoder #(
     input  wire [CHANNELS-1:0] credit_return,
     input  wire [CHANNELS-1:0] write_idle,
 
-    input  wire                clear_load_error,
     input  wire                cfg_high,
     output reg                 path_empty,
     output reg                 status_path_empty,
     output reg                 status_fifo_empty,
     output reg                 status_decoder_idle,
-    output reg                 status_load_error,
-    output reg  [15:0]         status_packet_count
+    output reg  [15:0]         status_packet_count,
+    output reg                 error_report
 );
 
     localparam [1:0] STATE_HEADER = 2'd0;
@@ -38,7 +37,7 @@ module awg_packet_decoder #(
     reg        memory;
     reg [9:0]  address;
     reg [10:0] remaining;
-    reg        load_error;
+    reg        error_held;
     reg [7:0]  packet_count_low;
     reg [7:0]  packet_count_high;
     reg        packet_count_low_full;
@@ -181,14 +180,26 @@ module awg_packet_decoder #(
         bus_data <= word;
     end
 
-    // load status, cleared by the register file's reset alone
+    // malformed-packet report to the register file's flag
+    //
+    // the report loads only while cfg_clk is high and so is seen by exactly one cfg edge.
+    // a packet that ends in the other half of the cycle waits in error_held.
+    wire packet_error = header_error | data_error;
+
     always @(posedge clk) begin
         if (!status_rst_n)
-            load_error <= 1'b0;
-        else if (header_error | data_error)
-            load_error <= 1'b1;
-        else if (clear_load_error)
-            load_error <= 1'b0;
+            error_held <= 1'b0;
+        else if (cfg_high)
+            error_held <= 1'b0;
+        else if (packet_error)
+            error_held <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (!status_rst_n)
+            error_report <= 1'b0;
+        else if (cfg_high)
+            error_report <= packet_error | error_held;
     end
 
     // completed-packet counter, split to keep the carry chain short
@@ -234,13 +245,10 @@ module awg_packet_decoder #(
     end
 
     always @(posedge clk) begin
-        if (!status_rst_n) begin
-            status_load_error <= 1'b0;
+        if (!status_rst_n)
             status_packet_count <= 16'd0;
-        end else if (cfg_high) begin
-            status_load_error <= load_error;
+        else if (cfg_high)
             status_packet_count <= packet_count;
-        end
     end
 
 endmodule

@@ -25,7 +25,6 @@ module awg_regfile #(
     output reg                   request_toggle,
     output reg  [CHANNELS-1:0]   request_start,
     output reg  [CHANNELS-1:0]   request_stop,
-    output reg                   request_clear,
     output wire [7*CHANNELS-1:0] start_ptr,
     output wire [5*CHANNELS-1:0] cond_select,
 
@@ -35,8 +34,8 @@ module awg_regfile #(
     input  wire                  status_path_empty,
     input  wire                  status_fifo_empty,
     input  wire                  status_decoder_idle,
-    input  wire                  status_load_error,
-    input  wire [15:0]           status_packet_count
+    input  wire [15:0]           status_packet_count,
+    input  wire                  error_report
 );
 
     localparam [31:0] ID_VALUE = 32'h5441_5701;
@@ -97,24 +96,35 @@ module awg_regfile #(
         end
     end
 
-    // start, stop and clear requests to the core domain
+    // start and stop requests to the core domain
     wire [CHANNELS-1:0] ctrl_start = write_bits[CHANNELS-1:0];
     wire [CHANNELS-1:0] ctrl_stop = write_bits[16 +: CHANNELS];
     wire                ctrl_request = write_do & write_ctrl;
-    wire                clear_request = write_do & write_load_status & write_bits[8];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             request_toggle <= 1'b0;
             request_start <= {CHANNELS{1'b0}};
             request_stop <= {CHANNELS{1'b0}};
-            request_clear <= 1'b0;
-        end else if (ctrl_request | clear_request) begin
+        end else if (ctrl_request) begin
             request_toggle <= ~request_toggle;
-            request_start <= ctrl_request ? (ctrl_start & ~ctrl_stop) : {CHANNELS{1'b0}};
-            request_stop <= ctrl_request ? ctrl_stop : {CHANNELS{1'b0}};
-            request_clear <= clear_request;
+            request_start <= ctrl_start & ~ctrl_stop;
+            request_stop <= ctrl_stop;
         end
+    end
+
+    // malformed-packet flag
+    //
+    // kept here so that a clear takes effect at the write's own edge and no core reset can
+    // lose it. a report from the decoder in the same cycle wins over the clear.
+    wire clear_request = write_do & write_load_status & write_bits[8];
+    reg  load_error;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            load_error <= 1'b0;
+        else
+            load_error <= error_report | (load_error & ~clear_request);
     end
 
     // per-channel settings
@@ -203,7 +213,7 @@ module awg_regfile #(
             12'h014: read_value[CHANNELS-1:0] = status_running;
             12'h018: read_value[CHANNELS-1:0] = status_pending;
             12'h01C: read_value[CHANNELS-1:0] = status_error;
-            12'h020: read_value = {status_packet_count, 7'd0, status_load_error, 5'd0, status_decoder_idle, status_fifo_empty, status_path_empty};
+            12'h020: read_value = {status_packet_count, 7'd0, load_error, 5'd0, status_decoder_idle, status_fifo_empty, status_path_empty};
             default:
                 if (read_channel_space & (read_addr[3:0] == 4'h0))
                     read_value[6:0] = read_start_ptr;

@@ -9,14 +9,12 @@ module awg_start_ctl #(
     input  wire                  request_toggle,
     input  wire [CHANNELS-1:0]   request_start,
     input  wire [CHANNELS-1:0]   request_stop,
-    input  wire                  request_clear,
     input  wire [7*CHANNELS-1:0] start_ptr,
     input  wire                  path_empty,
 
     output reg  [CHANNELS-1:0]   ctl_start,
     output reg  [CHANNELS-1:0]   ctl_stop,
     output reg  [7*CHANNELS-1:0] ctl_start_ptr,
-    output reg                   clear_load_error,
 
     input  wire [CHANNELS-1:0]   running_return,
     input  wire [CHANNELS-1:0]   error_return,
@@ -28,8 +26,8 @@ module awg_start_ctl #(
     // request from the cfg domain
     //
     // the copy follows the toggle in reset too, so a request made before a core reset is
-    // dropped. requests are ignored while the register file is in reset, because its
-    // registers are undefined until cfg_clk has run.
+    // dropped with the pending starts. requests are ignored while the register file is in
+    // reset, because its registers are undefined until cfg_clk has run.
     reg request_seen;
 
     always @(posedge clk) begin
@@ -69,11 +67,9 @@ module awg_start_ctl #(
         if (!rst_n) begin
             ctl_start <= {CHANNELS{1'b0}};
             ctl_stop <= {CHANNELS{1'b0}};
-            clear_load_error <= 1'b0;
         end else begin
             ctl_start <= release_now ? (pending & ~stop_bits) : {CHANNELS{1'b0}};
             ctl_stop <= stop_bits;
-            clear_load_error <= request & request_clear;
         end
     end
 

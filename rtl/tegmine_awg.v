@@ -85,7 +85,6 @@ module tegmine_awg #(
     wire                  request_toggle;
     wire [CHANNELS-1:0]   request_start;
     wire [CHANNELS-1:0]   request_stop;
-    wire                  request_clear;
     wire [7*CHANNELS-1:0] start_ptr;
     wire [5*CHANNELS-1:0] cond_select;
     wire [CHANNELS-1:0]   status_running;
@@ -94,8 +93,8 @@ module tegmine_awg #(
     wire                  status_path_empty;
     wire                  status_fifo_empty;
     wire                  status_decoder_idle;
-    wire                  status_load_error;
     wire [15:0]           status_packet_count;
+    wire                  error_report;
     wire                  path_empty;
 
     awg_regfile #(
@@ -123,7 +122,6 @@ module tegmine_awg #(
         .request_toggle      (request_toggle),
         .request_start       (request_start),
         .request_stop        (request_stop),
-        .request_clear       (request_clear),
         .start_ptr           (start_ptr),
         .cond_select         (cond_select),
         .status_running      (status_running),
@@ -132,15 +130,14 @@ module tegmine_awg #(
         .status_path_empty   (status_path_empty),
         .status_fifo_empty   (status_fifo_empty),
         .status_decoder_idle (status_decoder_idle),
-        .status_load_error   (status_load_error),
-        .status_packet_count (status_packet_count)
+        .status_packet_count (status_packet_count),
+        .error_report        (error_report)
     );
 
     // start control
     wire [CHANNELS-1:0]   ctl_start;
     wire [CHANNELS-1:0]   ctl_stop;
     wire [7*CHANNELS-1:0] ctl_start_ptr;
-    wire                  clear_load_error;
     wire [CHANNELS-1:0]   running_return;
     wire [CHANNELS-1:0]   error_return;
 
@@ -154,13 +151,11 @@ module tegmine_awg #(
         .request_toggle   (request_toggle),
         .request_start    (request_start),
         .request_stop     (request_stop),
-        .request_clear    (request_clear),
         .start_ptr        (start_ptr),
         .path_empty       (path_empty),
         .ctl_start        (ctl_start),
         .ctl_stop         (ctl_stop),
         .ctl_start_ptr    (ctl_start_ptr),
-        .clear_load_error (clear_load_error),
         .running_return   (running_return),
         .error_return     (error_return),
         .status_pending   (status_pending),
@@ -229,14 +224,13 @@ module tegmine_awg #(
         .bus_data            (bus_data),
         .credit_return       (credit_return),
         .write_idle          (idle_return),
-        .clear_load_error    (clear_load_error),
         .cfg_high            (cfg_high),
         .path_empty          (path_empty),
         .status_path_empty   (status_path_empty),
         .status_fifo_empty   (status_fifo_empty),
         .status_decoder_idle (status_decoder_idle),
-        .status_load_error   (status_load_error),
-        .status_packet_count (status_packet_count)
+        .status_packet_count (status_packet_count),
+        .error_report        (error_report)
     );
 
     // condition unit
