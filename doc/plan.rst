@@ -483,9 +483,21 @@ Clock                   Source                         Period     Setup / hold
 ======================  =============================  =========  ==============
 
 ``core_clk`` and ``cfg_clk`` are synchronous and are timed both ways without
-a synchronizer or an exception. A request from the cfg domain (a start or a
-stop) lasts one cfg cycle, which is two core cycles, and the core side takes
-it once by edge detection. ``load_clk`` meets ``core_clk`` only in the table
+a synchronizer or an exception. A CTRL write toggles a register-file register
+at the cfg edge where the write takes effect, with the start and stop bits in
+registers beside it, and the start control takes the request once, by edge
+detection, at the next core edge. The start control ignores the toggle while
+the core copy of ``cfg_rst_n`` is low. That copy passes two core flops after
+its synchronizer, so it never asserts before the register file's own reset,
+which needs two cfg edges, and a write whose handshake came before
+``cfg_rst_n`` fell still takes effect.
+
+The LOAD_STATUS malformed flag is a register-file register, so a write of 1
+clears it at the write's own edge and a core reset cannot lose the clear. The
+decoder reports each malformed packet through a register that loads only
+while ``cfg_clk`` is high, so exactly one cfg edge takes it. Every other
+register read by the cfg domain also loads only while ``cfg_clk`` is high, and
+never changes at a rising cfg edge. ``load_clk`` meets ``core_clk`` only in the table
 loader's asynchronous FIFO, whose Gray pointers cross through ``sync_2ff``,
 and in reset synchronizers. The pointer paths are bounded by a maximum delay
 of one core_clk period and are not timed for hold.
@@ -526,7 +538,9 @@ Reset                 Units reset
                       side of the FIFO, write bus and credit counters,
                       every channel, and the load side of the FIFO
                       through a load-domain synchronizer
-``cfg_rst_n``         register file and AXI4-Lite slave
+``cfg_rst_n``         register file and AXI4-Lite slave, and the
+                      decoder's packet count and malformed report
+                      through a core-domain synchronizer
 ``load_rst_n``        AXI4-Stream port and in-packet flag, both sides
                       of the FIFO, and the decoder through a
                       core-domain synchronizer
