@@ -484,32 +484,46 @@ Clock                   Source                         Period     Setup / hold
 
 ``core_clk`` and ``cfg_clk`` are synchronous and are timed both ways without
 a synchronizer or an exception. A CTRL write toggles a register-file register
-at the cfg edge where the write takes effect, with the start and stop bits in
-registers beside it, and the start control takes the request once, by edge
-detection, at the next core edge. The start control ignores the toggle while
-the core copy of ``cfg_rst_n`` is low. That copy passes two core flops after
-its synchronizer, so it never asserts before the register file's own reset,
-which needs two cfg edges, and a write whose handshake came before
-``cfg_rst_n`` fell still takes effect.
+at the cfg edge where the write takes effect (the first after its handshake),
+with the start and stop bits in registers beside it, and the start control
+takes the request once, by edge detection, at the next core edge. A start
+request also takes the channel's CH_START_PTR value with it. The start
+control's copy of the toggle follows the toggle through a core reset as well,
+so a request taken before the reset is cleared with the pending starts and is
+not replayed after it.
+
+The start control ignores the toggle while the core copy of ``cfg_rst_n`` is
+low. The register file's synchronizer output falls at most four core edges
+after ``cfg_rst_n`` falls, and the request that the register file makes on
+that edge is taken on the next one, so the core copy passes three core flops
+after its own synchronizer and falls on the fifth core edge. Every request
+that the register file makes before its reset acts is therefore taken, and a
+write whose handshake came before ``cfg_rst_n`` fell takes effect. The reset
+of the register file clears the toggle and the start and stop bits on one
+edge, so a toggle flipped by the reset carries no start or stop.
 
 The LOAD_STATUS malformed flag is a register-file register, so a write of 1
-clears it at the write's own edge and a core reset cannot lose the clear. The
-decoder reports each malformed packet through a register that loads only
-while ``cfg_clk`` is high, so exactly one cfg edge takes it. Every other
-register read by the cfg domain also loads only while ``cfg_clk`` is high, and
-never changes at a rising cfg edge. ``load_clk`` meets ``core_clk`` only in the table
-loader's asynchronous FIFO, whose Gray pointers cross through ``sync_2ff``,
+clears it at the cfg edge where the write takes effect, and a core reset
+cannot lose the clear. The decoder reports each malformed packet through a
+register that loads only while ``cfg_clk`` is high, so exactly one cfg edge
+takes it. Every register read by the cfg domain loads only while ``cfg_clk``
+is high and never changes at a rising cfg edge.
+
+``load_clk`` meets ``core_clk`` only in the table loader's asynchronous FIFO, whose Gray pointers cross through ``sync_2ff``,
 and in reset synchronizers. The pointer paths are bounded by a maximum delay
 of one core_clk period and are not timed for hold.
 
 The divider flop is reset synchronously by the core-domain reset. While the
 core domain is in reset, ``cfg_clk`` and ``cfg_clk_out`` are held low, and the
-cfg domain keeps its state.
+cfg domain keeps its state. After ``core_rst_n`` falls, ``cfg_clk`` has at most
+one more rising edge, on the first or second ``core_clk`` edge, and after it
+rises the first rising edge of ``cfg_clk`` is on the third ``core_clk`` edge.
 
 A ``clock_mux`` at each of the three roots (core, cfg after the divider, and
 load) selects ``scan_clk`` when ``test_mode`` is 1. In that case the divider
 is bypassed, and the cfg root receives ``scan_clk`` through a delay matched to
-the divider path. A fourth ``clock_mux`` in front of the divider's own register
+the divider path. The cfg domain then runs at the core rate, and the registers
+that it reads load in every cycle. A fourth ``clock_mux`` in front of the divider's own register
 gives that register a ``scan_clk`` input of its own, so that in shift mode it is
 clocked with the other registers rather than at the core root.
 
@@ -540,11 +554,15 @@ Reset                 Units reset
                       through a load-domain synchronizer
 ``cfg_rst_n``         register file and AXI4-Lite slave, and the
                       decoder's packet count and malformed report
-                      through a core-domain synchronizer
+                      and the start control's request gate through
+                      a core-domain synchronizer
 ``load_rst_n``        AXI4-Stream port and in-packet flag, both sides
                       of the FIFO, and the decoder through a
                       core-domain synchronizer
 ====================  ===============================================
+
+Neither ``core_rst_n`` nor ``load_rst_n`` reaches the decoder's packet count
+or malformed report.
 
 The loader's issue side leaves ``core_rst_n`` a few cycles after the channels,
 so that no credit returned by a channel during the release is counted twice.

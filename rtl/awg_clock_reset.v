@@ -71,7 +71,8 @@ module awg_clock_reset (
 
     // core copy of the divider state, kept apart from the divider so no clock net is read as
     // data. registers read by the cfg domain load only while it is high, so they never change
-    // on a rising cfg edge and simulation has no race there.
+    // on a rising cfg edge and simulation has no race there. in test mode the cfg root runs at
+    // the core rate, and they load in every cycle.
     (* keep = "true" *) reg cfg_phase;
 
     always @(posedge core_clk_root) begin
@@ -81,7 +82,7 @@ module awg_clock_reset (
             cfg_phase <= ~cfg_phase;
     end
 
-    assign cfg_high = cfg_phase;
+    assign cfg_high = cfg_phase | test_mode;
 
     // domain resets
     wire load_reset_core_n;
@@ -100,11 +101,12 @@ module awg_clock_reset (
 
     // the core side ignores cfg requests until the register file has been reset
     //
-    // the register file's own synchronizer takes two cfg edges, up to four core edges. the
-    // core copy is held two core edges longer, so that it never asserts before the register
-    // file does and a request made before cfg_rst_n fell is still taken.
+    // the register file's synchronizer output can fall on the fourth core edge after
+    // cfg_rst_n, and the request that the register file makes on that edge is taken one core
+    // edge later. the core copy is therefore delayed to the fifth edge, so that every request
+    // made before the register file's reset acts is taken.
     wire cfg_reset_synced_n;
-    reg  [1:0] cfg_reset_delay;
+    reg  [2:0] cfg_reset_delay;
 
     reset_sync u_cfg_core_reset (
         .clk       (core_clk_root),
@@ -113,10 +115,10 @@ module awg_clock_reset (
     );
 
     always @(posedge core_clk_root) begin
-        cfg_reset_delay <= {cfg_reset_delay[0], cfg_reset_synced_n};
+        cfg_reset_delay <= {cfg_reset_delay[1:0], cfg_reset_synced_n};
     end
 
-    assign cfg_reset_core_n = cfg_reset_delay[1];
+    assign cfg_reset_core_n = cfg_reset_delay[2];
 
     reset_sync u_load_port_reset (
         .clk       (load_clk_root),

@@ -14,7 +14,7 @@ module awg_start_ctl #(
 
     output reg  [CHANNELS-1:0]   ctl_start,
     output reg  [CHANNELS-1:0]   ctl_stop,
-    output reg  [7*CHANNELS-1:0] ctl_start_ptr,
+    output wire [7*CHANNELS-1:0] ctl_start_ptr,
 
     input  wire [CHANNELS-1:0]   running_return,
     input  wire [CHANNELS-1:0]   error_return,
@@ -73,9 +73,23 @@ module awg_start_ctl #(
         end
     end
 
-    always @(posedge clk) begin
-        ctl_start_ptr <= start_ptr;
-    end
+    // start pointer of each channel, taken with its start request, so that a cfg reset
+    // after the request cannot change it
+    genvar k;
+    generate
+        for (k = 0; k < CHANNELS; k = k + 1) begin : g_start_ptr
+            reg [6:0] pointer;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    pointer <= 7'd0;
+                else if (start_bits[k])
+                    pointer <= start_ptr[7*k +: 7];
+            end
+
+            assign ctl_start_ptr[7*k +: 7] = pointer;
+        end
+    endgenerate
 
     // status for the register file, loaded only while cfg_clk is high
     always @(posedge clk) begin
