@@ -50,6 +50,27 @@ flow-checks-awg_channel flow-checks-tegmine_awg: flow-checks-%: $(BUILD)/%/final
 	FLOW_CHECK_LEVEL=$* FLOW_CHECK_MODE=shift BUILD_DIR=$(BUILD)/$* $(PNR) scripts/flow_checks.tcl 2>&1 | tee $(BUILD)/$*/reports/flow_checks_shift.log
 	FLOW_CHECK_LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR) scripts/flow_checks.tcl 2>&1 | tee $(BUILD)/$*/reports/flow_checks.log
 
+# The drc item of the top's flow checks on bad copies of its router report, each of which it must refuse
+# with the fault given here. The copy without a fault must fail where signoff/pending has no row.
+DRC_PROBE_CASES := tests/cases/route_drc
+DRC_PROBE_DIR := $(BUILD)/route_drc_probe
+drc_refused = FLOW_CHECK_LEVEL=$(TOP_LEVEL) FLOW_CHECK_ONLY=drc FLOW_CHECK_DB=$(TOP_ODB) \
+	  FLOW_CHECK_DRC=$(DRC_PROBE_CASES)/$1.rpt FLOW_CHECK_PENDING=$2 BUILD_DIR=$(BUILD)/$(TOP_LEVEL) \
+	  $(PNR) scripts/flow_checks.tcl > $(DRC_PROBE_DIR)/$1.log 2>&1; \
+	grep '^drc  *FAIL ' $(DRC_PROBE_DIR)/$1.log | grep -F '$3' \
+	  || { echo "the drc item did not refuse $1.rpt with '$3'"; exit 1; }
+
+.PHONY: route-drc-probe
+route-drc-probe: $(TOP_ODB)
+	@mkdir -p $(DRC_PROBE_DIR)
+	@$(call drc_refused,extra_short,signoff/pending,(net:dac_data[37] net:dac_data[38]))
+	@$(call drc_refused,moved,signoff/pending,off the notch edge of meas_result[20])
+	@$(call drc_refused,third_type,signoff/pending,Metal Spacing on M5)
+	@$(call drc_refused,missing,signoff/pending,meas_result[9] has 0 Short)
+	@$(call drc_refused,truncated,signoff/pending,unparsed line)
+	@$(call drc_refused,markers,/dev/null,not listed in /dev/null)
+	@echo "the drc item refused every bad report"
+
 # both levels to GDS, then the sign-off command and the project's own checks
 .PHONY: route gds signoff own-checks
 route: awg_channel-route tegmine_awg-route

@@ -1,5 +1,5 @@
 # CI: every check that runs on each landing, as make targets that scripts/ci.sh strings together
-CI_STEPS := model channel-function top-function place channel-early top-early floorplan route flow-checks notch-drc equiv scan xprop
+CI_STEPS := model channel-function top-function place channel-early top-early floorplan route flow-checks route-drc-probe notch-drc equiv scan xprop
 SIGNOFF_OUT := $(BUILD)/signoff-ci
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -36,6 +36,9 @@ ci-route: ci-place
 
 ci-flow-checks: ci-route
 	$(MAKE) --no-print-directory flow-checks
+
+ci-route-drc-probe: ci-route
+	$(MAKE) --no-print-directory route-drc-probe
 
 ci-notch-drc: ci-route
 	$(MAKE) --no-print-directory notch-drc notch-drc-probe

@@ -169,3 +169,66 @@ router markers                      66 (listed)                   66 (listed)
 pins inside a sign-off DRC window   5                             5
 pins checked by the kit's deck      5                             33, no metal or via marker
 ==================================  ============================  ==============================
+
+The listed markers held to the notch pins (release 1.7)
+-------------------------------------------------------
+
+The flow checks counted the router report's markers and passed any count, kind or place as long as
+``signoff/pending`` had a row for the level, so a report with the 66 markers and a short between
+``dac_data[37]`` and ``dac_data[38]`` on M5 passed. The drc item now takes the count from the first word
+of the row. It finds the notch as the inner corner of the routed database's outline, and the pins as the
+shapes of the ``meas_*`` ports whose outer edge lies on the notch's west or south edge. Each marker must
+be a short or an end-of-line fault that names one of these pins against an obstruction, and its box must
+touch that pin's edge on the notch. Each pin must have exactly one of each kind, and every line of the
+report must belong to a marker. A level without a row must still have no marker.
+
+On the top routed from the release 1.7 sources, both router reports (routing stage and shift-mode hold
+stage, equal byte for byte) hold 66 markers: 33 shorts and 33 end-of-line faults, two at each of the 33
+pins, 34 on M4 along the notch's west edge and 32 on M5 along its south edge. The flow checks pass on it:
+
+.. code-block:: text
+
+   drc            pass  66 markers in 11_shift_hold.drc.rpt, as tegmine_awg-route-drc lists: a short and
+                        an end-of-line fault at each of the 33 measurement pins on the notch
+
+``make route-drc-probe`` runs the item alone on copies of that report in ``tests/cases/route_drc`` and
+passes only when each is refused with the fault named in the Makefile. It runs in CI as its own step, in
+about 10 seconds.
+
+===============  ================================================  ==========================================
+Case             Change to the report                              Refusal
+===============  ================================================  ==========================================
+extra_short      a short between ``dac_data[37]`` and              67 markers, 66 listed, short not between a
+                 ``dac_data[38]`` at (40, 1) um on M5              notch pin and the notch
+moved            the short of ``meas_result[20]`` moved 96 nm      off the notch edge of ``meas_result[20]``,
+                 along the edge, between two pins                  which has no short
+third_type       the end-of-line fault of ``meas_result[3]``       not a short or an end-of-line fault
+                 named Metal Spacing
+missing          the short of ``meas_result[9]`` left out          65 markers, 66 listed, ``meas_result[9]``
+                                                                   has no short
+truncated        the last marker without its box line              65 markers, two unparsed lines
+markers          none, with a pending list without the row         not listed
+===============  ================================================  ==========================================
+
+.. code-block:: text
+
+   drc            FAIL  67 markers in extra_short.rpt, 66 listed as tegmine_awg-route-drc; Short on M5 at
+                        (39.9880, 0.9990) - (40.0120, 1.0010) is not between a notch pin and the notch
+                        (net:dac_data[37] net:dac_data[38])
+   drc            FAIL  66 markers in moved.rpt, Short on M4 at (237.1670, 132.4320) - (237.1690, 132.4560)
+                        is off the notch edge of meas_result[20]; meas_result[20] has 0 Short
+   drc            FAIL  66 markers in third_type.rpt, Metal Spacing on M5 at (240.4400, 129.0600) -
+                        (240.5440, 129.0600) is not a short or an end-of-line fault; meas_result[3] has 0
+                        Lef58SpacingEndOfLine
+   drc            FAIL  65 markers in missing.rpt, 66 listed as tegmine_awg-route-drc; meas_result[9] has 0
+                        Short
+   drc            FAIL  65 markers in truncated.rpt, 66 listed as tegmine_awg-route-drc; unparsed line
+                        'violation type: Short'; unparsed line 'srcs: net:meas_result[0] obstruction:' and
+                        1 more
+   drc            FAIL  66 markers in markers.rpt, not listed in /dev/null as tegmine_awg-route-drc
+
+With the former item the probe stopped at its first case, which passed as ``67 violations in
+extra_short.rpt, listed in pending as tegmine_awg-route-drc``. The cases hold the pins' coordinates of
+this layout, so a layout that moves the notch pins needs new copies. The whole of ``make ci`` was not run
+for this change; the flow checks of both levels and the probe were run on the routed databases and
+reports of the release 1.7 sources.

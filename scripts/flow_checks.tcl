@@ -33,8 +33,11 @@ proc verdict {name passed detail} {
     if {!$passed} { incr ::failures }
 }
 
-# an item that cannot run fails
+# an item that cannot run fails, and FLOW_CHECK_ONLY may name the items to run
 proc item {name body} {
+    if {[info exists ::env(FLOW_CHECK_ONLY)] && $name ni $::env(FLOW_CHECK_ONLY)} {
+        return
+    }
     if {[catch {uplevel #0 $body} message]} {
         verdict $name 0 "did not run: [lindex [split $message \n] 0]"
     }
@@ -45,20 +48,26 @@ proc finish {} {
     exit [expr {$::failures ? 1 : 0}]
 }
 
-proc first_few {names {count 5}} {
-    set text [join [lrange $names 0 [expr {$count - 1}]] ", "]
+proc first_few {names {count 5} {separator ", "}} {
+    set text [join [lrange $names 0 [expr {$count - 1}]] $separator]
     if {[llength $names] > $count} { append text " and [expr {[llength $names] - $count}] more" }
     return $text
 }
 
-# a router DRC or slack miss passes only where signoff/pending has a row under its key
-proc pending_verdict {name key passed detail} {
-    set listed 0
+# the text of each row of signoff/pending under a key
+proc pending_rows {key} {
+    set rows {}
     set handle [open $::pending_file]
     foreach row [split [read $handle] \n] {
-        if {[lindex [split [string trim $row]] 0] eq $key} { set listed 1 }
+        if {[regexp {^\s*(\S+)\s*(.*)$} $row -> name text] && $name eq $key} { lappend rows $text }
     }
     close $handle
+    return $rows
+}
+
+# a slack miss passes only where signoff/pending has a row under its key
+proc pending_verdict {name key passed detail} {
+    set listed [llength [pending_rows $key]]
     if {$passed} {
         verdict $name 1 $detail
     } elseif {$listed} {
@@ -230,11 +239,104 @@ item routing {
         [expr {[llength $unrouted] ? "[llength $unrouted] of $nets nets unrouted, [first_few $unrouted]" : "$nets nets routed"}]
 }
 
+# Router markers. A level without a row in signoff/pending must have none. With a row, the report must hold
+# as many as the row's first word gives, exactly one short and one end-of-line fault between each
+# measurement pin on the notch's inner edges and the notch, and no line outside a marker.
 item drc {
     set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    set text [read $handle]
     close $handle
-    pending_verdict drc $level-route-drc [expr {$violations == 0}] "$violations violations in [file tail $drc_report]"
+    set marker {violation type: ([^\n]+)\n[ \t]+srcs: ([^\n]*)\n[ \t]+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)(?:\n|$)}
+    set markers [regexp -all -inline $marker $text]
+    set count [expr {[llength $markers] / 8}]
+    regsub -all $marker $text {} rest
+    set faults {}
+    foreach line [split $rest \n] {
+        if {[string trim $line] ne ""} { lappend faults "unparsed line '[string trim $line]'" }
+    }
+    set key $level-route-drc
+    set rows [pending_rows $key]
+    set held ""
+
+    if {[llength $rows] == 0} {
+        if {$count} { set faults [linsert $faults 0 "not listed in $pending_file as $key"] }
+    } else {
+        if {![regexp {^(\d+) } [lindex $rows 0] -> listed]} {
+            error "the row $key gives no marker count"
+        }
+        if {$count != $listed} { set faults [linsert $faults 0 "$listed listed as $key"] }
+
+        # the notch is the outline's one inner corner
+        set die [$block getDieArea]
+        set notch {}
+        foreach point [[$block getDieAreaPolygon] getPoints] {
+            lassign $point x y
+            if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+                set notch [list $x $y]
+            }
+        }
+        if {$notch eq {}} {
+            error "no notch in the die's outline"
+        }
+        lassign $notch notch_x notch_y
+
+        # the edge of each measurement pin shape that stands on the notch
+        set edges [dict create]
+        foreach bterm [$block getBTerms] {
+            if {![string match meas_* [$bterm getName]]} { continue }
+            set net [[$bterm getNet] getName]
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set layer [[$box getTechLayer] getName]
+                    if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+                        dict lappend edges $net [list $layer $notch_x [$box yMin] $notch_x [$box yMax]]
+                    } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+                        dict lappend edges $net [list $layer [$box xMin] $notch_y [$box xMax] $notch_y]
+                    }
+                }
+            }
+        }
+
+        # each marker at the notch edge of the pin that it names
+        set types {Short Lef58SpacingEndOfLine}
+        set dbu [$block getDbUnitsPerMicron]
+        set seen [dict create]
+        foreach {all type sources x1 y1 x2 y2 layer} $markers {
+            set place "$type on $layer at ($x1, $y1) - ($x2, $y2)"
+            if {$type ni $types} {
+                lappend faults "$place is not a short or an end-of-line fault"
+                continue
+            }
+            if {![regexp {^net:(\S+) obstruction:$} $sources -> net] || ![dict exists $edges $net]} {
+                lappend faults "$place is not between a notch pin and the notch ($sources)"
+                continue
+            }
+            lassign [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }] left bottom right top
+            set on_edge 0
+            foreach edge [dict get $edges $net] {
+                lassign $edge edge_layer edge_left edge_bottom edge_right edge_top
+                if {$layer eq $edge_layer && $left <= $edge_right && $right >= $edge_left
+                    && $bottom <= $edge_top && $top >= $edge_bottom} {
+                    set on_edge 1
+                }
+            }
+            if {$on_edge} {
+                dict incr seen "$net $type"
+            } else {
+                lappend faults "$place is off the notch edge of $net"
+            }
+        }
+        foreach net [lsort -dictionary [dict keys $edges]] {
+            foreach type $types {
+                set number [expr {[dict exists $seen "$net $type"] ? [dict get $seen "$net $type"] : 0}]
+                if {$number != 1} { lappend faults "$net has $number $type" }
+            }
+        }
+        set held ", as $key lists: a short and an end-of-line fault at each of the [dict size $edges] measurement pins on the notch"
+    }
+
+    verdict drc [expr {[llength $faults] == 0}] \
+        "$count markers in [file tail $drc_report][expr {[llength $faults] ? ", [first_few $faults 3 {; }]" : $held}]"
 }
 
 # timing as the flow's last stage sees it. After the tree the port budgets follow the mean clock arrival,
