@@ -65,6 +65,41 @@ task automatic stop_background();
   wait (!background_busy);
 endtask
 
+// a register write whose reset (cfg_rst_n with cfg_only, else core_rst_n) falls between its
+// handshake edge h and core edge h + 1 and is held for length core cycles. handshake is the
+// core cycle that ends at edge h, as axil_aw_cycle counts it.
+task automatic write_before_reset(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                  input bit cfg_only, input int length, output logic [1:0] resp,
+                                  output longint handshake);
+  string reset_name;
+  longint fall;
+  reset_name = cfg_only ? "cfg_rst_n" : "core_rst_n";
+  handshake = -1;
+  fall = -1;
+  fork
+    axil_write(addr, data, strb, resp);
+    begin
+      do @(negedge core_clk);
+      while (!(cfg_clk_out === 1'b0 && s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1));
+      handshake = cycle;
+      @(negedge core_clk);
+      fall = cycle;
+      if (cfg_clk_out !== 1'b1 || !core_rst_n || !cfg_rst_n)
+        fail($sformatf("bench: edge before the %s fall is no cfg edge of a running register file", reset_name));
+      if (cfg_only) enter_cfg_reset();
+      else enter_core_reset();
+      repeat (length) @(negedge core_clk);
+      if (cfg_only) leave_cfg_reset();
+      else leave_core_reset();
+    end
+  join
+
+  // the fall must sit exactly one core edge after the handshake
+  if (fall != handshake + 1 || axil_aw_cycle != handshake)
+    fail($sformatf("bench: %s fell in cycle %0d, write 0x%03h handshook in %0d (seen by the master in %0d)",
+                   reset_name, fall, addr, handshake, axil_aw_cycle));
+endtask
+
 // workload: sustained play on every channel
 task automatic test_workload();
   int start_ptr;
@@ -405,6 +440,10 @@ task automatic test_resets();
   int saved_cond [MAX_CHANNELS];
   longint release_cycle;
   realtime reset_at;
+  logic [1:0] resp;
+  longint handshake;
+  longint first;
+  int channel;
 
   for (int ch = 0; ch < channels; ch++) begin
     start_ptr = random_program(ch, 0, 16, 0, 8, 24, 20, 0, 0, 1'b0, word_end);
@@ -555,6 +594,43 @@ task automatic test_resets();
   wait_cycles(300);
   check_status();
   stop_channels(all_mask);
+  check_status();
+
+  // a W1C clear whose handshake comes one core edge before core_rst_n
+  send_raw(packet_header(0, 1'b0, 256, 4), 0, 0);
+  wait_load_done();
+  reg_expect(REG_LOAD_STATUS, 32'h0000_0100, 32'h0000_0100, "after a header with tlast");
+  write_before_reset(REG_LOAD_STATUS, 32'h0000_0100, 4'b0010, 1'b0, 13, resp, handshake);
+  if (resp !== 2'b00)
+    fail($sformatf("W1C of LOAD_STATUS across core_rst_n: response %0d, expected OKAY", resp));
+  reg_expect(REG_LOAD_STATUS, 32'h0000_0000, 32'h0000_0100, "after a W1C clear just before core_rst_n");
+  wait_load_done();
+
+  // CTRL start and stop whose handshakes come one core edge before cfg_rst_n. Descriptor 0 is
+  // the start, because cfg_rst_n clears CH_START_PTR while the start waits for its release.
+  channel = 1;
+  meas_hold = 1'b1;
+  wait_cycles(20);
+  set_start_ptr(channel, 0);
+  arm_channels(1 << channel, 3000);
+  write_before_reset(REG_CTRL, 32'(1) << channel, 4'hF, 1'b1, 8, resp, handshake);
+  chan_deadline[channel] = handshake + 48;
+  wait_started(1 << channel, first);
+  reg_expect(REG_RUNNING, 1 << channel, all_mask, "after a start just before cfg_rst_n");
+  wait_cycles(100);
+
+  chan_state[channel] = CH_STOPPING;
+  chan_deadline[channel] = cycle + 1000;
+  write_before_reset(REG_CTRL, 32'(1) << (16 + channel), 4'hF, 1'b1, 8, resp, handshake);
+  chan_deadline[channel] = handshake + 33;
+  do @(negedge core_clk); while (chan_state[channel] == CH_STOPPING);
+  repeat (100) begin
+    @(negedge core_clk);
+    if (dac_valid[channel] !== 1'b0)
+      fail($sformatf("channel %0d: dac_valid high again after a stop just before cfg_rst_n", channel));
+  end
+  reg_expect(REG_RUNNING, 0, all_mask, "after a stop just before cfg_rst_n");
+  meas_hold = 1'b0;
   check_status();
 endtask
 
@@ -1098,6 +1174,28 @@ task automatic same_cycle_access(logic [11:0] addr, logic [31:0] old_value, logi
     fail($sformatf("read and write of 0x%03h never handshook in one cycle", addr));
 endtask
 
+// a W1C clear of the malformed flag, read back by a read that handshakes one cfg edge later
+task automatic clear_then_read();
+  logic [31:0] data;
+  logic [1:0] write_resp;
+  logic [1:0] read_resp;
+  fork
+    axil_write(REG_LOAD_STATUS, 32'h0000_0100, 4'b0010, write_resp);
+    begin
+      cfg_wait_high();
+      axil_read(REG_LOAD_STATUS, data, read_resp);
+    end
+  join
+  if (axil_ar_cycle != axil_aw_cycle + 2)
+    fail($sformatf("bench: LOAD_STATUS read handshook %0d core cycles after the W1C write, not 2",
+                   axil_ar_cycle - axil_aw_cycle));
+  else if (write_resp !== 2'b00 || read_resp !== 2'b00)
+    fail($sformatf("W1C of LOAD_STATUS and the read after it: responses %0d and %0d, expected OKAY",
+                   write_resp, read_resp));
+  else if (data[8] !== 1'b0)
+    fail($sformatf("read of LOAD_STATUS one cfg edge after the W1C handshake: 0x%08h, bit 8 still set", data));
+endtask
+
 task automatic test_axil();
   logic [31:0] data;
   logic [1:0] resp;
@@ -1189,6 +1287,13 @@ task automatic test_axil();
   // a read and a write of one register in one cycle
   same_cycle_access(reg_start_ptr(2), (2 * 13 + 5) % 128, 32'h11);
   same_cycle_access(reg_cond_sel(3), (3 * 5 + 9) % 32, 32'h1D);
+
+  // the malformed flag clears at the edge after the W1C handshake
+  send_raw(packet_header(0, 1'b0, 256, 4), 0, 0);
+  wait_load_done();
+  reg_expect(REG_LOAD_STATUS, 32'h0000_0100, 32'h0000_0100, "after a header with tlast");
+  clear_then_read();
+  reg_expect(REG_LOAD_STATUS, 32'h0000_0000, 32'h0000_0100, "after the W1C clear");
 
   // looping programs in descriptors 0..3 and a restart target in 8..9
   for (int ch = 0; ch < channels; ch++) begin
