@@ -11,8 +11,9 @@ hardened channel ``awg_channel``. The descriptor and waveform formats and the
 rules by which a channel plays its segments are given in *Data formats* and
 *Sequence engine* of the Tegmine-AWG specification.
 
-Cycles are counted in ``core_clk`` unless stated otherwise. The engine cycle
-of a sample is its DAC port cycle minus 6.
+Cycles are counted in ``core_clk`` unless stated otherwise, and a count after
+a handshake starts at the edge of that handshake. The engine cycle of a sample
+is its DAC port cycle minus 6.
 
 Top-level ports
 ===============
@@ -145,8 +146,8 @@ Offset         Name              Access      Reset        Content
 =============  ================  ==========  ===========  ==================================
 
 Channel bit positions k cover 0 to ``CHANNELS`` − 1, and bits of higher k are
-reserved. RUNNING, PENDING and ERROR follow the core domain with a delay of a
-few core cycles.
+reserved. A read of RUNNING, PENDING or ERROR shows the core domain's state of
+a cycle at most 4 core cycles before the edge at which the data is taken.
 
 LOAD_STATUS holds these fields:
 
@@ -160,6 +161,12 @@ Bits   Field
 8      malformed packet seen, sticky, cleared by writing 1
 31:16  completed good packets, wraps at 65536
 =====  =======================================================================
+
+The decoder records a malformed packet in the core cycle in which it takes
+the word that makes the packet malformed (the header, or the data word whose
+``tlast`` does not match the count). A read shows in bit 8 every malformed
+packet recorded 4 or more core cycles before the edge at which the data is
+taken, and no packet recorded later.
 
 The FIFO and the decoder report empty and idle only while they are out of
 reset. Bits 0 to 2 therefore read 0 while ``load_rst_n`` holds them in reset,
@@ -176,15 +183,16 @@ outputs are registered, because a budget of 690 ps on each side of a
 * Writes. The slave takes the address and the data together. When no write is
   outstanding and ``awvalid`` and ``wvalid`` are both high at a rising edge,
   ``awready`` and ``wready`` are high together in the next cycle, for one
-  cycle. The write takes effect at the edge of that handshake. ``bvalid``
-  rises in the cycle after the handshake and stays high until ``bready``. A new
-  write is accepted only after the response handshake.
+  cycle. The write takes effect at the first rising edge after that
+  handshake, where ``bvalid`` rises. ``bvalid`` stays high until ``bready``. A
+  new write is accepted only after the response handshake.
 * Reads. When no read is outstanding and ``arvalid`` is high at a rising edge,
-  ``arready`` is high in the next cycle, for one cycle. ``rvalid`` rises in the
-  cycle after the handshake with ``rdata`` and ``rresp`` and stays high until
-  ``rready``. The data is the value that the register held just before the
-  edge of the address handshake.
-* One write and one read may be outstanding at the same time.
+  ``arready`` is high in the next cycle, for one cycle. ``rvalid`` rises at the
+  first rising edge after the handshake, with ``rdata`` and ``rresp``, and
+  stays high until ``rready``. The data is the value that the register held
+  just before that edge.
+* One write and one read may be outstanding at the same time. A transfer is
+  outstanding up to and including the edge of its response handshake.
 * An unmapped address returns SLVERR (2'b10). A read returns 0 and a write
   changes nothing. The unmapped addresses are the offsets not in the map,
   including 0x108 + 16k and 0x10C + 16k, and the channel registers of k ≥
@@ -231,7 +239,8 @@ no ``tlast`` on data word ``count``                the ``count`` words  at the n
 =================================================  ===================  ========================
 
 The port accepts up to one word per ``load_clk`` cycle into a FIFO of 16
-words and deasserts ``tready`` when the FIFO is full. The decoder reads up to
+words and deasserts ``tready`` when the FIFO is full. With no channel playing,
+the port accepts a word in every ``load_clk`` cycle. The decoder reads up to
 one word per core cycle and sends each data word to its channel, where it is
 written when the bank or descriptor SRAM is free of playback reads. A packet
 cut by a reset is neither counted nor flagged. Its words that the decoder had
@@ -356,9 +365,9 @@ Conflicts
      - Stop wins.
    * - A start while a table load is in flight
      - The start stays pending until the whole write path is empty. A
-       packet whose ``tlast`` handshake completed before the write handshake
-       of the CTRL write is fully written before the start acts. For a packet
-       begun after the CTRL write the order is free.
+       packet whose header handshake completed before the write handshake of
+       the CTRL write is fully written before the start acts. For a packet
+       whose header comes later the order is free.
    * - A start of several channels in one CTRL write, or starts pending
        together
      - All start in the same core cycle, and their first samples are at the
@@ -378,9 +387,10 @@ Conflicts
    * - A write of CH_COND_SEL[k] while channel k is running
      - Results at the port from 4 core cycles after the write handshake on
        use the new selection. For earlier results the order is free.
-   * - A malformed packet recorded in the cycle of a write of 1 to
-       LOAD_STATUS bit 8
-     - The flag stays set.
+   * - A malformed packet and a write of 1 to LOAD_STATUS bit 8
+     - A packet recorded in the core cycle before the edge of the write
+       handshake, or in a later cycle, leaves the flag set. One recorded
+       earlier is cleared by the write.
 
 Resets
 ======
@@ -406,7 +416,8 @@ through all resets.
      - 12 core_clk cycles (8.3 ns, which covers 8 load_clk cycles)
    * - ``cfg_rst_n``
      - the register file (CH_START_PTR, CH_COND_SEL, the LOAD_STATUS flag and
-       count) and any AXI4-Lite transfer in progress
+       count) and the response of any AXI4-Lite transfer in progress. A write
+       whose handshake came before ``cfg_rst_n`` fell still takes effect.
      - the channels, which play on, pending starts, the loader
      - 4 cfg_clk cycles (8 core_clk cycles), with ``core_rst_n`` high
    * - ``load_rst_n``
@@ -419,6 +430,9 @@ through all resets.
 When ``cfg_rst_n`` is asserted together with ``core_rst_n``, it must stay low
 for at least 8 core_clk cycles after ``core_rst_n`` rises, because
 ``cfg_clk`` runs only once the core domain is out of reset.
+
+A CTRL write whose handshake comes after ``core_rst_n`` falls acts after the
+reset. One whose handshake came before is cleared with the pending starts.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` is low until both sides of the FIFO are out of reset. The
@@ -463,7 +477,7 @@ asserted. With ``scan_en`` at 0 the block therefore works as in ``func`` with
 ``scan_clk`` as its only clock. Resets, table loads, register accesses and
 playback follow the rules of the sections above, with every cycle count taken
 in ``scan_clk`` cycles, and each reset is held for at least 12 ``scan_clk``
-cycles.
+cycles. In test mode, CTRL is not written while ``core_rst_n`` is asserted.
 
 ``test_mode`` changes only while ``scan_clk``, ``core_clk`` and ``load_clk``
 are low. The block returns to ``func`` with all three resets asserted from at
