@@ -96,7 +96,8 @@ A descriptor is one 64-bit word of the descriptor memory.
 Bits    Field
 ======  ==================================================
 9:0     waveform start, word address
-20:10   length in words, 1 to 1024 (0 is a bad descriptor)
+20:10   length in words, 1 to 1024 (0 is a bad descriptor, 1025 to 2047
+        are not allowed)
 32:21   gain I, signed 1.11
 44:33   gain Q, signed 1.11
 51:45   next pointer
