@@ -69,9 +69,9 @@ row follow each other from x = 16 um, and each bus of the north row stands
 under the middle of its own channel unless the bus before it pushes it east.
 
 Every output port is driven by a buffer of the top. Each DAC output has a
-BUFx4 in the port band straight below its pin, each ``scan_out`` pin a BUFx4
-at the east end of the spine band, and the west-edge outputs have their
-buffers in the column beside their pins.
+BUFx6f_ASAP7_75t_SL in the port band straight below its pin, each ``scan_out``
+pin a BUFx4 at the east end of the spine band, and the west-edge outputs have
+their buffers in the column beside their pins.
 
 .. include:: integration_pins.rst
 
