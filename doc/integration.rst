@@ -161,7 +161,8 @@ edge of ``cfg_clk_out`` at its pin. ``cfg_clk_out`` stops low while
 ``core_rst_n`` is asserted. A master on this clock freezes with it and resumes
 when it restarts. A transfer in progress is not lost, because the register file
 is not reset by ``core_rst_n``. The master should be reset together with
-``cfg_rst_n``, which abandons any transfer in progress.
+``cfg_rst_n``, which drops the response of any transfer in progress (a
+write whose handshake came before it still takes effect).
 
 The block's Liberty gives ``cfg_clk_out`` an arc from the rising edge of
 ``core_clk``, and relates every AXI4-Lite arc to the rising edge of

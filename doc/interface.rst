@@ -238,13 +238,15 @@ no ``tlast`` on data word ``count``                the ``count`` words  at the n
                                                                         inclusive
 =================================================  ===================  ========================
 
-The port accepts up to one word per ``load_clk`` cycle into a FIFO of 16
-words and deasserts ``tready`` when the FIFO is full. With no channel playing,
-the port accepts a word in every ``load_clk`` cycle. The decoder reads up to
-one word per core cycle and sends each data word to its channel, where it is
+The port accepts up to one word per ``load_clk`` cycle into a FIFO of 16 words
+and deasserts ``tready`` when the FIFO is full. With no channel playing, the
+port accepts a word in every ``load_clk`` cycle. The decoder reads up to one
+word per core cycle and sends each data word to its channel, where it is
 written when the bank or descriptor SRAM is free of playback reads. A packet
 cut by a reset is neither counted nor flagged. Its words that the decoder had
-already sent are written.
+already sent are written. A packet that ends while ``cfg_rst_n`` is asserted,
+or in the first 5 core cycles after it rises, is neither counted nor flagged
+either.
 
 Measurement port
 ================
@@ -310,9 +312,9 @@ starts in one cycle, as soon as the whole write path is empty (LOAD_STATUS bit
 0). The release reaches the channels through pipelines of equal depth, so all
 channels started by one write, or pending together, receive ``ctl_start`` in
 the same core cycle and deliver their first samples in the same cycle. The
-start pointer is the value of CH_START_PTR[k] at the release. With the write
-path empty, the first sample is at the DAC port at most 48 core cycles after
-the write handshake of the CTRL write.
+start pointer is the value of CH_START_PTR[k] when the CTRL write takes
+effect. With the write path empty, the first sample is at the DAC port at most
+48 core cycles after the write handshake of the CTRL write.
 
 At the channel, ``ctl_start`` in cycle *s* gives the start segment's first
 sample at the DAC port in cycle *s* + 20. ``sts_running`` is high from *s* + 2.
@@ -382,8 +384,8 @@ Conflicts
        *b*\ :sub:`Y` + 16 bound
      - The latest decides the successor.
    * - A write of CH_START_PTR[k] while a start of channel k is pending
-     - A write whose handshake precedes the CTRL write is always used. For a
-       write while the start is pending, the order is free.
+     - A write whose handshake precedes that of the CTRL write is used. A
+       later write is used only by a later start.
    * - A write of CH_COND_SEL[k] while channel k is running
      - Results at the port from 4 core cycles after the write handshake on
        use the new selection. For earlier results the order is free.
@@ -431,8 +433,11 @@ When ``cfg_rst_n`` is asserted together with ``core_rst_n``, it must stay low
 for at least 8 core_clk cycles after ``core_rst_n`` rises, because
 ``cfg_clk`` runs only once the core domain is out of reset.
 
-A CTRL write whose handshake comes after ``core_rst_n`` falls acts after the
-reset. One whose handshake came before is cleared with the pending starts.
+After ``core_rst_n`` falls, ``cfg_clk_out`` has at most one more rising edge,
+on the first or second ``core_clk`` edge, and after it rises the first rising
+edge of ``cfg_clk_out`` is on the third ``core_clk`` edge. A CTRL write whose
+handshake comes after ``core_rst_n`` falls acts after the reset. One whose
+handshake came before is cleared with the pending starts.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` is low until both sides of the FIFO are out of reset. The
@@ -477,7 +482,9 @@ asserted. With ``scan_en`` at 0 the block therefore works as in ``func`` with
 ``scan_clk`` as its only clock. Resets, table loads, register accesses and
 playback follow the rules of the sections above, with every cycle count taken
 in ``scan_clk`` cycles, and each reset is held for at least 12 ``scan_clk``
-cycles. In test mode, CTRL is not written while ``core_rst_n`` is asserted.
+cycles. LOAD_STATUS bit 8 then shows a malformed packet recorded 3 or more
+``scan_clk`` cycles before the edge at which the data is taken. In test mode,
+CTRL is not written while ``core_rst_n`` is asserted.
 
 ``test_mode`` changes only while ``scan_clk``, ``core_clk`` and ``load_clk``
 are low. The block returns to ``func`` with all three resets asserted from at
