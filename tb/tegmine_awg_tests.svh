@@ -100,6 +100,104 @@ task automatic write_before_reset(input logic [11:0] addr, input logic [31:0] da
                    reset_name, fall, addr, handshake, axil_aw_cycle));
 endtask
 
+function automatic string edge_name(int offset);
+  if (offset == 0) return "";
+  return $sformatf("%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+endfunction
+
+// A CTRL start of stopped channel ch whose cfg_rst_n falls in core cycle handshake + offset and is
+// held 8 core cycles. The master raises its valids in a high cfg_clk_out cycle, so the handshake
+// comes three core cycles later, and an offset of 0 or less puts the fall ahead of it. response
+// tells whether the master saw bvalid, played the descriptor whose first sample left the DAC port
+// within 48 cycles of the handshake (-1 for none).
+task automatic start_across_cfg_reset(input int ch, input int ptr, input int offset, output bit response,
+                                      output int played);
+  longint raised;
+  longint handshake;
+  longint fall;
+  bit handshake_seen;
+  logic [31:0] sample;
+  string outcome;
+  string when;
+  string seen;
+
+  handshake = -1;
+  fall = -1;
+  handshake_seen = 1'b0;
+  response = 1'b0;
+  played = -1;
+  fork
+    begin
+      logic [1:0] resp;
+      axil_write(REG_CTRL, 32'(1) << ch, 4'hF, resp);
+    end
+
+    // reset at the offset, the master aborted once the handshake is behind it
+    begin
+      wait (s_axil_awvalid && s_axil_wvalid);
+      raised = cycle;
+      if (cfg_clk_out !== 1'b1)
+        fail("bench: CTRL write raised outside a high cfg_clk_out cycle");
+      handshake = raised + 3;
+      while (cycle < handshake + offset) @(negedge core_clk);
+      fall = cycle;
+      cfg_rst_n = 1'b0;
+      fork
+        begin
+          #(6 * core_period);
+          if (!cfg_rst_n && core_rst_n) axil_low_check = 1'b1;
+        end
+      join_none
+      while (cycle <= handshake) @(negedge core_clk);
+      enter_cfg_reset();
+      while (cycle < fall + 8) @(negedge core_clk);
+      leave_cfg_reset();
+    end
+
+    // handshake and response at the port
+    begin
+      wait (handshake >= 0);
+      while (cycle < handshake) @(negedge core_clk);
+      handshake_seen = cfg_clk_out === 1'b0 && s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1;
+      repeat (16) begin
+        @(negedge core_clk);
+        if (s_axil_bvalid === 1'b1) response = 1'b1;
+      end
+    end
+
+    // first sample, named by its descriptor so that the model follows what played
+    begin
+      wait (handshake >= 0);
+      do @(negedge core_clk);
+      while (dac_valid[ch] !== 1'b1 && cycle <= handshake + 48);
+      if (dac_valid[ch] === 1'b1) begin
+        sample = port_sample(dac_data[32 * ch +: 32]);
+        if (sample == first_sample(ch, ptr)) played = ptr;
+        else if (sample == first_sample(ch, 0)) played = 0;
+        else played = 128;
+        chan_ptr[ch] = played == 128 ? ptr : played;
+        found_start(ch, sample);
+      end
+    end
+  join
+
+  if (fall != handshake + offset || axil_aw_cycle != handshake || !handshake_seen)
+    fail($sformatf("bench: cfg_rst_n fell in cycle %0d for offset %0d, CTRL handshake due in %0d (seen %0d, master %0d)",
+                   fall, offset, handshake, handshake_seen, axil_aw_cycle));
+  if (played < 0) outcome = "no start";
+  else if (played == 128) outcome = "started from an unknown descriptor";
+  else outcome = $sformatf("started from descriptor %0d", played);
+  when = $sformatf("handshaking at core edge h, cfg_rst_n falling between h%s and h%s", edge_name(offset - 1),
+                   edge_name(offset));
+  if (response) seen = "bvalid seen";
+  else seen = "no bvalid";
+  $display("bench: CTRL start of channel %0d %s: %s, %s", ch, when, seen, outcome);
+  if (played < 0 && (offset >= 1 || response))
+    fail($sformatf("channel %0d: CTRL start %s, %s, did not act", ch, when, seen));
+  else if (played >= 0 && played != ptr)
+    fail($sformatf("channel %0d: CTRL start %s, %s, expected descriptor %0d", ch, when, outcome, ptr));
+endtask
+
 // workload: sustained play on every channel
 task automatic test_workload();
   int start_ptr;
@@ -444,6 +542,11 @@ task automatic test_resets();
   longint handshake;
   longint first;
   int channel;
+  int pointer;
+  int played;
+  int others;
+  bit response;
+  longint fall;
 
   for (int ch = 0; ch < channels; ch++) begin
     start_ptr = random_program(ch, 0, 16, 0, 8, 24, 20, 0, 0, 1'b0, word_end);
@@ -606,8 +709,8 @@ task automatic test_resets();
   reg_expect(REG_LOAD_STATUS, 32'h0000_0000, 32'h0000_0100, "after a W1C clear just before core_rst_n");
   wait_load_done();
 
-  // CTRL start and stop whose handshakes come one core edge before cfg_rst_n. Descriptor 0 is
-  // the start, because cfg_rst_n clears CH_START_PTR while the start waits for its release.
+  // CTRL start and stop whose handshakes come one core edge before cfg_rst_n. The start plays
+  // descriptor 0, the reset value of CH_START_PTR, so that only the start itself is judged here.
   channel = 1;
   meas_hold = 1'b1;
   wait_cycles(20);
@@ -630,6 +733,77 @@ task automatic test_resets();
       fail($sformatf("channel %0d: dac_valid high again after a stop just before cfg_rst_n", channel));
   end
   reg_expect(REG_RUNNING, 0, all_mask, "after a stop just before cfg_rst_n");
+
+  // one-segment programs for starts across resets, each ending in code 3
+  pointer = 112;
+  put_desc(channel, 0, 944, 24, 3, 0, 0);
+  put_desc(channel, pointer, 976, 24, 3, 0, 0);
+  put_desc(channel, pointer + 2, 1000, 8, 0, pointer + 2, pointer + 2);
+  put_wave_tagged(channel, 944, 64);
+  load_range(channel, 1'b1, 0, 1);
+  load_range(channel, 1'b1, pointer, 3);
+  load_range(channel, 1'b0, 944, 64);
+  wait_load_done();
+  if (first_sample(channel, pointer) == first_sample(channel, 0))
+    fail("bench: descriptors 0 and 112 begin with the same sample");
+
+  // the start descriptor written before a start survives the cfg_rst_n that follows it
+  set_start_ptr(channel, pointer);
+  start_across_cfg_reset(channel, pointer, 1, response, played);
+  wait_stopped(1 << channel);
+  reg_expect(reg_start_ptr(channel), 0, '1, "cleared by the cfg_rst_n after the start");
+
+  // cfg_rst_n from three core cycles before the handshake to eight after it, with two
+  // channels playing
+  others = 32'h9;
+  start_and_wait(others);
+  for (int offset = -3; offset <= 8; offset++) begin
+    set_start_ptr(channel, pointer);
+    start_across_cfg_reset(channel, pointer, offset, response, played);
+    wait_stopped(1 << channel);
+    reg_expect(REG_RUNNING, others, all_mask, $sformatf("after a start with cfg_rst_n at offset %0d", offset));
+    reg_expect(REG_PENDING, 0, all_mask, $sformatf("after a start with cfg_rst_n at offset %0d", offset));
+  end
+  stop_channels(others);
+
+  // A core reset after a start that has ended replays nothing. Two rounds ending in code 3
+  // leave an odd and an even count of CTRL writes, the third ends with a stop write.
+  for (int round = 0; round < 3; round++) begin
+    set_start_ptr(channel, round == 2 ? pointer + 2 : pointer);
+    start_and_wait(1 << channel);
+    if (round == 2) begin
+      wait_cycles(40);
+      stop_channels(1 << channel);
+    end
+    wait_stopped(1 << channel);
+    reg_expect(REG_RUNNING, 0, all_mask, "before core_rst_n");
+    reg_expect(REG_PENDING, 0, all_mask, "before core_rst_n");
+    enter_core_reset();
+    fall = cycle;
+    repeat (13) @(negedge core_clk);
+    leave_core_reset();
+    if (cycle != fall + 13)
+      fail($sformatf("bench: core_rst_n held %0d core cycles, not 13", cycle - fall));
+    fork
+      begin
+        longint replayed;
+        replayed = -1;
+        repeat (200) begin
+          @(negedge core_clk);
+          if (dac_valid[channel] !== 1'b0 && replayed < 0) replayed = cycle;
+        end
+        if (replayed >= 0)
+          fail($sformatf("channel %0d: playing %0d core cycles after core_rst_n rose, with no start since",
+                         channel, replayed - fall - 13));
+      end
+      begin
+        reg_expect(REG_PENDING, 0, all_mask, "after core_rst_n with no start pending");
+        reg_expect(REG_RUNNING, 0, all_mask, "after core_rst_n with no start pending");
+      end
+    join
+    reg_expect(REG_PENDING, 0, all_mask, "200 cycles after core_rst_n");
+  end
+
   meas_hold = 1'b0;
   check_status();
 endtask
@@ -1007,6 +1181,73 @@ task automatic scan_axil_write(input logic [11:0] addr, input logic [31:0] data)
   s_axil_bready = 1'b0;
 endtask
 
+// a W1C clear of the malformed flag, read back by a read that handshakes one scan_clk cycle later
+task automatic scan_clear_then_read();
+  int step;
+  int write_at;
+  int read_at;
+  bit write_done;
+  bit read_done;
+  logic [1:0] write_resp;
+  logic [1:0] read_resp;
+  logic [31:0] data;
+
+  step = 0;
+  write_at = -1;
+  read_at = -1;
+  write_done = 1'b0;
+  read_done = 1'b0;
+  s_axil_awaddr = REG_LOAD_STATUS;
+  s_axil_wdata = 32'h0000_0100;
+  s_axil_wstrb = 4'b0010;
+  s_axil_awvalid = 1'b1;
+  s_axil_wvalid = 1'b1;
+  s_axil_bready = 1'b1;
+  s_axil_rready = 1'b1;
+  while (step < 16 && !(write_done && read_done)) begin
+    @(negedge scan_clk);
+    step++;
+    if (write_at == step) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+    end
+    if (read_at == step) s_axil_arvalid = 1'b0;
+
+    // the read is asked for as the write is accepted, so it handshakes one edge later
+    if (write_at < 0 && s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
+      write_at = step + 1;
+      s_axil_araddr = REG_LOAD_STATUS;
+      s_axil_arvalid = 1'b1;
+    end else if (read_at < 0 && s_axil_arvalid && s_axil_arready === 1'b1) begin
+      read_at = step + 1;
+    end
+    if (!write_done && s_axil_bvalid === 1'b1) begin
+      write_done = 1'b1;
+      write_resp = s_axil_bresp;
+    end
+    if (!read_done && s_axil_rvalid === 1'b1) begin
+      read_done = 1'b1;
+      read_resp = s_axil_rresp;
+      data = s_axil_rdata;
+    end
+  end
+  @(negedge scan_clk);
+  s_axil_awvalid = 1'b0;
+  s_axil_wvalid = 1'b0;
+  s_axil_arvalid = 1'b0;
+  s_axil_bready = 1'b0;
+  s_axil_rready = 1'b0;
+
+  if (!write_done || !read_done || write_at < 0 || read_at != write_at + 1)
+    fail($sformatf("test mode: W1C of LOAD_STATUS handshook in scan_clk cycle %0d and the read in %0d, responses %0d%0d",
+                   write_at, read_at, write_done, read_done));
+  else if (write_resp !== 2'b00 || read_resp !== 2'b00)
+    fail($sformatf("test mode: W1C of LOAD_STATUS and the read after it: responses %0d and %0d, expected OKAY",
+                   write_resp, read_resp));
+  else if (data[8] !== 1'b0)
+    fail($sformatf("test mode: read of LOAD_STATUS one cfg edge after the W1C handshake: 0x%08h, bit 8 still set", data));
+endtask
+
 // Test mode with scan_en at 0, every clock root on scan_clk. load_clk is held high throughout,
 // because a root that still passed it would then stand high and stop the load side.
 task automatic test_mode_load();
@@ -1083,6 +1324,22 @@ task automatic test_mode_load();
   end while (data[0] !== 1'b1 && waited < 8);
   if ((data & 32'hFFFF_0107) !== 32'h0002_0007)
     fail($sformatf("test mode: LOAD_STATUS 0x%08h after two packets, expected 0x00020007", data));
+
+  // a header with tlast, then the flag cleared and read back at once
+  words.delete();
+  words.push_back({1'b1, packet_header(ch, 1'b0, 500, 8)});
+  scan_stream(words);
+  waited = 0;
+  do begin
+    scan_axil_read(REG_LOAD_STATUS, data);
+    waited++;
+  end while ((data & 32'h0000_0107) !== 32'h0000_0107 && waited < 8);
+  if ((data & 32'hFFFF_0107) !== 32'h0002_0107)
+    fail($sformatf("test mode: LOAD_STATUS 0x%08h after a header with tlast, expected 0x00020107", data));
+  scan_clear_then_read();
+  scan_axil_read(REG_LOAD_STATUS, data);
+  if ((data & 32'hFFFF_0107) !== 32'h0002_0007)
+    fail($sformatf("test mode: LOAD_STATUS 0x%08h after the W1C clear, expected 0x00020007", data));
 
   // the stop segment plays from CH_START_PTR, which cfg_rst_n cleared
   scan_axil_write(REG_CTRL, 32'(1) << ch);
