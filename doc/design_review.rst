@@ -293,3 +293,114 @@ and the mirrored north row, and found these three faults.
        cell. The ECO record lists them, and the stage checks that each
        inverter's output had the port buffer as its only load.
      - ``make equiv-eco``; sign-off's equiv, frozen and lvs of the channel
+
+Release 1.7
+===========
+
+The change to the requests that cross from the register file into the core
+domain (the CTRL start and stop, and the LOAD_STATUS malformed flag) was
+reviewed in the same way after its first form had been written. The reviewer
+was given the requirements, the specification and the interface
+specification, and not the RTL, testbench or runs. The cases were worked core
+edge by core edge: each reset falling and rising at each offset around a CTRL
+write, a W1C write, the end of a malformed packet and a register read,
+power-up at the minimum reset lengths, test mode, and the crossing's timing at
+SS and FF. The design was changed for C2 to C4 before the layout of release
+1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A channel is started by a CTRL write and later stops at a code 3
+       boundary, and ``core_rst_n`` then falls. If the start control's copy
+       of the request toggle were reset with it, the copy would differ from
+       the toggle after the reset and the start would be replayed. The
+       specification did not say what the copy does.
+     - high
+     - None needed in the design, whose copy follows the toggle through a
+       core reset. The specification now says so.
+     - ``test=resets``: a channel started and stopped, then 13 cycles of
+       ``core_rst_n``, stays stopped with PENDING at 0 (the check fails on a
+       copy of the RTL whose toggle copy is reset)
+   * - C2
+     - A CTRL start whose handshake comes one core cycle before
+       ``cfg_rst_n`` falls acts, but CH_START_PTR is cleared by the reset
+       before the release reads it, so the channel starts from descriptor 0.
+     - medium
+     - The start control takes the channel's CH_START_PTR with the request.
+       The interface specification gives the start pointer as the value
+       when the start control takes the request.
+     - ``test=resets``: a start one core edge before ``cfg_rst_n`` plays
+       descriptor 112, written before the CTRL write
+   * - C3
+     - ``cfg_rst_n`` falls between core edges h−2 and h−1, and a CTRL start
+       handshakes at h. The register file, not yet in reset, applies the
+       write at h+2 and raises ``bvalid``, but the core copy of
+       ``cfg_rst_n``, then two core flops behind its synchronizer, already
+       masks the request at h+3. The write is answered OKAY and the start is
+       lost. In test mode the reset's own toggle of the request register is
+       taken, but it carries no start or stop bit.
+     - medium
+     - The core copy passes three core flops after its synchronizer and
+       falls on the fifth core edge, one edge after the last request that
+       the register file can make before its reset acts. The specification
+       states that the reset clears the toggle and the bits on one edge.
+     - ``test=resets``: a CTRL start with ``cfg_rst_n`` falling 3 core
+       cycles before to 8 after the handshake acts wherever the handshake
+       came first or ``bvalid`` was seen
+   * - C4
+     - In test mode every ``scan_clk`` edge is a cfg edge, so the malformed
+       report, loaded every other cycle, was taken by two cfg edges. A
+       packet recorded two cycles before a W1C write took effect set the
+       flag again after the clear.
+     - medium
+     - ``cfg_high`` is held at 1 in test mode, so the report and the other
+       copies read by the cfg domain load in every cycle there.
+     - The test mode phase of ``test=loads``: a W1C clear read one
+       ``scan_clk`` cycle later reads 0. A packet recorded two cycles before
+       the clear is not driven from the ports, so that case rests on the
+       reasoning above
+   * - C5
+     - The packet count is reset through the core copy of ``cfg_rst_n`` and
+       the flag in the register file, so a read during the reset's entry
+       could show the count cleared and the flag still set, and at the
+       release a malformed packet could be reported to a register file still
+       in reset while a good packet in the same cycle was counted.
+     - medium
+     - With the core copy on the fifth edge (C3) the count and the report
+       leave and enter reset on or after the register file's edges. The
+       interface specification gives the window in which a packet is
+       neither counted nor flagged.
+     - Reasoning in the specification's *Clocks*; no bench check
+   * - C6
+     - The interface specification said that ``cfg_clk_out`` stops low while
+       ``core_rst_n`` is asserted, but it gives one more rising edge after
+       the fall, and the W1C clear before a core reset depends on that edge.
+     - medium
+     - The specification and the interface specification give the last
+       rising edge after the fall and the first after the rise.
+     - ``test=resets`` (the W1C clear one core edge before ``core_rst_n``)
+   * - C7
+     - The specification's margin of the ``cfg_clk`` tree under its 450 ps
+       limit was that of an earlier tree.
+     - low
+     - The figure is taken from release 1.7's run.
+     - Run release-1.7
+   * - C8
+     - Wording: "the write's own edge" could be read as the handshake edge,
+       "two cfg edges" is the third edge at which the register file's
+       registers reset, and the reset table had ``core_rst_n`` and
+       ``load_rst_n`` reset the decoder, which holds the packet count that
+       both keep.
+     - low
+     - The specification names the cfg edge after the handshake, gives the
+       register file's reset edge and says that neither reset reaches the
+       count or the report.
+     - None needed
