@@ -190,12 +190,23 @@ with_output_to_variable net_report [list report_net -digits 3 [get_full_name $di
 if {![regexp {Pin capacitance:\s+(\S+)} $net_report -> pin_cap] || ![regexp {Wire capacitance:\s+(\S+)} $net_report -> wire_cap]} {
   error "no capacitance in the report of [get_full_name $divider_net]"
 }
+# the wire is one value, which the timer may print as a range of two equal ones
+foreach name {wire_cap} {
+  if {[regexp {^([0-9.]+)-([0-9.]+)$} [set $name] -> low high]} {
+    if {$low != $high} { error "$name of [get_full_name $divider_net] is a range, $low to $high" }
+    set $name $low
+  }
+}
 puts $result [list divider_net [get_full_name $divider_net] wire $wire_cap pins $pin_cap \
   fall_slew [format %.1f [get_property $divider_output slew_min_fall]] [format %.1f [get_property $divider_output slew_max_fall]]]
 
 # The worst hold path from cfg_clk into the units, and the start pointer path that the hold classes follow.
 set core_data [get_pins -of_objects [get_cells -of_objects $core_pins] -filter "direction == input && name == D"]
-set start_pointer [get_pins {u_start_ctl.ctl_start_ptr[6]$_DFF_P_/D}]
+set start_cells [get_cells -quiet {u_start_ctl.ctl_start_ptr[6]* u_start_ctl.g_start_ptr[0].pointer[6]*}]
+set start_pointer [get_pins -quiet -of_objects $start_cells -filter "direction == input && name == D"]
+if {[llength $start_pointer] != 1} {
+  error "[llength $start_pointer] start pointer registers of channel 0, bit 6, where one is expected"
+}
 file delete $::env(TRACE_REPORT)
 foreach {label ends} [list worst $core_data start_pointer $start_pointer] {
   set paths [find_timing_paths -path_delay min -from $cfg_clock -to $ends -group_path_count 1]
