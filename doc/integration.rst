@@ -11,14 +11,14 @@ ports, registers and their behaviour are specified in *Tegmine-AWG
 interface*, and the floorplan, clocking and power grid in the Tegmine-AWG
 specification.
 
-Both levels give SIGNOFF PASS in release 1.5, with the items listed under
-*Open items* still open. Release 1.6 changes only the DAC format, by a
-metal-only ECO inside the channel, and its hand-off views are built from the
-ECO's layouts. Figures come from the routed layouts of release 1.5 (the design
-of commit 1166589), read by the make target named with each figure, and each
-table names the run and make target that wrote it. The tables written again
-from release 1.6's layouts and views (run release-1.6b) were equal to these. SRAM timing rests on the typical-only
-view of the macros, so every timing figure is an estimate.
+Both levels give SIGNOFF PASS in release 1.7, with the items listed under
+*Open items* still open. Release 1.7 is laid out from its own RTL (commit
+0e33a9a), which includes the offset-binary DAC format first made as release
+1.6's ECO, so no ECO is applied and its hand-off views come from the release
+flow's layouts. Figures come from run release-1.7, the sign-off of a clean
+checkout of that commit, read by the make target named with each figure, and
+each table names the run and make target that wrote it. SRAM timing rests on
+the typical-only view of the macros, so every timing figure is an estimate.
 
 Outline and notch
 =================
@@ -101,9 +101,9 @@ scripted trunk buffer (BUFx24 SLVT) beside the mux, which drives the spine band
 to the middle of the two channel rows. Below the trunk the tree builder makes
 the branches to the six channel clock pins and the leaf trees of the top's own
 registers, balanced to the channels' registers. In the routed layout the top
-takes about 160 to 180 ps at SS from the pin to the root buffer behind a
-channel's clock pin (flat timing of release 1.5, latest rising arrival), and
-the rest of the insertion lies inside the channel.
+takes about 147 to 157 ps at SS from the pin to the input of the root buffer
+behind a channel's clock pin (flat timing of run release-1.7, latest rising
+arrival), and the rest of the insertion lies inside the channel.
 
 The divider's clock mux takes the output of the ``core_clk`` mux, ahead of the
 trunk buffer, and cfg_clk has a tree of its own below the cfg mux, balanced to
@@ -111,7 +111,7 @@ the core registers. ``load_clk`` has its own tree from its pin, with no
 padding, and a BUFx12f at the root of each gated branch. In shift mode the cfg, load and divider muxes take ``scan_clk`` from
 nodes of the core tree, each through a few SLVT stages, so that their
 registers share cells and wire with the core registers. ``scan_clk`` skew over
-all registers is 35, 31 and 30 ps at SS, TT and FF.
+all registers is 37, 36 and 37 ps at SS, TT and FF.
 
 Insertion at the pins
 ---------------------
@@ -129,14 +129,14 @@ SDC, which counts the driving cell at the pin.
 .. include:: integration_clocks.rst
 
 With the functional SDC's driving cell at the pin, flat timing
-(``make flat-timing``) reads 3 to 18 ps more at SS than the table:
+(``make flat-timing``) reads 3 to 15 ps more at SS than the table:
 
 ============  ===================  ==========  =====================
 Clock         Insertion, SS (ps)   Skew (ps)   Limit, insertion (ps)
 ============  ===================  ==========  =====================
-``core_clk``  349.5                34.7        380
-cfg_clk       356.8                 7.2        450
-``load_clk``  166.0                 8.0        380
+``core_clk``  333.6                31.4        380
+cfg_clk       365.5                 5.4        450
+``load_clk``  163.9                 6.0        380
 ============  ===================  ==========  =====================
 
 The specification's limits are those of the last column, with 60 ps of skew in
@@ -149,7 +149,7 @@ The forwarded cfg_clk_out
 
 ``cfg_clk_out`` is ``core_clk`` divided by two. Each of its edges follows a
 rising edge of ``core_clk`` at the block's pin by the delay given in the second
-table above (363.2 to 450.0 ps at SS), so its rising edges fall on every other
+table above (365.0 to 451.1 ps at SS), so its rising edges fall on every other
 edge of ``core_clk``. It is taken from the cfg leaf whose registers' mean
 arrival is nearest the mean of all cfg registers, so it reaches its pin at
 about the time cfg_clk reaches the register file's registers (the cfg_clk
@@ -221,7 +221,7 @@ The SDC gives the timer the mean arrival as one reference register, whose
 clock the timers take at different points: sign-off's timer at its late
 arrival, the layout tool's at its early arrival with credit for the clock path
 it shares with the launch. At SS the worst DAC output meets its budget by
-+58.3 ps in the first reading, +29.4 ps in the second and +35.4 ps against the
++52.0 ps in the first reading, +25.9 ps in the second and +32.3 ps against the
 mean arrival itself, on sign-off's parasitics (``make dac-reference``).
 
 The same ports are given below as windows at the block's clock pins, from flat
@@ -277,18 +277,18 @@ The block uses M1 to M7 for signals and M1 to M9 for its grid. The static IR
 limit of 3% per rail is measured from the pads, with three points on each M9
 strap under a pad (at the pad's centre and 6 um either side) as the sources,
 and is shared as 2% in the top level and 1% in the channels. The project's IR
-script (``make ir`` on the routed layouts of release 1.5) measured:
+script (``make ir`` in run release-1.7) measured:
 
 =====  ==========  ===========  ============  ======
 Rail   Channel     Top level    Both levels   Limit
 =====  ==========  ===========  ============  ======
-VDD    0.64%       1.32%        1.96%         3%
-VSS    0.64%       1.79%        2.43%         3%
+VDD    0.66%       1.44%        2.11%         3%
+VSS    0.72%       1.83%        2.54%         3%
 =====  ==========  ===========  ============  ======
 
 These figures take 1.5 mW for each 256x64 SRAM and 0.8 mW for each 128x64
 SRAM, and every signal pin of the logic switching 0.2 times a ``core_clk``
-cycle, which gives 29.8 mW a channel and 189 mW for the block at TT and
+cycle, which gives 29.4 mW a channel and 187 mW for the block at TT and
 0.70 V. The drop in the package, bumps and the chip's own grid above the pads
 is not part of these figures and must be budgeted by the chip.
 
@@ -310,8 +310,8 @@ from the mean arrival of ``scan_clk`` at the registers. ``scan_en`` has its own
 buffer tree.
 
 Shift mode meets setup and hold at every corner. Sign-off of the top gives
-+42.8, +25.7 and +16.3 ps of hold at SS, TT and FF, and flat timing of both
-levels +32.1, +17.5 and +9.3 ps (``make flat-timing``, ``make hold-tt``).
++40.2, +21.6 and +8.0 ps of hold at SS, TT and FF, and flat timing of both
+levels +29.6, +16.7 and +8.5 ps (``make flat-timing``, ``make hold-tt``).
 
 The chains contain lockup latches where they pass from the load_clk slice of
 the top's segment to its cfg_clk slice and on to core_clk, and at each
@@ -329,9 +329,9 @@ flat timing (*Timing views of the top* in the run records). It takes the
 routed layouts from the folders ``HANDOFF_TOP`` and ``HANDOFF_CHANNEL``, each
 holding ``final.{odb,def,gds,v,spef}`` and, for the channel, its views under
 ``views/``. They default to the release flow's ``build/tegmine_awg`` and
-``build/awg_channel``. An ECO's views are built by giving its folders, as in
-``make handoff HANDOFF_TOP=build/eco/tegmine_awg
-HANDOFF_CHANNEL=build/eco/awg_channel``.
+``build/awg_channel``, from which release 1.7's views are built. An ECO's
+views are built by giving its folders, as in ``make handoff
+HANDOFF_TOP=build/eco/tegmine_awg HANDOFF_CHANNEL=build/eco/awg_channel``.
 
 ===================================  ===============================================  ==========================
 View                                 Content                                          Target
@@ -449,8 +449,8 @@ boundary. It must cover three sources of error:
 * On a path through a channel (``dac_*``, ``scan_out``), the correcting
   session sees the channel by its Liberty, written by the router's timer,
   where flat timing sees its netlist and SPEF. The difference is that of the
-  channel's views against its own layout. On release 1.5 it was at most
-  0.4 ps on the DAC buses and 2.3 ps on ``scan_out``, whose path leaves the
+  channel's views against its own layout. In run release-1.7 it was at most
+  0.4 ps on the DAC buses and 2.2 ps on ``scan_out``, whose path leaves the
   channel through its exit lockup latch.
 
 A change that moves an arc further than this, such as a channel view with a
@@ -465,5 +465,5 @@ This item stands in ``signoff/pending`` with its figure.
   the 33 measurement pins, because it models the notch as an obstruction on
   every layer. A pin on the die's outer edge gives none. ``make notch-drc``
   runs the kit's deck on a clip around the 33 pins and stands in for the
-  router there. It finds no metal or via marker on release 1.5. The
+  router there. It finds no metal or via marker in run release-1.7. The
   earlier fault of M7 straps below the die is fixed.

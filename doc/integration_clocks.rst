@@ -1,4 +1,4 @@
-.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run 1166589
+.. Written by scripts/clock_table.tcl from the top's Liberty views and the flat timing of run release-1.7
    (make clock-table). Do not edit.
 
 .. list-table::
@@ -13,88 +13,88 @@
      - Flat skew (ps)
    * - core_clk
      - SS
-     - 46.9
-     - 344.8
-     - 29012
-     - 345.2
-     - 34.7
+     - 51.7
+     - 330.0
+     - 29014
+     - 330.1
+     - 31.4
    * - cfg_clk
      - SS
-     - 295.8
-     - 354.0
+     - 304.8
+     - 363.7
      - 171
-     - 352.4
-     - 7.2
+     - 362.0
+     - 5.4
    * - load_clk
      - SS
-     - 111.8
-     - 148.2
+     - 112.2
+     - 148.9
      - 1134
-     - 148.6
-     - 8.0
+     - 149.4
+     - 6.0
    * - scan_clk (shift)
      - SS
      - none
      - none
-     - 30318
-     - 349.0
-     - 34.7
+     - 30320
+     - 331.8
+     - 36.8
    * - core_clk
      - TT
-     - 35.4
-     - 273.9
-     - 29012
-     - 274.0
-     - 31.1
-   * - cfg_clk
-     - TT
-     - 213.9
-     - 256.8
-     - 171
-     - 255.4
-     - 5.8
-   * - load_clk
-     - TT
-     - 86.0
-     - 113.9
-     - 1134
-     - 114.1
-     - 6.9
-   * - scan_clk (shift)
-     - TT
-     - none
-     - none
-     - 30318
-     - 275.1
-     - 31.1
-   * - core_clk
-     - FF
+     - 38.5
+     - 261.8
+     - 29014
+     - 261.7
      - 28.9
-     - 237.9
-     - 29012
-     - 238.0
-     - 29.9
+   * - cfg_clk
+     - TT
+     - 219.9
+     - 262.4
+     - 171
+     - 260.8
+     - 4.3
+   * - load_clk
+     - TT
+     - 86.3
+     - 114.2
+     - 1134
+     - 114.5
+     - 5.4
+   * - scan_clk (shift)
+     - TT
+     - none
+     - none
+     - 30320
+     - 262.4
+     - 36.3
+   * - core_clk
+     - FF
+     - 31.1
+     - 226.9
+     - 29014
+     - 226.9
+     - 28.7
    * - cfg_clk
      - FF
-     - 166.4
-     - 201.3
+     - 170.3
+     - 203.9
      - 171
-     - 199.9
-     - 5.3
+     - 202.5
+     - 3.8
    * - load_clk
      - FF
-     - 72.2
-     - 95.8
+     - 72.4
+     - 96.8
      - 1134
-     - 96.0
-     - 6.7
+     - 97.0
+     - 5.9
    * - scan_clk (shift)
      - FF
      - none
      - none
-     - 30318
-     - 238.3
-     - 29.9
+     - 30320
+     - 227.0
+     - 37.3
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +105,17 @@
      - Falling edge, earliest (ps)
      - Falling edge, latest (ps)
    * - SS
-     - 363.2
-     - 418.8
-     - 387.1
-     - 450.0
+     - 365.0
+     - 420.5
+     - 389.2
+     - 451.1
    * - TT
-     - 265.7
-     - 305.9
-     - 275.6
-     - 320.4
+     - 264.1
+     - 303.7
+     - 272.9
+     - 316.6
    * - FF
-     - 208.3
-     - 239.9
-     - 212.9
-     - 247.7
+     - 205.3
+     - 236.0
+     - 208.0
+     - 241.6

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the routed DEF of run 1166589 (make pin-table). Do not edit.
+.. Written by scripts/pin_table.tcl from the routed DEF of run release-1.7 (make pin-table). Do not edit.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-.. Written by scripts/port_table.tcl from the flat port timing of run aaf9829 (make port-table).
+.. Written by scripts/port_table.tcl from the flat port timing of run release-1.7 (make port-table).
    Do not edit.
 
 .. list-table::
@@ -12,90 +12,90 @@
    * - Measurement bus
      - SS
      - core_clk
-     - 36.9
-     - 213.0
+     - 22.6
+     - 175.6
    * - AXI4-Lite inputs
      - SS
      - cfg_clk_out
-     - -283.3
-     - -157.1
+     - -248.7
+     - -121.6
    * - AXI4-Stream inputs
      - SS
      - load_clk
-     - -112.4
-     - 24.1
+     - -69.9
+     - 63.9
    * - DAC buses
      - SS
      - core_clk
-     - 642.6
-     - 420.3
+     - 607.6
+     - 391.6
    * - AXI4-Lite outputs
      - SS
      - cfg_clk_out
-     - 214.1
-     - 79.0
+     - 231.6
+     - 87.3
    * - AXI4-Stream ready
      - SS
      - load_clk
-     - 285.1
-     - 233.0
+     - 316.9
+     - 253.7
    * - Measurement bus
      - TT
      - core_clk
-     - 60.9
-     - 178.3
+     - 48.1
+     - 149.0
    * - AXI4-Lite inputs
      - TT
      - cfg_clk_out
-     - -194.6
-     - -112.8
+     - -169.1
+     - -85.0
    * - AXI4-Stream inputs
      - TT
      - load_clk
-     - -60.9
-     - 33.0
+     - -34.7
+     - 55.9
    * - DAC buses
      - TT
      - core_clk
-     - 502.0
-     - 322.7
+     - 471.4
+     - 297.4
    * - AXI4-Lite outputs
      - TT
      - cfg_clk_out
-     - 135.8
-     - 47.2
+     - 149.2
+     - 53.8
    * - AXI4-Stream ready
      - TT
      - load_clk
-     - 208.7
-     - 173.7
+     - 224.4
+     - 184.3
    * - Measurement bus
      - FF
      - core_clk
-     - 76.9
-     - 165.3
+     - 61.2
+     - 139.1
    * - AXI4-Lite inputs
      - FF
      - cfg_clk_out
-     - -147.8
-     - -83.4
+     - -128.0
+     - -62.6
    * - AXI4-Stream inputs
      - FF
      - load_clk
-     - -33.4
-     - 40.2
+     - -17.1
+     - 54.8
    * - DAC buses
      - FF
      - core_clk
-     - 426.8
-     - 270.5
+     - 397.3
+     - 246.6
    * - AXI4-Lite outputs
      - FF
      - cfg_clk_out
-     - 92.1
-     - 29.3
+     - 104.0
+     - 34.8
    * - AXI4-Stream ready
      - FF
      - load_clk
-     - 167.2
-     - 140.9
+     - 174.1
+     - 145.5

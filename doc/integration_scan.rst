@@ -1,4 +1,4 @@
-.. Written by scripts/scan_table.tcl from the stitching reports of run 1166589 (make scan-table).
+.. Written by scripts/scan_table.tcl from the stitching reports of run release-1.7 (make scan-table).
    Do not edit.
 
 .. list-table::
@@ -23,23 +23,23 @@
      - 6
      - 1895
    * - 2
-     - 142
+     - 143
      - 2
      - 292
      - 6
-     - 1894
+     - 1895
    * - 3
-     - 142
+     - 141
      - 2
      - 292
      - 6
-     - 1894
+     - 1893
    * - 4
-     - 142
+     - 143
      - 2
      - 292
      - 6
-     - 1894
+     - 1895
    * - 5
      - 143
      - 2
@@ -77,23 +77,23 @@
      - 6
      - 1895
    * - 11
-     - 142
+     - 143
      - 2
      - 292
      - 6
-     - 1894
+     - 1895
    * - 12
-     - 142
+     - 141
      - 2
      - 292
      - 6
-     - 1894
+     - 1893
    * - 13
-     - 142
+     - 143
      - 2
      - 292
      - 6
-     - 1894
+     - 1895
    * - 14
      - 143
      - 2

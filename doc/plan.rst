@@ -731,8 +731,9 @@ trunk buffer beside the mux drives the clock along the spine band to the middle 
 channel clock pins, which face the band in both rows, and the leaf trees of the top's own core
 registers, balanced to the channels' registers by the channels' timing views.
 
-The insertion at SS splits as about 140 to 160 ps from the pin to a channel's clock pin and about
-170 to 185 ps inside the channel. Flat, it is 326, 261 and 228 ps at SS, TT and FF against 380 ps.
+In release 1.7 the insertion at SS splits as about 147 to 157 ps from the pin to a channel's clock pin
+and about 176 ps inside the channel. Flat, it is 333.6, 264.0 and 228.5 ps at SS, TT and FF against
+380 ps.
 In a single row of six channels the top's part was 250 to 265 ps, set by about 450 um of wire from the
 west pin to the farthest channel pins, and four trunk and tree structures could not bring it under
 380 ps at SS (see ``runs/clock_tree.rst``).
@@ -852,8 +853,9 @@ Clock insertion
 The insertion limit of 380 ps at SS is split as 220 ps from the pin to the
 channel clock pin (mux, trunk of about 256 um, three levels of tree) and
 150 ps inside the channel (about 116 um and the clock gate). The sum of 370 ps
-leaves 10 ps. ``cfg_clk`` lands within about 5 ps of the core registers at SS,
-about 80 ps under its 450 ps limit, and 35 ps ahead of them at FF.
+leaves 10 ps. In release 1.7 ``cfg_clk`` lands at SS about 85 ps under its
+450 ps limit (365.5 ps flat), and *Clock tree* gives where it lands against
+the core registers.
 
 Hold-fix budget
 ---------------
