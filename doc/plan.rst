@@ -749,10 +749,11 @@ functional mode, and the cfg tree starts at the cfg mux. The builder makes the c
 as two nets, each balanced only within itself, so the two meet only where the tap is chosen, by the flat
 insertion at SS. The divider's output also feeds its own next state and stays one net without a tree.
 Its register's QN is also the scan hop of chain 15 into channel 0, about 100 um of wire, which slows the
-divider's edge more at SS than at FF. In release 1.5 the cfg registers therefore land 5 ps after the core
-registers at SS and 35 ps before them at FF, so the paths from ``cfg_clk`` into ``core_clk``, not the
-reverse, are the hold-critical crossings at FF and carry the crossing hold cells (see
-``runs/hold_class_trace.rst``). The lockup latches between the cfg and core parts of the chains run on
+divider's edge more at SS than at FF. In release 1.7 the hop adds 86 ps at SS and 41 ps at FF, and the
+cfg registers land 55 ps after the core registers of the start control and the condition unit at SS and
+1 ps before them at FF (``make cfg-clock-trace``, run release-1.7, derates at 1.0). Without the hop's
+wire they would land 31 ps and 43 ps before them. The worst hold path from ``cfg_clk`` into those units
+has 41 ps of slack at FF (``runs/hold_class_trace.rst`` traces the same figures in release 1.5). The lockup latches between the cfg and core parts of the chains run on
 cfg_clk and stand beside the last cfg flop of their chain, so the cfg tree stays in the west column
 with four levels. ``cfg_clk_out`` is taken from the cfg leaf whose registers' mean arrival is nearest
 that of all cfg registers. ``load_clk`` has its own tree from its pin, built first, with no padding, so

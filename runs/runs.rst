@@ -89,6 +89,9 @@ drc-seeds              final       n/a          n/a       n/a         n/a       
 release-1.6            13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
 release-1.6b           13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
 release-1.6c           13_eco      +46.5 (so)   0         +16.3 (so)  none      66         1,506
+release-1.7a           12_final    +16.5        0         +16.2       not read  66         not read
+release-1.7b           12_final    +52.3 (so)   0         +8.0 (so)   5 edges   66         1,491
+release-1.7            12_final    +52.3 (so)   0         +8.0 (so)   5 edges   66         1,491
 =====================  ==========  ===========  ========  ==========  ========  =========  ==========
 
 Rows marked (so) are the sign-off command's figures; the others are the flow's own extraction. Hold marked
@@ -163,14 +166,21 @@ four configurations), in 55.3 minutes with ``make handoff`` after it (9.4 minute
 release-1.6's. release-1.6c is the same from a clean checkout of commit ee81499, whose frozen checks start
 from release 1.5's layouts written again as OpenROAD databases: SIGNOFF PASS at all four configurations
 (the top's ECO with 0 cells added, removed, moved or resized and 0 nets rerouted), every own check passing,
-in 65.3 minutes with ``make handoff`` after it (10.5 minutes). Its summaries are in ``runs/signoff/``.
+in 65.3 minutes with ``make handoff`` after it (10.5 minutes).
+release-1.7a, release-1.7b and release-1.7 are the layouts of release 1.7, from its RTL at both levels
+(``runs/release_1.7.rst``). Their rows give the top; the overflow is that of global routing, five gcell
+edges one track over, which detailed routing closed. release-1.7 is ``make signoff`` from a clean
+checkout of commit 0e33a9a in the project's workspace (SIGNOFF PASS at both levels, every own check
+passing, 51.6 minutes), and its summaries are in ``runs/signoff/`` (release 1.6's ECO summaries stay
+there as ``*-eco.txt``).
 
 Records: ``runs/first_placement.rst``, ``runs/first_route.rst``, ``runs/channel_clock.rst``,
 ``runs/shift_hold.rst``, ``runs/hold_share.rst``, ``runs/hold_tt.rst``, ``runs/handoff.rst``,
 ``runs/outline_ports.rst``, ``runs/route_drc.rst``, ``runs/mutants.rst``, ``runs/clock_tree.rst``,
 ``runs/ir_drop.rst``, ``runs/flat_sta.rst``, ``runs/release_1.2.rst``, ``runs/release_1.3.rst``, ``runs/route_wns.rst``,
 ``runs/release_1.4.rst``, ``runs/dont_use.rst``, ``runs/scan_leg.rst``, ``runs/release_1.5.rst``,
-``runs/hold_class_trace.rst``, ``runs/eco_offset_binary.rst``, ``runs/drc_windows.rst``.
+``runs/hold_class_trace.rst``, ``runs/eco_offset_binary.rst``, ``runs/drc_windows.rst``,
+``runs/release_1.7.rst``.
 
 The rows channel-ir-grid and top-ir-pads are the layouts of commit 4d43a0f, on which ``make ir`` passes
 (both levels 2.04% on VDD and 2.40% on VSS). Their area is the census's standard-cell area.
