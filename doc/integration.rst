@@ -100,10 +100,11 @@ Clock trees
 scripted trunk buffer (BUFx24 SLVT) beside the mux, which drives the spine band
 to the middle of the two channel rows. Below the trunk the tree builder makes
 the branches to the six channel clock pins and the leaf trees of the top's own
-registers, balanced to the channels' registers. In the routed layout the top
-takes about 147 to 157 ps at SS from the pin to the input of the root buffer
-behind a channel's clock pin (flat timing of run release-1.7, latest rising
-arrival), and the rest of the insertion lies inside the channel.
+registers, balanced to the channels' registers. In release 1.5's routed layout
+the top took about 160 to 180 ps at SS from the pin to the root buffer behind a
+channel's clock pin (flat timing, latest rising arrival), and the rest of the
+insertion lay inside the channel. Release 1.7's tree is built by the same
+scripts, and its flat insertion is given below.
 
 The divider's clock mux takes the output of the ``core_clk`` mux, ahead of the
 trunk buffer, and cfg_clk has a tree of its own below the cfg mux, balanced to

@@ -731,9 +731,9 @@ trunk buffer beside the mux drives the clock along the spine band to the middle 
 channel clock pins, which face the band in both rows, and the leaf trees of the top's own core
 registers, balanced to the channels' registers by the channels' timing views.
 
-In release 1.7 the insertion at SS splits as about 147 to 157 ps from the pin to a channel's clock pin
-and about 176 ps inside the channel. Flat, it is 333.6, 264.0 and 228.5 ps at SS, TT and FF against
-380 ps.
+In release 1.5 the insertion at SS split as about 140 to 160 ps from the pin to a channel's clock pin
+and about 170 to 185 ps inside the channel. In release 1.7 it is 333.6, 264.0 and 228.5 ps flat at SS,
+TT and FF against 380 ps (``make flat-timing``, run release-1.7).
 In a single row of six channels the top's part was 250 to 265 ps, set by about 450 um of wire from the
 west pin to the farthest channel pins, and four trunk and tree structures could not bring it under
 380 ps at SS (see ``runs/clock_tree.rst``).
