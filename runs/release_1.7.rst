@@ -114,7 +114,8 @@ pointer register, which the change split into one register per channel, and beca
 the divider net's wire as a range of two equal values. With the script finding the register by query
 (commit after 0e33a9a, no stage reads it) it passed on the same build: the cfg registers land 55.4 ps
 after the 145 core registers of the start control and the condition unit at SS and 1.1 ps before them at
-FF (derates at 1.0), the divider's scan hop adding 86.2 and 41.4 ps. Release 1.6's figures are those of its ECO on release 1.5's layouts (run
+FF (derates at 1.0), the divider's scan hop adding 86.2 and 41.4 ps. CI (``.ci/run`` on a clean clone with an empty HOME) passed
+14 of 14 steps on commit 0e33a9a in 22.6 minutes and on commit b78d0de in 22.2 minutes. Release 1.6's figures are those of its ECO on release 1.5's layouts (run
 release-1.6c):
 
 =====================================  ==========================  ==========================
