@@ -242,11 +242,11 @@ The port accepts up to one word per ``load_clk`` cycle into a FIFO of 16 words
 and deasserts ``tready`` when the FIFO is full. With no channel playing, the
 port accepts a word in every ``load_clk`` cycle. The decoder reads up to one
 word per core cycle and sends each data word to its channel, where it is
-written when the bank or descriptor SRAM is free of playback reads. A packet
-cut by a reset is neither counted nor flagged. Its words that the decoder had
-already sent are written. A packet that ends while ``cfg_rst_n`` is asserted,
-or in the first 5 core cycles after it rises, is neither counted nor flagged
-either.
+written when the bank or descriptor SRAM is free of playback reads. While
+channels play, this wait has no bound. A packet cut by a reset is neither
+counted nor flagged. Its words that the decoder had already sent are written.
+A packet that ends while ``cfg_rst_n`` is asserted, or in the first 5 core
+cycles after it rises, is neither counted nor flagged either.
 
 Measurement port
 ================

@@ -151,13 +151,9 @@ What failed or was not run
   specification's *Clocks*. Bit 8's lag in test mode (3 ``scan_clk`` cycles) was derived and not run.
 * The window in which a packet is neither counted nor flagged around ``cfg_rst_n`` (interface
   specification, *Table load*) was derived from the RTL and is not checked by the bench.
-* The interface specification gives no bound on how long the write path takes to empty after the last
-  ``tlast`` while channels play. A bound cannot be derived from the arbitration rules: table writes take
-  only cycles that playback leaves free, wait segments may cut over every 8 cycles on average without
-  end, and every such change refills up to six successor buffers, one read per bank each, so counting the
-  reads of a bank leaves no guaranteed free cycle. Directed simulations with a bench written for the purpose and not kept drained 22 writes in up
-  to 57.3 core cycles, so a bound, if one were made by a change to the arbitration, would be at least about
-  59 core cycles for 25 writes.
+* Release 1.7's interface specification left unstated how long the write path takes to empty after the
+  last ``tlast`` while channels play (its *Table load* now covers it). Directed simulations with a bench
+  written for the purpose and not kept drained 22 writes in up to 57.3 core cycles.
 * Sign-off's DRC with other seeds (``runs/drc_windows.rst``) was run on release 1.6's layouts and not on
   release 1.7's.
 * Sign-off's rtl check leaves four compare points (``u_regfile.read_addr[1:0]`` and
